@@ -1,0 +1,378 @@
+Cuxhaven-MAC interface
+======================
+
+Cuxhaven-MAC computes 16 checked INT8 dot products at once. An activation
+vector of ``K`` words (eight signed INT8 values each) is streamed in, and for
+every output channel ``c`` the array returns
+
+   ``result[c] = sum over k of dot8(weight[c][k], act[k])``  (modulo 2^32)
+
+where ``dot8(w, a)`` is the sum of the eight signed 8 x 8 products of the
+bytes of ``w`` and ``a`` (byte ``i`` is bits ``8i+7:8i``). Channel ``c`` is
+pair ``c mod LANE_PAIRS`` of partition ``c div LANE_PAIRS``. With
+``LANE_PAIRS`` = 2 there are 16 channels and the result word has 512 bits.
+
+Every figure below is for ``LANE_PAIRS`` = 2. The widths that follow it are
+written with the parameter.
+
+Ports of ``mac_array``
+----------------------
+
+All ports except the register ring are synchronous to ``clk``. Ring ports are
+synchronous to ``ring_clk``.
+
+================= ===== ============ =============================================
+Port              Dir   Width        Function
+================= ===== ============ =============================================
+clk               in    1            main clock, 1.067 GHz
+rst_n             in    1            main reset, active low, asynchronous assertion
+act_valid         in    1            activation word offered
+act_ready         out   1            activation word accepted when both are high
+act_data          in    64           activation word, eight INT8
+wgt_valid         in    1            weight word offered
+wgt_ready         out   1            weight word accepted when both are high
+wgt_data          in    64           weight word, eight INT8
+res_valid         out   1            result word offered
+res_ready         in    1            result word taken when both are high
+res_data          out   256 x LP     results of one vector, channel 0 in bits 31:0
+ring_clk          in    1            register ring clock, 100 MHz
+ring_rst_n        in    1            ring reset, active low, asynchronous assertion
+ring_in_valid     in    1            ring word from the previous node
+ring_in_data      in    32           ring word
+ring_out_valid    out   1            ring word to the next node
+ring_out_data     out   32           ring word
+fault_irq         out   1            fault interrupt, active high, level
+scan_en           in    1            scan shift enable
+scan_in           in    40           scan chain inputs
+scan_out          out   40           scan chain outputs
+================= ===== ============ =============================================
+
+The streams use valid/ready. A word moves in a cycle in which valid and ready
+are both high at the rising edge of ``clk``. Valid, once high, must stay high
+with stable data until the word moves. Ready may rise and fall at any time.
+
+Every input is sampled into a register next to its pin and every output comes
+from a register, so no path runs combinationally from an input port to an
+output port. The ready outputs are the one exception to "from a register"
+alone: ``act_ready`` and ``wgt_ready`` are also forced low as soon as
+``rst_n`` falls, without waiting for a clock edge.
+
+Scan chains are stitched after synthesis. In the RTL ``scan_out`` is tied low
+and ``scan_in`` is unread. Chains 0 to 31 run through the partitions (four per
+partition, partition ``p`` owns chains ``4p`` to ``4p+3``), chains 32 to 38
+through the top's ``clk`` registers and chain 39 through the ``ring_clk``
+registers.
+
+Operation
+---------
+
+Phases
+~~~~~~
+
+The array alternates between two phases: weight loading and streaming. The
+banks have one port, which the lanes read in every streaming cycle, so weights
+are never written while activations stream.
+
+After reset the array streams: ``act_ready`` is high whenever the activation
+buffers have room. A write to ``WEIGHT_LOAD`` starts a weight load. The
+array then:
+
+1. keeps ``act_ready`` for the rest of the current vector and lowers it in
+   the cycle after the vector's last word is accepted (at once if the write
+   arrives between vectors),
+2. waits until every partition has issued every activation word it holds,
+   every replay has ended and every result has left the partition,
+3. raises ``wgt_ready`` and accepts exactly ``16 x L`` weight words,
+4. lowers ``wgt_ready`` after the last one, waits until the last word is
+   written into its bank, and raises ``act_ready`` again.
+
+A write to ``CTRL``, ``INJECT0`` or ``INJECT1`` takes the same route: the activation stream closes at the next vector boundary, the
+array drains to idle, the change is sent to the partitions, and the stream
+reopens. The change applies to every vector that starts after the stream
+reopens and to none before. A vector that the source never completes keeps the
+stream open, and the change waits for it.
+
+Weight order
+~~~~~~~~~~~~
+
+A weight load of start address ``S`` and length ``L`` writes words
+``S .. S+L-1`` of each channel's bank, channel after channel:
+
+   stream word ``n`` goes to channel ``n div L``, address ``S + (n mod L)``
+
+Addresses wrap at 256. Word ``k`` of channel ``c`` holds the eight weights that
+multiply activation word ``k`` of every vector. Bank contents are not reset.
+
+Vectors and results
+~~~~~~~~~~~~~~~~~~~
+
+``K`` is ``CTRL.vector_length + 1`` (1 to 256). Activation words are counted
+from reset: words ``0 .. K-1`` form vector 0, words ``K .. 2K-1`` vector 1, and
+so on. ``K`` changes only between vectors (see Phases). Each vector
+yields exactly one result word, in vector order. Bits ``32c+31:32c`` of the
+word carry ``result[c]``, the two's-complement sum above.
+
+A result is never taken from an unchecked accumulator. With no fault, every
+result equals the formula. With a corrected fault it equals it as well. Only a
+step logged as uncorrectable can give another value (see Faults).
+
+Throughput
+~~~~~~~~~~
+
+With no fault and ``res_ready`` held high, the array accepts one activation
+word per cycle (128 checked MACs per cycle) for ``K`` of 8 or more. Each
+partition holds at most two unsent results, and a result credit takes ``R``
+cycles to return, so for shorter vectors the rate is at most
+``min(1, 2K / R)`` words per cycle. ``R`` is 10 cycles (partition output
+register to the collector and back). ``K`` = 1 therefore gives at most 0.2
+words per cycle and ``K`` = 4 at most 0.8.
+
+The first result word leaves ``K + 12`` cycles or less after the vector's
+first word is accepted, when no fault occurs and ``res_ready`` is high.
+
+Faults
+------
+
+Lanes and pairs
+~~~~~~~~~~~~~~~
+
+Each partition has five physical lanes (0 to 4) and four logical slots. Slots
+0 and 1 form pair 0, slots 2 and 3 pair 1. The live map gives the physical lane
+of each slot. At reset slot ``i`` is lane ``i`` and lane 4 is the spare. The
+spare is, at any time, the one lane that the map leaves out.
+
+Both lanes of a pair compute the same channel, and their accumulators are
+compared in every cycle, also while idle.
+
+Replay and vote
+~~~~~~~~~~~~~~~
+
+When the two accumulators of a pair differ and the spare is free (not
+retired), the partition stalls and replays the step on the spare: the spare
+recomputes the pair's last accumulation from the pair's last agreed value (its
+checkpoint, or zero when the step was the first word of a vector). If no step
+has accumulated since the checkpoint, the checkpoint itself is the third value.
+The three values are voted two of three:
+
+========================= ======================================================
+Vote                      Outcome
+========================= ======================================================
+spare equals one lane     the other lane is outvoted and takes the majority
+                          value. Its first outvote logs TRANSIENT against it.
+                          Its second outvote logs PERMANENT against it, and the
+                          lane is retired: the spare takes its slot until the
+                          next main reset
+no two agree              UNCORRECTABLE: both lanes take the spare's value
+========================= ======================================================
+
+When the spare is retired, or already holds a slot, a mismatch re-executes the
+step on the pair itself from the checkpoint. Agreement logs TRANSIENT with
+lane 7 (not known). Disagreement logs UNCORRECTABLE, and both lanes take the
+first lane's (the lower slot's) value.
+
+An uncorrectable step moves the checkpoint to the value loaded, logs one entry
+and sets the channel's bit in ``UNCORRECTABLE``, which raises ``fault_irq`` when
+enabled. The vector goes on, and its result is sent. Later steps of the vector
+and later vectors run at full rate.
+
+Outvotes are counted per physical lane from reset. The count is not changed
+by a lane-map write.
+
+Timing of a replay
+~~~~~~~~~~~~~~~~~~
+
+The stall starts in the cycle in which the accumulators differ, so no new step
+enters the pair, the spare or the other pair after that cycle. From the
+mismatch to the next issue of a step takes at most 9 cycles for each pair,
+also when both pairs mismatch in the same cycle (pair 0 is replayed first,
+pair 1 one cycle later), and also after a retirement. The partition's fault
+event register holds one event per pair, and a vote that would log while its
+pair's event is still unread waits, which is the only case that may exceed
+9 cycles.
+
+Replays stall one partition. The other partitions go on, and the activation
+buffers absorb the difference (128 words each).
+
+Fault events and the log
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each logged outcome is one event: partition, pair, physical lane, class and
+vector count (the number of vectors that partition completed before the one
+with the step, modulo 65536). The top takes at most one event per cycle, the
+lowest partition first among those waiting, and appends it to the 16-entry
+fault log. An event that finds the log full is counted in ``FAULT_LOST``
+instead, and still sets its sticky bits. The events of one partition enter the
+log in the order in which they occurred. Between partitions the order is free.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+Two injectors per partition flip one bit of one lane's accumulator, for the
+safety mechanism's start-up test and for verification:
+
+============ ==============================================================
+Mode         Effect
+============ ==============================================================
+0 OFF        nothing
+1 ONCE       flips the bit in the result of the next accumulation in that
+             lane of a step at word index ``word`` of its vector, then turns
+             itself off. Replays and re-executions are not hit
+2 STUCK      flips the bit in the result of every accumulation in that lane,
+             replays and re-executions included, until written again
+3 IDLE       flips the bit of the accumulator once, in the cycle after the
+             write reaches the partition, then turns itself off
+============ ==============================================================
+
+Lane map writes
+~~~~~~~~~~~~~~~
+
+The partition owns the live map. A write to ``LANE_MAP[p]`` is a request. The
+top passes it to partition ``p`` at once, without closing the stream, and the
+partition holds it until it is idle: no activation word buffered, no step in
+flight, no replay running, and between vectors. It is then applied if it names
+four distinct lanes of which none is retired. Otherwise it is dropped and the
+map is unchanged. A retirement while the request waits, or in the cycle in which
+it would apply, wins: the request is dropped. A newer request replaces a
+waiting one. An applied map clears every accumulator and checkpoint of the
+partition to zero. The register always reads back the live map, so software
+polls it to see whether its request took effect.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is two ring words with ``valid`` high in consecutive ``ring_clk``
+cycles: a header and a data word.
+
+====== ==============================================================
+Bits   Header field
+====== ==============================================================
+31     response (0 request, 1 response)
+30     write (1) or read (0)
+29:24  node address
+23:22  status, in a response: 0 OK, 1 main domain in reset, 2 no such
+       register. Zero in a request
+21:12  zero
+11:0   register address
+====== ==============================================================
+
+The data word carries the write data of a request, or the read data of a
+response (a write's response echoes the written value, and an error response
+carries zero).
+
+The node's address is 1. A request for node 1 is taken off the ring and
+answered by a response frame with the same header but bit 31 and the status
+set. Every other frame (requests for other nodes and every response) is passed
+on unchanged, 2 ``ring_clk`` cycles later (``ring_in`` at edge ``n``,
+``ring_out`` at edge ``n+2``). A passed frame has priority over the node's own
+response, which then follows it.
+
+The ring master keeps one access outstanding and waits for its response. An
+access to this node is answered within 12 ``ring_clk`` cycles of its header,
+so the master may send the next request in the cycle after a response
+arrives. A second request for this node before the response is a protocol
+error and is dropped.
+
+Crossing
+~~~~~~~~
+
+The node crosses to ``clk`` by a four-phase request and acknowledge handshake
+through two-flop synchronizers. A write is carried out once, in the ``clk``
+domain, before its response starts.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Reserved bits read zero and ignore writes.
+
+======= ============== ====== ======== =============================================
+Addr    Name           Access Reset    Fields
+======= ============== ====== ======== =============================================
+0x000   CTRL           RW     0        7:0 vector_length (K - 1)
+0x001   STATUS         RO     \-       0 weight load busy, 1 change pending,
+                                       2 idle
+0x002   IRQ_ENABLE     RW     0x1      0 uncorrectable, 1 any event, 2 lost event
+0x003   IRQ_STATUS     RW1C   0        0 uncorrectable (OR of UNCORRECTABLE, read
+                                       only here), 1 any event, 2 lost event
+0x004   UNCORRECTABLE  RW1C   0        15:0 one bit per channel
+0x005   FAULT_STICKY   RW1C   0        7:0 one bit per partition, set by any event
+0x006   FAULT_LOST     RC     0        15:0 events lost to a full log, saturating.
+                                       Any write clears it
+0x007   FAULT_LOG      RO     \-       read removes the oldest entry: 31 valid,
+                                       30:28 partition, 27:26 pair, 25:23 lane,
+                                       22:21 class, 15:0 vector count. An empty
+                                       log reads zero
+0x008   WEIGHT_LOAD    RW     0        7:0 start address, 15:8 length - 1,
+                                       31 busy (read only)
+0x009   INJECT0        RW     0        2:0 partition, 5:3 lane, 10:6 bit,
+                                       12:11 mode, 20:13 word
+0x00A   INJECT1        RW     0        as INJECT0, for the second injector
+0x010+p LANE_MAP[p]    RW     0x688    11:0 live map, three bits per slot, slot 0
+                                       in 2:0. 20:16 retired lanes (read only)
+======= ============== ====== ======== =============================================
+
+``fault_irq`` is ``IRQ_STATUS AND IRQ_ENABLE`` reduced by OR, registered. The
+fault classes are 0 TRANSIENT, 1 PERMANENT and 2 UNCORRECTABLE.
+
+Requests that meet
+------------------
+
+==================================================== ================================================
+Case                                                 Outcome
+==================================================== ================================================
+weight load written while vectors stream             stream closes, array drains, load runs, stream
+                                                     reopens (see Phases). No result is lost
+weight load written while a replay runs              the drain waits for the replay's end
+``WEIGHT_LOAD`` written while busy                   the write is ignored
+``CTRL`` or ``INJECTn`` written during a load       applied after the load, in ring order
+weight words offered with no load armed              ``wgt_ready`` stays low
+map write during a vector                            waits in the partition until it is idle, then is
+                                                     checked and applied
+map write against a retirement while it waits, or    the retirement wins, the request is dropped
+in the same cycle
+map write naming a retired lane, or a lane twice     dropped, map unchanged
+both pairs mismatch in one cycle                     pair 0 replays first, pair 1 one cycle later;
+                                                     pair 0's vote may retire a lane and take the
+                                                     spare. Pair 1 then loses its spare only if its
+                                                     own vote comes after that retirement, and
+                                                     otherwise votes with it as usual
+second outvote while the spare holds a slot          not possible: with the spare in a slot there is
+                                                     no vote
+events of several partitions in one cycle            the top takes them lowest partition first, one a
+                                                     cycle, each appended or counted as lost
+ring access while ``rst_n`` is low                   answered with status 1, no effect
+ring access pending when ``rst_n`` falls             answered with status 1, or with OK if the access
+                                                     was carried out before the reset reached the node
+``FAULT_LOG`` read and an event in the same cycle    the read returns the older entry, the event is
+                                                     appended behind it
+``UNCORRECTABLE`` cleared and set in one cycle       the bit stays set
+==================================================== ================================================
+
+Resets
+------
+
+``rst_n`` (main domain)
+   Asserted: ``act_ready`` and ``wgt_ready`` fall at once. In the first rising
+   edge of ``clk`` with ``rst_n`` low every main-domain register takes its
+   reset value: streams, words in flight, results not yet sent, replays, the
+   live maps (back to identity), retirements and outvote counts, the fault log,
+   sticky bits and injectors. The banks keep their contents. Released: the
+   release is synchronized to ``clk`` in two stages. ``act_ready`` is high
+   from the fourth rising edge of ``clk`` with ``rst_n`` high at the latest, and
+   ``wgt_ready`` stays low until a load is armed. The ring node answers every
+   access with status 1 while ``rst_n`` is low, and for at most three
+   ``ring_clk`` edges after it rises. After a main reset the ``clk`` side of the crossing carries out a
+   request only once it has seen the request low, so an access raised before
+   the reset is never carried out after it.
+
+``ring_rst_n`` (ring domain)
+   Asserted: the node's ring-side registers reset, ``ring_out_valid`` falls in
+   the next ``ring_clk`` edge, and frames in flight in the node are lost. The
+   main domain goes on streaming. A write already handed to the ``clk`` side
+   is carried out, and its response is lost. Released: in two ``ring_clk``
+   cycles, after which the node passes and takes frames normally.
+
+A reset of one domain never changes a register of the other, except that an
+access pending across the crossing is dropped as above.

@@ -1,0 +1,309 @@
+Cuxhaven-MAC plan
+=================
+
+Cuxhaven-MAC is the checked INT8 dot-product array of the safety path. It runs
+at 1.067 GHz (0.937 ns) on ASAP7 and is built as eight copies of one hardened
+partition, ``lane_partition``, under a top level, ``mac_array``. Each partition
+computes two output channels, each on a pair of lanes that compare their
+accumulators in every cycle, and keeps a fifth lane as a hot spare that replays
+a step when a pair disagrees. What is seen at the ports and registers is
+specified in the interface document (doc/interface.rst). This document gives
+the structure, the pipeline, the floorplan, the clock and power plans, and the
+sizes and margins behind them.
+
+Names
+-----
+
+============================== ===============================================
+Item                           Name
+============================== ===============================================
+top level                      ``mac_array``
+partition                      ``lane_partition``, instances ``u_part0`` to
+                               ``u_part7``
+clocks                         ``clk`` (0.937 ns), ``ring_clk`` (10 ns)
+modes                          ``func`` (scan_en = 0), ``shift`` (scan_en = 1,
+                               both clocks 10 ns)
+resets                         ``rst_n``, ``ring_rst_n``
+corners                        SS (setup), TT, FF (hold)
+sizing parameter               ``LANE_PAIRS`` in ``mac_pkg``, planned 2
+============================== ===============================================
+
+Partition
+---------
+
+Units
+~~~~~
+
+==================== ======================================================
+Unit                 Function
+==================== ======================================================
+``lane`` x5          issue, multiply, reduce and accumulate stages of one
+                     physical lane
+``operand_crossbar`` picks each lane's weight and activation operands from
+                     the banks, the activation buffer or the operand history
+``pair_checker`` x2  compares the accumulators of the two lanes that the map
+                     gives a pair
+``replay_control``   checkpoints, operand history, replays, votes,
+                     retirement, the live map and fault events
+``weight_bank`` x2   wrapper of ``fakeram_256x64``
+``activation_buffer`` wrapper of ``fakeregfile_128x64``, a circular buffer
+``clock_gate``       wrapper of ``ICGx1_ASAP7_75t_R``, test enable on
+                     ``scan_en``
+``lane_partition``   port registers, fetch control, result registers,
+                     credits, injectors and idle status
+==================== ======================================================
+
+Ports
+~~~~~
+
+Every partition port is registered inside the partition next to its pin.
+``LP`` is ``LANE_PAIRS``.
+
+=================== ===== ============ =========================================
+Port                Dir   Width        Function
+=================== ===== ============ =========================================
+clk                 in    1            main clock
+rst_n               in    1            synchronized main reset, active low
+act_valid           in    1            broadcast activation word
+act_data            in    64
+act_credit          out   1            one buffer entry freed (pulse)
+wgt_valid           in    1            bank write
+wgt_bank            in    2            pair whose bank is written
+wgt_addr            in    8
+wgt_data            in    64
+cfg_veclen          in    8            ``K - 1``, changed only while idle
+cfg_map_valid       in    1            lane-map request (pulse)
+cfg_map_data        in    6 x LP       requested map, slot 0 in bits 2:0
+cfg_inj_valid       in    1            injector write (pulse)
+cfg_inj_slot        in    1            injector 0 or 1
+cfg_inj_lane        in    3
+cfg_inj_bit         in    5
+cfg_inj_mode        in    2
+cfg_inj_word        in    8
+cfg_idle            out   1            idle, as defined for lane-map writes
+res_valid           out   1            both pairs' results of one vector (pulse)
+res_data            out   32 x LP      pair 0 in bits 31:0
+res_credit          in    1            one collector entry freed (pulse)
+flt_valid           out   1            fault event held
+flt_pair            out   2
+flt_lane            out   3
+flt_class           out   2
+flt_vector          out   16
+flt_taken           in    1            event taken (pulse)
+map_live            out   6 x LP       live map
+map_retired         out   2 x LP + 1   retired lanes
+scan_en             in    1
+scan_in             in    4
+scan_out            out   4            tied low in the RTL
+=================== ===== ============ =========================================
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's pins are driven and loaded by spine registers of the top. The
+farthest pin lies about 230 um from its spine register. On buffered M6 and M7
+wire at about 0.6 ps/um that is 140 ps, plus 50 ps of clock to output and up to
+100 ps of skew, so 290 ps. We give the partition's ports 450 ps both ways,
+which leaves the partition about 450 ps from pin to register and the top 160 ps
+of margin on its side.
+
+Pipeline
+~~~~~~~~
+
+A step is one activation word against one weight word per pair. Stages, one
+cycle each:
+
+===== ===================================================================
+Stage Work
+===== ===================================================================
+F     fetch: read the activation buffer at the read pointer and both banks
+      at word index ``k``. Taken when a word is buffered, the partition is
+      not stalled and, for a vector's last word, a result credit is held
+I     issue: the crossbar steers the memory outputs into the lanes' issue
+      registers
+M     multiply: eight signed 8 x 8 products per lane
+R     reduce: the eight products summed to 19 bits
+A     accumulate: ``acc = (first ? 0 : base) + sum``, wrapping at 32 bits
+===== ===================================================================
+
+Both memories are read through clock gates whose enable is the fetch, so a
+stall or an idle cycle keeps their outputs. The I stage loads only valid steps,
+so unknown memory contents never reach a lane. The history in
+``replay_control`` keeps, for each of the stages I, M, R and A, the step's
+activation word, both weight words and its flags (valid, first, last), and
+moves with the pipeline.
+
+Stall
+~~~~~
+
+``stall`` is the OR of both pairs' mismatch, computed in the same cycle from
+the accumulator registers, and of registered terms (replay or re-execution
+running, result credit missing on a last word). It reaches every pipeline
+register of all five lanes, the history, the fetch registers and both memory
+clock gates through clock-gate enables. The path is: accumulator flops, the
+map's 5:1 select, 32-bit compare, OR reduction, the OR with the registered
+terms, and the enable tree. We allow it the whole cycle less the gate's setup.
+
+Checkpoint
+~~~~~~~~~~
+
+For each pair, ``ckpt`` takes the accumulator of the pair's first slot at the
+end of every cycle in which the pair agrees and runs no replay. ``fresh`` is set
+when a step accumulates into the pair and cleared when ``ckpt`` takes the
+accumulator without a new step. So at a mismatch, ``fresh`` tells whether the
+step in the A entry of the history is the one to replay (fresh) or whether the
+checkpoint alone is the third opinion (not fresh, an upset with no step).
+
+Replay on the spare
+~~~~~~~~~~~~~~~~~~~
+
+Cycle ``t`` is the first cycle in which pair ``p``'s accumulators differ.
+
+======= ================================================================
+Cycle   Action
+======= ================================================================
+t       stall high. The spare's issue register loads the A entry of the
+        history for pair ``p`` (zero operands when not fresh), tagged
+        ``p``, with its first flag
+t+1..3  the spare runs M, R and A for the replay, the rest holds
+t+4     the spare's accumulator holds ``(first ? 0 : ckpt[p]) + sum``. The
+        vote compares it with both lanes and writes the majority into the
+        outvoted lane at the end of the cycle, logs the event and counts the
+        outvote
+t+5     the pair agrees, so the stall falls, unless another term holds it
+t+6     the next step is in the I stage: 6 cycles from detection
+======= ================================================================
+
+When both pairs mismatch in cycle ``t``, pair 1's replay enters the spare one
+cycle behind pair 0's and votes in ``t+5``. The checkpoint is added at the
+spare's A stage, selected by the tag, so the two replays do not wait for each
+other. A replay of a pair whose event register is still full waits to be
+issued.
+
+Retirement
+~~~~~~~~~~
+
+A second outvote retires the lane: the slot takes the spare in the map, and
+the spare's accumulator takes the majority value. The spare's I, M and R stages
+must then hold the steps that the retired lane held, so they are reissued from
+the history entries I, M and R over three cycles, with the A stage held. The
+stall falls after that, and the next issue comes 9 cycles after detection. If
+pair 1's replay is still in the spare, pair 0's retirement waits for pair 1's
+vote to read the spare's accumulator first, which still fits in 9 cycles for
+both. A second retirement in the same window finds no spare: the lane is
+logged PERMANENT and stays in its slot.
+
+Re-execution on the pair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no free spare, the mismatching pair rewinds: both accumulators take
+``ckpt[p]`` at the end of cycle ``t`` and the pair's two lanes reissue the
+history entries A (as a bubble when not fresh), R, M and I in cycles ``t+1`` to
+``t+4``, with all their stages moving while the rest of the partition holds. In
+``t+4`` the pair holds exactly the state it had, recomputed. Agreement logs
+TRANSIENT with lane 7. Disagreement logs UNCORRECTABLE and writes the lower
+slot's value into both. Both pairs may rewind at once.
+
+Results and credits
+~~~~~~~~~~~~~~~~~~~
+
+A pair's result register takes the accumulator in the first cycle after a
+vector's last step in which the pair agrees and runs no replay, so it never
+takes an unchecked value. When both pairs hold the vector's result, the
+partition sends them in one cycle (``res_valid``) and the top returns a credit
+when that partition's collector entry is freed. Two credits cover the 10-cycle
+round trip for vectors of 5 words and more.
+
+Top
+---
+
+==================== ======================================================
+Unit                 Function
+==================== ======================================================
+``act_loader``       input skid register, activation credits per partition,
+                     stream close at vector boundaries, broadcast pipeline
+``weight_loader``    input skid register, address and channel generation,
+                     write pipeline to the partitions
+``result_collector`` two entries per partition, assembly of the result word
+                     in channel order, output skid register, credits
+``register_file``    registers, fault log, change sequencing and quiesce
+``ring_node``        frame passing and decoding in ``ring_clk``, four-phase
+                     crossing
+``reset_sync``       asynchronous assertion, two-stage synchronized release
+``sync_cell``        two-flop synchronizer
+``mac_array``        top: the units above and eight ``lane_partition``
+==================== ======================================================
+
+Spine pipeline
+~~~~~~~~~~~~~~
+
+The activation and weight words leave the loaders on the west edge, run east
+along the spine and reach each partition's pin register. Every partition gets
+each word in the same cycle: the broadcast has two register stages on the
+spine (at the west end and at the centre), so the farthest partition pin is
+about 230 um from the last register. Results run the other way to the
+collector, with one register stage at the centre.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is near square, sized at 54% utilization of cells and macros
+over the core. The first synthesis sets the cell area, and this section
+records the outline that it gives. The macros stand unrotated on the edge away
+from the spine, with their long side perpendicular to it, so that their pins
+(M4, on the left edge of the macro) face the partition's centre. Bank 0 stands
+mirrored (MY) in one corner, the activation buffer in the middle (R0) and
+bank 1 in the other corner (R0). They take about 42 um of the edge. Pair 0 lies
+under bank 0, pair 1 under bank 1 and the spare in the middle, next to the
+checkers and the replay control. Pins are on M5 along the spine edge: inputs
+toward the west end, results toward the east end, clock in the centre. The
+partition routes on M1 to M5. Its grid ends on M5 straps, which are its supply
+pins.
+
+Top
+~~~
+
+The top is about 2:1, with the partitions in two rows of four. The north row
+stands mirrored (MX) so that its spine edge faces south, and the south row in
+R0. Channels between partitions and the spine are at most 12 um wide. Loads
+enter on the west edge, results leave on the east edge, the ring and the
+interrupt are on the south edge, and the clock and test pins on the north
+edge. The top routes signals on M1 to M7 and uses M8 and M9 for power alone.
+
+Clocks
+------
+
+``clk`` enters mid-north, runs down the channel between the second and third
+partition of the north row to the spine, and along the spine as an H-tree to
+four taps, each feeding the partition above and below it at its clock pin.
+Trunk and H-tree route on M6 and M7 with LVT buffers. Insertion budget at SS
+with the sign-off derates: top pin to partition pin 210 ps, partition pin to
+any flop or SRAM 330 ps, 540 ps before the 5% late derate and 567 ps with it,
+against 595 ps. Skew target 100 ps flat, 50 ps inside a partition.
+``ring_clk`` reaches only the ring node.
+
+Power
+-----
+
+The drop limit of 3% per rail is shared as 2% at the top and 1% in the
+partition. Each SRAM counts 2.5 mW. SLVT cells are at most 35% at each level
+and overall.
+
+Test
+----
+
+Four chains per partition and eight in the top (seven in ``clk``, one in
+``ring_clk``), each at most about 1,000 flops. Scan ports stand in the RTL with
+outputs tied low, and the chains are stitched on the placed database.
+
+Late change
+-----------
+
+The closed design keeps at least 25 ps of setup slack at SS on every path and
+at most 540 ps of insertion before the derate, so that the ban on SLVT flops
+and x1 SLVT buffers and inverters (about 20 ps a path) and 10% more wire
+capacitance (about 21 ps on an 850 ps path) can be repaired by sizing and
+buffering.

@@ -1,0 +1,2 @@
+include = "signoff/lane_partition.limits.toml"
+design = "designs/lane_partition.json"

@@ -1,0 +1,2 @@
+include = "signoff/mac_array.limits.toml"
+design = "designs/mac_array.json"
