@@ -12,6 +12,7 @@
     "rtl/weight_bank.sv",
     "rtl/activation_buffer.sv",
     "rtl/lane_partition.sv",
+    "rtl/spine_register.sv",
     "rtl/act_loader.sv",
     "rtl/weight_loader.sv",
     "rtl/result_collector.sv",
@@ -21,24 +22,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mac_array_tb",
-    "files": ["tb/mac_array_tb.sv"],
+    "files": [
+      "tb/mac_array_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mac_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mac_array/config.mk", "sdc": ["constraints/mac_array.sdc"]},
-  "goal": {"figure": "bench_macs_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mac_array/config.mk",
+    "sdc": [
+      "constraints/mac_array.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

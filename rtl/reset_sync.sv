@@ -1,0 +1,20 @@
+// Reset synchronizer with asynchronous assertion and a two-stage release.
+module reset_sync (
+  input  logic clk,
+  input  logic reset_n,        // from the pin
+  output logic reset_n_sync
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  assign reset_n_sync = stages[1];
+
+endmodule

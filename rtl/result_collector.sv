@@ -1,0 +1,113 @@
+// Result entries per partition, assembly of the result word and the output skid register.
+module result_collector
+  import mac_pkg::*;
+(
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+
+  input  logic [PARTITIONS-1:0]                         part_valid,
+  input  logic [PARTITIONS-1:0][PART_RESULT_BITS-1:0]   part_data,
+  output logic [PARTITIONS-1:0]                         part_credit,
+
+  output logic                                          res_valid,
+  input  logic                                          res_ready,
+  output logic [RESULT_BITS-1:0]                        res_data
+);
+
+  logic [PART_RESULT_BITS-1:0]                 entry [PARTITIONS][RESULT_CREDITS];
+  logic [PARTITIONS-1:0][1:0]                  entry_count;
+  logic [PARTITIONS-1:0]                       entry_read;
+  logic [PARTITIONS-1:0]                       entry_write;
+  logic [PARTITIONS-1:0]                       entry_held;
+  logic [PARTITIONS-1:0]                       present;
+  logic [PARTITIONS-1:0]                       store;
+  logic [PARTITIONS-1:0][PART_RESULT_BITS-1:0] head;
+
+  logic                                        assemble;
+  logic                                        skid_valid;
+  logic [RESULT_BITS-1:0]                      skid_data;
+  logic                                        output_load;
+  logic                                        credit_q;
+
+  // ENTRIES
+  // A result that finds its entries empty goes straight to assembly, so a
+  // vector whose results arrive together costs no extra cycle.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      entry_held[p] = entry_count[p] != 2'd0;
+      present[p] = entry_held[p] | part_valid[p];
+      head[p] = entry_held[p] ? entry[p][entry_read[p]] : part_data[p];
+    end
+  end
+
+  assign assemble = (&present) & ~skid_valid;
+  assign store = part_valid & ~({PARTITIONS{assemble}} & ~entry_held);
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!rst_n) begin
+        entry_count[p] <= 2'd0;
+        entry_read[p] <= 1'b0;
+        entry_write[p] <= 1'b0;
+      end else begin
+        entry_count[p] <= entry_count[p] + 2'(store[p]) - 2'(assemble & entry_held[p]);
+        if (assemble & entry_held[p]) begin
+          entry_read[p] <= ~entry_read[p];
+        end
+        if (store[p]) begin
+          entry_write[p] <= ~entry_write[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (store[p]) begin
+        entry[p][entry_write[p]] <= part_data[p];
+      end
+    end
+  end
+
+  // CREDITS
+  // Every partition gives up one entry per assembled word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= assemble;
+    end
+  end
+
+  assign part_credit = {PARTITIONS{credit_q}};
+
+  // OUTPUT AND SKID
+  // res_ready steers only these two registers at the east edge. The entries
+  // see the registered skid state alone.
+  assign output_load = ~res_valid | res_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (output_load) begin
+      res_valid <= skid_valid | assemble;
+      skid_valid <= 1'b0;
+    end else if (assemble) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      if (skid_valid) begin
+        res_data <= skid_data;
+      end else begin
+        res_data <= head;
+      end
+    end else if (assemble) begin
+      skid_data <= head;
+    end
+  end
+
+endmodule
