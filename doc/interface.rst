@@ -265,9 +265,11 @@ carries zero).
 The node's address is 1. A request for node 1 is taken off the ring and
 answered by a response frame with the same header but bit 31 and the status
 set. Every other frame (requests for other nodes and every response) is passed
-on unchanged, 2 ``ring_clk`` cycles later (``ring_in`` at edge ``n``,
-``ring_out`` at edge ``n+2``). A passed frame has priority over the node's own
-response, which then follows it.
+on unchanged with two cycles of latency: a word that the node samples at edge
+``n`` is sampled by the next node at edge ``n+2``. A passed frame has priority
+over the node's own response, which then follows it. A frame that arrives while
+the response is half sent cuts it, and the whole response is sent again after
+the passed frame.
 
 The ring master keeps one access outstanding and waits for its response. An
 access to this node is answered within 12 ``ring_clk`` cycles of its header,
@@ -292,14 +294,15 @@ Addr    Name           Access Reset    Fields
 ======= ============== ====== ======== =============================================
 0x000   CTRL           RW     0        7:0 vector_length (K - 1)
 0x001   STATUS         RO     \-       0 weight load busy, 1 change pending,
-                                       2 idle
+                                       2 idle (every activation credit back,
+                                       loaders empty, every partition idle)
 0x002   IRQ_ENABLE     RW     0x1      0 uncorrectable, 1 any event, 2 lost event
 0x003   IRQ_STATUS     RW1C   0        0 uncorrectable (OR of UNCORRECTABLE, read
                                        only here), 1 any event, 2 lost event
 0x004   UNCORRECTABLE  RW1C   0        15:0 one bit per channel
 0x005   FAULT_STICKY   RW1C   0        7:0 one bit per partition, set by any event
 0x006   FAULT_LOST     RC     0        15:0 events lost to a full log, saturating.
-                                       Any write clears it
+                                       A read or any write clears it
 0x007   FAULT_LOG      RO     \-       read removes the oldest entry: 31 valid,
                                        30:28 partition, 27:26 pair, 25:23 lane,
                                        22:21 class, 15:0 vector count. An empty
@@ -319,36 +322,50 @@ fault classes are 0 TRANSIENT, 1 PERMANENT and 2 UNCORRECTABLE.
 Requests that meet
 ------------------
 
-==================================================== ================================================
-Case                                                 Outcome
-==================================================== ================================================
-weight load written while vectors stream             stream closes, array drains, load runs, stream
-                                                     reopens (see Phases). No result is lost
-weight load written while a replay runs              the drain waits for the replay's end
-``WEIGHT_LOAD`` written while busy                   the write is ignored
-``CTRL`` or ``INJECTn`` written during a load       applied after the load, in ring order
-weight words offered with no load armed              ``wgt_ready`` stays low
-map write during a vector                            waits in the partition until it is idle, then is
-                                                     checked and applied
-map write against a retirement while it waits, or    the retirement wins, the request is dropped
-in the same cycle
-map write naming a retired lane, or a lane twice     dropped, map unchanged
-both pairs mismatch in one cycle                     pair 0 replays first, pair 1 one cycle later;
-                                                     pair 0's vote may retire a lane and take the
-                                                     spare. Pair 1 then loses its spare only if its
-                                                     own vote comes after that retirement, and
-                                                     otherwise votes with it as usual
-second outvote while the spare holds a slot          not possible: with the spare in a slot there is
-                                                     no vote
-events of several partitions in one cycle            the top takes them lowest partition first, one a
-                                                     cycle, each appended or counted as lost
-ring access while ``rst_n`` is low                   answered with status 1, no effect
-ring access pending when ``rst_n`` falls             answered with status 1, or with OK if the access
-                                                     was carried out before the reset reached the node
-``FAULT_LOG`` read and an event in the same cycle    the read returns the older entry, the event is
-                                                     appended behind it
-``UNCORRECTABLE`` cleared and set in one cycle       the bit stays set
-==================================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - weight load written while vectors stream
+     - stream closes, array drains, load runs, stream reopens (see Phases). No result is lost
+   * - weight load written while a replay runs
+     - the drain waits for the replay's end
+   * - ``WEIGHT_LOAD`` written while busy
+     - the write is ignored
+   * - ``CTRL`` or ``INJECTn`` written during a load
+     - applied after the load, in ring order
+   * - ``CTRL`` or ``INJECTn`` written again before the first write was sent
+     - the newer value replaces the older one
+   * - ``INJECTn`` written
+     - only the named partition's injector changes, the others keep theirs
+   * - weight words offered with no load armed
+     - ``wgt_ready`` stays low
+   * - map write during a vector
+     - waits in the partition until it is idle, then is checked and applied
+   * - map write against a retirement while it waits, or in the same cycle
+     - the retirement wins, the request is dropped
+   * - map write naming a retired lane, or a lane twice
+     - dropped, map unchanged
+   * - both pairs mismatch in one cycle
+     - pair 0 replays first and pair 1 one cycle later. Both votes use the spare's replay. If both votes retire a lane, pair 0's retirement takes the spare, and pair 1's lane is logged PERMANENT and stays in its slot
+   * - second outvote while the spare holds a slot
+     - not possible: with the spare in a slot there is no vote
+   * - events of several partitions in one cycle
+     - the top takes them lowest partition first, one a cycle, each appended or counted as lost
+   * - ring access while ``rst_n`` is low
+     - answered with status 1, no effect
+   * - ring access pending when ``rst_n`` falls
+     - answered with status 1, or with OK if the access was carried out before the reset reached the node
+   * - ``FAULT_LOG`` read and an event in the same cycle
+     - the read returns the older entry, the event is appended behind it
+   * - event for a full log and a ``FAULT_LOG`` read in the same cycle
+     - the read frees a place and the event is appended, not lost
+   * - ``FAULT_LOST`` cleared and an event lost in the same cycle
+     - the count reads 1
+   * - ``UNCORRECTABLE`` cleared and set in one cycle
+     - the bit stays set
 
 Resets
 ------

@@ -34,24 +34,28 @@ Partition
 Units
 ~~~~~
 
-==================== ======================================================
-Unit                 Function
-==================== ======================================================
-``lane`` x5          issue, multiply, reduce and accumulate stages of one
-                     physical lane
-``operand_crossbar`` picks each lane's weight and activation operands from
-                     the banks, the activation buffer or the operand history
-``pair_checker`` x2  compares the accumulators of the two lanes that the map
-                     gives a pair
-``replay_control``   checkpoints, operand history, replays, votes,
-                     retirement, the live map and fault events
-``weight_bank`` x2   wrapper of ``fakeram_256x64``
-``activation_buffer`` wrapper of ``fakeregfile_128x64``, a circular buffer
-``clock_gate``       wrapper of ``ICGx1_ASAP7_75t_R``, test enable on
-                     ``scan_en``
-``lane_partition``   port registers, fetch control, result registers,
-                     credits, injectors and idle status
-==================== ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Function
+   * - ``lane`` x5
+     - issue, multiply, reduce and accumulate stages of one physical lane
+   * - ``operand_crossbar``
+     - picks each lane's weight and activation operands from the banks, the activation buffer or the operand history
+   * - ``pair_checker`` x2
+     - compares the accumulators of the two lanes that the map gives a pair
+   * - ``replay_control``
+     - checkpoints, operand history, replays, votes, retirement, the live map and fault events
+   * - ``weight_bank`` x2
+     - wrapper of ``fakeram_256x64``
+   * - ``activation_buffer``
+     - wrapper of ``fakeregfile_128x64``, a circular buffer
+   * - ``clock_gate``
+     - wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+   * - ``lane_partition``
+     - port registers, fetch control, result registers, credits, injectors and idle status
 
 Ports
 ~~~~~
@@ -222,7 +226,7 @@ Unit                 Function
 ==================== ======================================================
 ``act_loader``       input skid register, activation credits per partition,
                      stream close at vector boundaries, broadcast pipeline
-``weight_loader``    input skid register, address and channel generation,
+``weight_loader``    input register, address and channel generation,
                      write pipeline to the partitions
 ``result_collector`` two entries per partition, assembly of the result word
                      in channel order, output skid register, credits
