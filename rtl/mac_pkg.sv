@@ -60,4 +60,13 @@ package mac_pkg;
 
   localparam int FAULT_LOG_DEPTH = 16;
 
+  // PARTITION
+  localparam int PAIR_BITS = 2;                     // pair index, also the replay tag of the spare
+  localparam int HISTORY_DEPTH = 4;                 // operand history entries, one per lane stage
+  localparam logic [1:0] STAGE_A = 2'd0;            // history entry of the step in the accumulator
+  localparam logic [1:0] STAGE_R = 2'd1;
+  localparam logic [1:0] STAGE_M = 2'd2;
+  localparam logic [1:0] STAGE_I = 2'd3;
+  localparam int INJECTORS = 2;
+
 endpackage
