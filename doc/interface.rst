@@ -121,11 +121,12 @@ Throughput
 
 With no fault and ``res_ready`` held high, the array accepts one activation
 word per cycle (128 checked MACs per cycle) for ``K`` of 8 or more. Each
-partition holds at most two unsent results, and a result credit takes ``R``
-cycles to return, so for shorter vectors the rate is at most
-``min(1, 2K / R)`` words per cycle. ``R`` is 10 cycles (partition output
-register to the collector and back). ``K`` = 1 therefore gives at most 0.2
-words per cycle and ``K`` = 4 at most 0.8.
+partition holds at most two unsent results, and a result credit returns 16
+cycles after the fetch of the vector's last word that took it (6 cycles to the
+partition's result output and 10 through the collector and back). Once the
+activation buffers have filled, shorter vectors therefore run at
+``2K / 16`` words per cycle: 0.125 for ``K`` = 1 and 0.5 for ``K`` = 4. Until
+the buffers fill, words are accepted at up to one per cycle.
 
 The first result word leaves ``K + 12`` cycles or less after the vector's
 first word is accepted, when no fault occurs and ``res_ready`` is high.
@@ -267,9 +268,8 @@ answered by a response frame with the same header but bit 31 and the status
 set. Every other frame (requests for other nodes and every response) is passed
 on unchanged with two cycles of latency: a word that the node samples at edge
 ``n`` is sampled by the next node at edge ``n+2``. A passed frame has priority
-over the node's own response, which then follows it. A frame that arrives while
-the response is half sent cuts it, and the whole response is sent again after
-the passed frame.
+over the node's own response, which waits for two free cycles on the ring and
+is then sent whole, so a response is never cut by a passed frame.
 
 The ring master keeps one access outstanding and waits for its response. An
 access to this node is answered within 12 ``ring_clk`` cycles of its header,

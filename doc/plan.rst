@@ -141,8 +141,8 @@ Stall
 ~~~~~
 
 ``stall`` is the OR of both pairs' mismatch, computed in the same cycle from
-the accumulator registers, and of registered terms (replay or re-execution
-running, result credit missing on a last word). It reaches every pipeline
+the accumulator registers, and of registered terms (replay, re-execution or
+retirement running). It reaches every pipeline
 register of all five lanes, the history, the fetch registers and both memory
 clock gates through clock-gate enables. The path is: accumulator flops, the
 map's 5:1 select, 32-bit compare, OR reduction, the OR with the registered
@@ -215,8 +215,11 @@ A pair's result register takes the accumulator in the first cycle after a
 vector's last step in which the pair agrees and runs no replay, so it never
 takes an unchecked value. When both pairs hold the vector's result, the
 partition sends them in one cycle (``res_valid``) and the top returns a credit
-when that partition's collector entry is freed. Two credits cover the 10-cycle
-round trip for vectors of 5 words and more.
+when that partition's collector entry is freed. A missing credit holds only the fetch
+of a vector's last word, never the lanes, because the results already in the
+lanes are what returns credits. The round trip from that fetch to the credit's
+return is 16 cycles, so two credits keep vectors of 8 words and more at full
+rate.
 
 Top
 ---

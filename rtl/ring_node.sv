@@ -37,6 +37,7 @@ module ring_node
   logic        header_ours;
   logic        frame_ours;
   logic        pass;
+  logic        response_start;
   logic [30:24] header_high;          // write and node
   logic [21:0] header_low;            // register address and zero field
   logic [31:0] write_data;
@@ -72,6 +73,7 @@ module ring_node
   // follows the header's decision.
   assign header_ours = in_valid & ~in_second & ~in_data[31] & (in_data[29:24] == RING_NODE_ID);
   assign pass = in_valid & (in_second ? ~frame_ours : ~header_ours);
+  assign response_start = (state == HEADER) & ~in_valid & ~ring_in_valid;
 
   assign address_known = (header_low[11:0] <= REG_INJECT1)
                        | ((header_low[11:0] >= REG_LANE_MAP) & (header_low[11:0] < REG_LANE_MAP + 12'(PARTITIONS)));
@@ -119,20 +121,15 @@ module ring_node
             state <= HEADER;
           end
         end
+        // The response starts only with two free cycles ahead, so a passed
+        // frame never cuts it. ring_in_valid is the look-ahead for the second.
         HEADER: begin
-          if (!pass) begin
+          if (response_start) begin
             state <= RESPONSE;
           end
         end
         default: begin
-          // A frame that cuts into the response wins, and the response is
-          // sent again from its header. A master with one access outstanding
-          // never causes this.
-          if (pass) begin
-            state <= HEADER;
-          end else begin
-            state <= IDLE;
-          end
+          state <= IDLE;
         end
       endcase
     end
@@ -161,14 +158,14 @@ module ring_node
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= pass | (state == HEADER) | (state == RESPONSE);
+      ring_out_valid <= pass | response_start | (state == RESPONSE);
     end
   end
 
   always_ff @(posedge ring_clk) begin
     if (pass) begin
       ring_out_data <= in_data;
-    end else if (state == HEADER) begin
+    end else if (response_start) begin
       ring_out_data <= {1'b1, header_high, status, header_low};
     end else begin
       ring_out_data <= reply;
