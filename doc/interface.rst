@@ -1,7 +1,7 @@
 Cuxhaven-MAC interface
 ======================
 
-Cuxhaven-MAC computes 16 checked INT8 dot products at once. An activation
+Cuxhaven-MAC computes 24 checked INT8 dot products at once. An activation
 vector of ``K`` words (eight signed INT8 values each) is streamed in, and for
 every output channel ``c`` the array returns
 
@@ -10,10 +10,11 @@ every output channel ``c`` the array returns
 where ``dot8(w, a)`` is the sum of the eight signed 8 x 8 products of the
 bytes of ``w`` and ``a`` (byte ``i`` is bits ``8i+7:8i``). Channel ``c`` is
 pair ``c mod LANE_PAIRS`` of partition ``c div LANE_PAIRS``. With
-``LANE_PAIRS`` = 2 there are 16 channels and the result word has 512 bits.
+``LANE_PAIRS`` = 3 there are 24 channels and the result word has 768 bits.
 
-Every figure below is for ``LANE_PAIRS`` = 2. The widths that follow it are
-written with the parameter.
+Every figure below is for ``LANE_PAIRS`` = 3, the value that the first
+synthesis chose (see the plan). The widths that follow it are written with the
+parameter ``LP``.
 
 Ports of ``mac_array``
 ----------------------
@@ -82,7 +83,7 @@ array then:
    arrives between vectors),
 2. waits until every partition has issued every activation word it holds,
    every replay has ended and every result has left the partition,
-3. raises ``wgt_ready`` and accepts exactly ``16 x L`` weight words,
+3. raises ``wgt_ready`` and accepts exactly ``24 x L`` weight words,
 4. lowers ``wgt_ready`` after the last one, waits until the last word is
    written into its bank, and raises ``act_ready`` again.
 
@@ -120,7 +121,7 @@ Throughput
 ~~~~~~~~~~
 
 With no fault and ``res_ready`` held high, the array accepts one activation
-word per cycle (128 checked MACs per cycle) for ``K`` of 8 or more. Each
+word per cycle (192 checked MACs per cycle) for ``K`` of 8 or more. Each
 partition holds at most two unsent results, and a result credit returns 16
 cycles after the fetch of the vector's last word that took it (6 cycles to the
 partition's result output and 10 through the collector and back). Once the
@@ -137,9 +138,9 @@ Faults
 Lanes and pairs
 ~~~~~~~~~~~~~~~
 
-Each partition has five physical lanes (0 to 4) and four logical slots. Slots
-0 and 1 form pair 0, slots 2 and 3 pair 1. The live map gives the physical lane
-of each slot. At reset slot ``i`` is lane ``i`` and lane 4 is the spare. The
+Each partition has seven physical lanes (0 to 6) and six logical slots. Slots
+``2p`` and ``2p+1`` form pair ``p``. The live map gives the physical lane of
+each slot. At reset slot ``i`` is lane ``i`` and lane 6 is the spare. The
 spare is, at any time, the one lane that the map leaves out.
 
 Both lanes of a pair compute the same channel, and their accumulators are
@@ -185,8 +186,8 @@ Timing of a replay
 The stall starts in the cycle in which the accumulators differ, so no new step
 enters the pair, the spare or the other pair after that cycle. From the
 mismatch to the next issue of a step takes at most 9 cycles for each pair,
-also when both pairs mismatch in the same cycle (pair 0 is replayed first,
-pair 1 one cycle later), and also after a retirement. The partition's fault
+also when several pairs mismatch in the same cycle (pair 0 is replayed first,
+the others one cycle apart in pair order), and also after a retirement. The partition's fault
 event register holds one event per pair, and a vote that would log while its
 pair's event is still unread waits, which is the only case that may exceed
 9 cycles.
@@ -231,7 +232,7 @@ The partition owns the live map. A write to ``LANE_MAP[p]`` is a request. The
 top passes it to partition ``p`` at once, without closing the stream, and the
 partition holds it until it is idle: no activation word buffered, no step in
 flight, no replay running, and between vectors. It is then applied if it names
-four distinct lanes of which none is retired. Otherwise it is dropped and the
+six distinct lanes of which none is retired. Otherwise it is dropped and the
 map is unchanged. A retirement while the request waits, or in the cycle in which
 it would apply, wins: the request is dropped. A newer request replaces a
 waiting one. An applied map clears every accumulator and checkpoint of the
@@ -299,7 +300,7 @@ Addr    Name           Access Reset    Fields
 0x002   IRQ_ENABLE     RW     0x1      0 uncorrectable, 1 any event, 2 lost event
 0x003   IRQ_STATUS     RW1C   0        0 uncorrectable (OR of UNCORRECTABLE, read
                                        only here), 1 any event, 2 lost event
-0x004   UNCORRECTABLE  RW1C   0        15:0 one bit per channel
+0x004   UNCORRECTABLE  RW1C   0        23:0 one bit per channel
 0x005   FAULT_STICKY   RW1C   0        7:0 one bit per partition, set by any event
 0x006   FAULT_LOST     RC     0        15:0 events lost to a full log, saturating.
                                        A read or any write clears it
@@ -312,8 +313,8 @@ Addr    Name           Access Reset    Fields
 0x009   INJECT0        RW     0        2:0 partition, 5:3 lane, 10:6 bit,
                                        12:11 mode, 20:13 word
 0x00A   INJECT1        RW     0        as INJECT0, for the second injector
-0x010+p LANE_MAP[p]    RW     0x688    11:0 live map, three bits per slot, slot 0
-                                       in 2:0. 20:16 retired lanes (read only)
+0x010+p LANE_MAP[p]    RW     0x2C688  17:0 live map, three bits per slot, slot 0
+                                       in 2:0. 30:24 retired lanes (read only)
 ======= ============== ====== ======== =============================================
 
 ``fault_irq`` is ``IRQ_STATUS AND IRQ_ENABLE`` reduced by OR, registered. The
@@ -348,8 +349,8 @@ Requests that meet
      - the retirement wins, the request is dropped
    * - map write naming a retired lane, or a lane twice
      - dropped, map unchanged
-   * - both pairs mismatch in one cycle
-     - pair 0 replays first and pair 1 one cycle later. Both votes use the spare's replay. If both votes retire a lane, pair 0's retirement takes the spare, and pair 1's lane is logged PERMANENT and stays in its slot
+   * - several pairs mismatch in one cycle
+     - pair 0 replays first and the others one cycle apart in pair order. Every vote uses the spare's replay. If several votes retire a lane, the lowest pair's retirement takes the spare, and the other pairs' lanes are logged PERMANENT and stay in their slots
    * - second outvote while the spare holds a slot
      - not possible: with the spare in a slot there is no vote
    * - events of several partitions in one cycle

@@ -4,8 +4,8 @@ Cuxhaven-MAC plan
 Cuxhaven-MAC is the checked INT8 dot-product array of the safety path. It runs
 at 1.067 GHz (0.937 ns) on ASAP7 and is built as eight copies of one hardened
 partition, ``lane_partition``, under a top level, ``mac_array``. Each partition
-computes two output channels, each on a pair of lanes that compare their
-accumulators in every cycle, and keeps a fifth lane as a hot spare that replays
+computes three output channels, each on a pair of lanes that compare their
+accumulators in every cycle, and keeps a seventh lane as a hot spare that replays
 a step when a pair disagrees. What is seen at the ports and registers is
 specified in the interface document (doc/interface.rst). This document gives
 the structure, the pipeline, the floorplan, the clock and power plans, and the
@@ -40,15 +40,15 @@ Units
 
    * - Unit
      - Function
-   * - ``lane`` x5
+   * - ``lane`` x7
      - issue, multiply, reduce and accumulate stages of one physical lane
    * - ``operand_crossbar``
      - picks each lane's weight and activation operands from the banks, the activation buffer or the operand history
-   * - ``pair_checker`` x2
+   * - ``pair_checker`` x3
      - compares the accumulators of the two lanes that the map gives a pair
    * - ``replay_control``
      - checkpoints, operand history, replays, votes, retirement, the live map and fault events
-   * - ``weight_bank`` x2
+   * - ``weight_bank`` x3
      - wrapper of ``fakeram_256x64``
    * - ``activation_buffer``
      - wrapper of ``fakeregfile_128x64``, a circular buffer
@@ -85,7 +85,7 @@ cfg_inj_bit         in    5
 cfg_inj_mode        in    2
 cfg_inj_word        in    8
 cfg_idle            out   1            idle, as defined for lane-map writes
-res_valid           out   1            both pairs' results of one vector (pulse)
+res_valid           out   1            every pair's result of one vector (pulse)
 res_data            out   32 x LP      pair 0 in bits 31:0
 res_credit          in    1            one collector entry freed (pulse)
 flt_valid           out   1            fault event held
@@ -140,10 +140,10 @@ moves with the pipeline.
 Stall
 ~~~~~
 
-``stall`` is the OR of both pairs' mismatch, computed in the same cycle from
+``stall`` is the OR of every pair's mismatch, computed in the same cycle from
 the accumulator registers, and of registered terms (replay, re-execution or
 retirement running). It reaches every pipeline
-register of all five lanes, the history, the fetch registers and both memory
+register of all seven lanes, the history, the fetch registers and every memory
 clock gates through clock-gate enables. The path is: accumulator flops, the
 map's 5:1 select, 32-bit compare, OR reduction, the OR with the registered
 terms, and the enable tree. We allow it the whole cycle less the gate's setup.
@@ -178,8 +178,8 @@ t+5     the pair agrees, so the stall falls, unless another term holds it
 t+6     the next step is in the I stage: 6 cycles from detection
 ======= ================================================================
 
-When both pairs mismatch in cycle ``t``, pair 1's replay enters the spare one
-cycle behind pair 0's and votes in ``t+5``. The checkpoint is added at the
+When several pairs mismatch in cycle ``t``, their replays enter the spare one
+cycle apart in pair order and vote in ``t+4``, ``t+5`` and ``t+6``. The checkpoint is added at the
 spare's A stage, selected by the tag, so the two replays do not wait for each
 other. A replay of a pair whose event register is still full waits to be
 issued.
@@ -206,14 +206,14 @@ history entries A (as a bubble when not fresh), R, M and I in cycles ``t+1`` to
 ``t+4``, with all their stages moving while the rest of the partition holds. In
 ``t+4`` the pair holds exactly the state it had, recomputed. Agreement logs
 TRANSIENT with lane 7. Disagreement logs UNCORRECTABLE and writes the lower
-slot's value into both. Both pairs may rewind at once.
+slot's value into both. Several pairs may rewind at once.
 
 Results and credits
 ~~~~~~~~~~~~~~~~~~~
 
 A pair's result register takes the accumulator in the first cycle after a
 vector's last step in which the pair agrees and runs no replay, so it never
-takes an unchecked value. When both pairs hold the vector's result, the
+takes an unchecked value. When every pair holds the vector's result, the
 partition sends them in one cycle (``res_valid``) and the top returns a credit
 when that partition's collector entry is freed. A missing credit holds only the fetch
 of a vector's last word, never the lanes, because the results already in the
@@ -251,6 +251,29 @@ spine (at the west end and at the centre), so the farthest partition pin is
 about 230 um from the last register. Results run the other way to the
 collector, with one register stage at the centre.
 
+Sizing
+------
+
+The requirements plan about 25,000 cells for the partition and accept 1 to 3
+lane pairs. We synthesized the partition at every value, at 0.937 ns with the
+slow corner's libraries (runs/synth-lane-pairs.rst):
+
+============ ======== ========= =============
+LANE_PAIRS   Cells    Flops     Area (um2)
+============ ======== ========= =============
+1            10,327   1,951     2,449
+2            17,900   3,019     4,217
+3            27,194   4,087     6,151
+============ ======== ========= =============
+
+Three pairs come nearest 25,000, so ``LANE_PAIRS`` is 3: 24 channels, 192
+checked MACs per cycle and a 768-bit result word. The partition then holds
+three banks and seven lanes. Its macros take 2,388 um2 (three 16.72 x 42 um
+banks and one 8.36 x 33.6 um buffer), so at 54% the core is about
+(6,151 + 2,388) / 0.54 = 15,800 um2, about 126 um square. Four partitions in a
+row with three 12 um channels and strips of about 15 um for the loaders and the
+collector give a top of about 570 x 275 um (2.1:1).
+
 Floorplan
 ---------
 
@@ -258,17 +281,17 @@ Partition
 ~~~~~~~~~
 
 The partition is near square, sized at 54% utilization of cells and macros
-over the core. The first synthesis sets the cell area, and this section
-records the outline that it gives. The macros stand unrotated on the edge away
-from the spine, with their long side perpendicular to it, so that their pins
-(M4, on the left edge of the macro) face the partition's centre. Bank 0 stands
-mirrored (MY) in one corner, the activation buffer in the middle (R0) and
-bank 1 in the other corner (R0). They take about 42 um of the edge. Pair 0 lies
-under bank 0, pair 1 under bank 1 and the spare in the middle, next to the
-checkers and the replay control. Pins are on M5 along the spine edge: inputs
-toward the west end, results toward the east end, clock in the centre. The
-partition routes on M1 to M5. Its grid ends on M5 straps, which are its supply
-pins.
+over the core. The first synthesis sets the cell area (see Sizing). The macros
+stand unrotated on the north edge, away from the spine, with their long side
+perpendicular to it, so that their pins (M4, on the left edge of each macro)
+face into the partition. Bank 0 stands mirrored (MY) in the west corner, bank 2
+in the east corner (R0), and bank 1 and the activation buffer (R0) between
+them, about 59 um of the edge in all. Each pair's lanes lie under its bank, and
+the spare, the checkers and the replay control lie in the middle, where the
+spare can reach every pair. Pins are on M5 along the south (spine) edge:
+inputs toward the west end, results toward the east end, clock in the centre.
+The partition routes on M1 to M5. Its grid ends on M5 straps, which are its
+supply pins.
 
 Top
 ~~~

@@ -432,7 +432,7 @@ module register_file
       default: begin
         if (map_hit) begin
           read_value[MAP_BITS-1:0] = map_live[map_index];
-          read_value[16 +: LANES] = map_retired[map_index];
+          read_value[24 +: LANES] = map_retired[map_index];
         end
       end
     endcase
