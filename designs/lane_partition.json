@@ -29,6 +29,7 @@
     "files": [
       "rtl/sync_cell.sv",
       "rtl/reset_sync.sv",
+      "rtl/spine_register.sv",
       "rtl/act_loader.sv",
       "rtl/weight_loader.sv",
       "rtl/result_collector.sv",
@@ -44,7 +45,16 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=short",
+      "+test=transient",
+      "+test=permanent",
+      "+test=log",
+      "+test=regs",
+      "+test=resets",
+      "+test=random1 +seed=1",
+      "+test=random2 +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -56,7 +56,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=short",
+      "+test=transient",
+      "+test=permanent",
+      "+test=log",
+      "+test=regs",
+      "+test=resets",
+      "+test=random1 +seed=1",
+      "+test=random2 +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -81,7 +81,7 @@ array then:
 1. keeps ``act_ready`` for the rest of the current vector and lowers it in
    the cycle after the vector's last word is accepted (at once if the write
    arrives between vectors),
-2. waits until every partition has issued every activation word it holds,
+2. waits until every partition has dispatched every activation word it holds,
    every replay has ended and every result has left the partition,
 3. raises ``wgt_ready`` and accepts exactly ``24 x L`` weight words,
 4. lowers ``wgt_ready`` after the last one, waits until the last word is
@@ -185,7 +185,7 @@ Timing of a replay
 
 The stall starts in the cycle in which the accumulators differ, so no new step
 enters the pair, the spare or the other pair after that cycle. From the
-mismatch to the next issue of a step takes at most 9 cycles for each pair,
+mismatch to the next dispatch of a step takes at most 9 cycles for each pair,
 also when several pairs mismatch in the same cycle (pair 0 is replayed first,
 the others one cycle apart in pair order), and also after a retirement. The partition's fault
 event register holds one event per pair, and a vote that would log while its

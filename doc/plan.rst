@@ -41,7 +41,7 @@ Units
    * - Unit
      - Function
    * - ``lane`` x7
-     - issue, multiply, reduce and accumulate stages of one physical lane
+     - dispatch, multiply, reduce and accumulate stages of one physical lane
    * - ``operand_crossbar``
      - picks each lane's weight and activation operands from the banks, the activation buffer or the operand history
    * - ``pair_checker`` x3
@@ -123,7 +123,7 @@ Stage Work
 F     fetch: read the activation buffer at the read pointer and both banks
       at word index ``k``. Taken when a word is buffered, the partition is
       not stalled and, for a vector's last word, a result credit is held
-I     issue: the crossbar steers the memory outputs into the lanes' issue
+D     dispatch: the crossbar steers the memory outputs into the lanes' dispatch
       registers
 M     multiply: eight signed 8 x 8 products per lane
 R     reduce: the eight products summed to 19 bits
@@ -131,9 +131,9 @@ A     accumulate: ``acc = (first ? 0 : base) + sum``, wrapping at 32 bits
 ===== ===================================================================
 
 Both memories are read through clock gates whose enable is the fetch, so a
-stall or an idle cycle keeps their outputs. The I stage loads only valid steps,
+stall or an idle cycle keeps their outputs. The D stage loads only valid steps,
 so unknown memory contents never reach a lane. The history in
-``replay_control`` keeps, for each of the stages I, M, R and A, the step's
+``replay_control`` keeps, for each of the stages D, M, R and A, the step's
 activation word, both weight words and its flags (valid, first, last), and
 moves with the pipeline.
 
@@ -166,7 +166,7 @@ Cycle ``t`` is the first cycle in which pair ``p``'s accumulators differ.
 ======= ================================================================
 Cycle   Action
 ======= ================================================================
-t       stall high. The spare's issue register loads the A entry of the
+t       stall high. The spare's dispatch register loads the A entry of the
         history for pair ``p`` (zero operands when not fresh), tagged
         ``p``, with its first flag
 t+1..3  the spare runs M, R and A for the replay, the rest holds
@@ -175,23 +175,23 @@ t+4     the spare's accumulator holds ``(first ? 0 : ckpt[p]) + sum``. The
         outvoted lane at the end of the cycle, logs the event and counts the
         outvote
 t+5     the pair agrees, so the stall falls, unless another term holds it
-t+6     the next step is in the I stage: 6 cycles from detection
+t+6     the next step is in the D stage: 6 cycles from detection
 ======= ================================================================
 
 When several pairs mismatch in cycle ``t``, their replays enter the spare one
 cycle apart in pair order and vote in ``t+4``, ``t+5`` and ``t+6``. The checkpoint is added at the
 spare's A stage, selected by the tag, so the two replays do not wait for each
 other. A replay of a pair whose event register is still full waits to be
-issued.
+dispatched.
 
 Retirement
 ~~~~~~~~~~
 
 A second outvote retires the lane: the slot takes the spare in the map, and
-the spare's accumulator takes the majority value. The spare's I, M and R stages
-must then hold the steps that the retired lane held, so they are reissued from
-the history entries I, M and R over three cycles, with the A stage held. The
-stall falls after that, and the next issue comes 9 cycles after detection. If
+the spare's accumulator takes the majority value. The spare's D, M and R stages
+must then hold the steps that the retired lane held, so they are redispatched from
+the history entries D, M and R over three cycles, with the A stage held. The
+stall falls after that, and the next dispatch comes 9 cycles after detection. If
 pair 1's replay is still in the spare, pair 0's retirement waits for pair 1's
 vote to read the spare's accumulator first, which still fits in 9 cycles for
 both. A second retirement in the same window finds no spare: the lane is
@@ -201,8 +201,8 @@ Re-execution on the pair
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 With no free spare, the mismatching pair rewinds: both accumulators take
-``ckpt[p]`` at the end of cycle ``t`` and the pair's two lanes reissue the
-history entries A (as a bubble when not fresh), R, M and I in cycles ``t+1`` to
+``ckpt[p]`` at the end of cycle ``t`` and the pair's two lanes redispatch the
+history entries A (as a bubble when not fresh), R, M and D in cycles ``t+1`` to
 ``t+4``, with all their stages moving while the rest of the partition holds. In
 ``t+4`` the pair holds exactly the state it had, recomputed. Agreement logs
 TRANSIENT with lane 7. Disagreement logs UNCORRECTABLE and writes the lower
@@ -268,11 +268,12 @@ LANE_PAIRS   Cells    Flops     Area (um2)
 
 Three pairs come nearest 25,000, so ``LANE_PAIRS`` is 3: 24 channels, 192
 checked MACs per cycle and a 768-bit result word. The partition then holds
-three banks and seven lanes. Its macros take 2,388 um2 (three 16.72 x 42 um
-banks and one 8.36 x 33.6 um buffer), so at 54% the core is about
-(6,151 + 2,388) / 0.54 = 15,800 um2, about 126 um square. Four partitions in a
-row with three 12 um channels and strips of about 15 um for the loaders and the
-collector give a top of about 570 x 275 um (2.1:1).
+three banks and seven lanes. The synthesized area (6,151 um2) already counts
+the macros (2,388 um2: three 16.72 x 42 um banks and one 8.36 x 33.6 um
+buffer), so at 54% the core is about 6,151 / 0.54 = 11,400 um2, about 110 um
+square. Four partitions in a row with three 12 um channels and strips of about
+15 um for the loaders and the collector give a top of about 510 x 245 um
+(2.1:1).
 
 Floorplan
 ---------
@@ -318,7 +319,7 @@ against 595 ps. Skew target 100 ps flat, 50 ps inside a partition.
 Power
 -----
 
-The drop limit of 3% per rail is shared as 2% at the top and 1% in the
+The drop limit of 3% per rail is split as 2% at the top and 1% in the
 partition. Each SRAM counts 2.5 mW. SLVT cells are at most 35% at each level
 and overall.
 

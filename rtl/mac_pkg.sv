@@ -1,4 +1,4 @@
-// Sizes, codes and register addresses shared by every unit of the array.
+// Sizes, codes and register addresses used by every unit of the array.
 package mac_pkg;
 
   // SIZING

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone,
+by working concrete cases through it. Rows R1 to R15 are that review's
+findings. Rows R16 onward are faults we found while writing the specification
+and the RTL. Each row names the failing case, its severity, the fix, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs
+(``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Replay checkpoint wrong for the first word of a vector. With back-to-back
+       vectors of K = 4 the spare adds the previous vector's sum, so a transient
+       in lane A gives no majority, and an upset of A's clear bit makes A win
+       over the healthy B.
+     - serious
+     - The history keeps "first word" and ``fresh``. The spare starts from zero
+       on a first word and the checkpoint alone is the third value when nothing
+       has accumulated.
+     - @R1
+   * - R2
+     - A mismatch on a vector's last word sends the bad value. With K = 1 the
+       result register takes the sum one cycle after the compare while the log
+       says corrected.
+     - serious
+     - Result registers take the accumulator only in a cycle in which the pair
+       agrees and runs no replay.
+     - @R2
+   * - R3
+     - No majority restarts a replay on every later step. With K = 256 and no
+       majority at word 10 there are 245 replays and the rate falls to about 13
+       MACs per cycle.
+     - serious
+     - An uncorrectable step loads one value into both lanes, moves the
+       checkpoint, logs once and sets the channel's sticky bit.
+     - @R3
+   * - R4
+     - The lane map has two writers. A ring write after a retirement restores the
+       retired lane, a map with lane 4 twice votes it twice, and a write
+       mid-vector moves a slot onto another partial sum.
+     - serious
+     - The partition owns the map. Requests wait until the partition is idle,
+       are applied only with four distinct lanes none of them retired, and a
+       retirement wins. The register reads back the live map.
+     - @R4
+   * - R5
+     - A ring access raised just before ``rst_n`` is carried out after the
+       reset, on fresh logic.
+     - serious
+     - Four-phase handshake. ``rst_n`` is synchronized into ``ring_clk`` and
+       the node answers with status 1 while the main domain is in reset. After
+       a reset the ``clk`` side waits to see the request low.
+     - @R5
+   * - R6
+     - Result back-pressure never reaches the lanes. With ``res_ready`` low for
+       20 cycles a result is overwritten.
+     - serious
+     - Registered credit stall on a vector's last word, two collector entries
+       per partition, and the lower rate for short vectors stated.
+     - @R6
+   * - R7
+     - A weight write meets a bank that the lanes read every cycle, and a write
+       during a replay stall is lost behind the clock gate.
+     - serious
+     - Separate phases. ``wgt_ready`` rises only when the array is idle, and
+       bank writes bypass the stall gate.
+     - @R7
+   * - R8
+     - The crossing needs about 6 ring cycles an access and can't take
+       back-to-back frames from a ring without ready.
+     - serious
+     - One access outstanding at the master, fixed pass-through latency, and
+       the response time stated.
+     - @R8
+   * - R9
+     - The ECO's setup reserve is too small: the flop ban costs about 20 ps and
+       the capacitance about 21 ps, against 15 ps reserved.
+     - serious
+     - The closed design keeps 25 ps at SS on every path, and the ECO repairs
+       timing by sizing and buffering.
+     - Sign-off of each level before and after the ECO.
+   * - R10
+     - The clock reserve ignores the 5% late derate (603 ps after the ECO).
+     - serious
+     - LVT trunk and H-tree on M6 and M7, 540 ps insertion before the derate.
+     - Flat insertion script on the routed levels, before and after the ECO.
+   * - R11
+     - Both pairs mismatch in one cycle and a serial replay takes about 14
+       cycles.
+     - serious
+     - The checkpoint is added at the spare's A stage, so the two replays
+       dispatch one cycle apart.
+     - RTL assertion on detection to next dispatch, and @R11
+   * - R12
+     - ``LANE_PAIRS`` = 3 does not fit the result word or a one-bit bank
+       select.
+     - minor
+     - Result word of 256 x ``LANE_PAIRS`` bits and a two-bit bank select.
+     - Synthesis at ``LANE_PAIRS`` = 1 and 3, recorded in the runs.
+   * - R13
+     - Fault events from several partitions in one cycle are lost.
+     - minor
+     - Event registers held until taken, sticky bits and a lost-event count.
+     - @R13
+   * - R14
+     - ``act_ready`` is still high at the first edge after ``rst_n`` falls, so a
+       word is accepted and dropped.
+     - minor
+     - The ready outputs fall with the asynchronous assertion of the reset.
+     - @R14
+   * - R15
+     - Macros rotated to face the spine need 117.6 um of a 97 um edge.
+     - minor
+     - Unrotated macros: bank 0 MY, buffer R0, bank 1 R0, about 42 um.
+     - Floorplan check in CI.
+   * - R16
+     - With lane-map writes behind the stream's drain, a map request could
+       never meet a retirement, and software could not change the map while a
+       source streams.
+     - minor
+     - The top passes map requests at once. The partition holds a request
+       until it is idle, and any retirement before then drops it.
+     - @R4
+   * - R17
+     - The kit's memory models OR a write into the old word and give unknown
+       data after an edge without a read, so a second weight load gives wrong
+       weights in simulation and unknowns reach the lanes.
+     - serious
+     - Own models with a plain write, and memory clocks gated by the access, so
+       an idle memory keeps its output.
+     - @R7
+   * - R18
+     - With the spare in a slot, re-executing a step in place loses the three
+       later steps that the pair's pipeline holds.
+     - serious
+     - The pair rewinds to its checkpoint and redispatches the four history entries
+       while the rest of the partition holds.
+     - @PERM
+   * - R19
+     - On retirement the spare's pipeline does not hold the retired lane's
+       steps in flight, so the next three steps are lost.
+     - serious
+     - The history's D, M and R entries are redispatched into the spare with its A
+       stage held.
+     - @PERM
+   * - R20
+     - A pair that agrees during the other pair's stall moves its checkpoint.
+       A later replay of its last step would then add that step twice.
+     - serious
+     - ``fresh`` is cleared whenever the checkpoint moves, and the checkpoint
+       alone is then the third value.
+     - @R11

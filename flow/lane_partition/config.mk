@@ -1,0 +1,37 @@
+export DESIGN_NAME = lane_partition
+export MACRO_NAMES = fakeram_256x64 fakeregfile_128x64
+
+# SYNTHESIS
+export VT_FLAVORS = L R SL
+export SLVT_MAX_PCT = 35
+
+# FLOORPLAN
+export CORE_UTILIZATION = 54
+export CORE_UTILIZATION_TOLERANCE = 2
+export CORE_MARGIN = 1.08
+export MACRO_EDGE = top
+export MACRO_HALO = 3
+# Each memory as master/name pattern/orientation/place, the place being the west or east corner or the
+# macro's centre as a share of the core's width. Bank 1 and its pair lie left of the middle, so the spare
+# and the replay control in the middle sit between bank 1 and the activation buffer.
+export MACRO_PLACEMENT = fakeram_256x64/bank\D*0/MY/west fakeram_256x64/bank\D*1/R0/0.40 fakeregfile_128x64/./R0/0.62 fakeram_256x64/bank\D*2/R0/east
+export PIN_EDGE = bottom
+export PIN_LAYER = M5
+export TAP_DISTANCE = 25
+
+# POWER GRID
+export PDN_STRAP_PITCH = 5.4
+
+# ROUTING
+# M1 carries the rails and cell pins only, so signal routing starts on M2.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# SCAN
+export SCAN_CHAINS = 4
+# The plan asks for about 1,000 flops a chain. Three lane pairs give 4,087 flops, 1,022 a chain,
+# and the plan keeps four chains a partition, so the bound allows that 2% over.
+export SCAN_CHAIN_MAX_FLOPS = 1050
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,334 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MY90": "FE", "MX90": "FW"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_text(path):
+    if not path.is_file():
+        raise CheckError(f"{path}: no such file")
+    return path.read_text()
+
+
+# SETTINGS
+
+def read_settings(path):
+    settings = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        stripped = line.strip()
+        if not stripped or stripped.startswith("#"):
+            continue
+        match = re.fullmatch(r"export\s+([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)", stripped)
+        if not match:
+            raise CheckError(f"{path}:{number}: line not understood: {stripped}")
+        settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def setting(settings, name, kind=str):
+    if name not in settings:
+        raise CheckError(f"settings: {name} is not set")
+    try:
+        return kind(settings[name])
+    except ValueError:
+        raise CheckError(f"settings: {name} = {settings[name]} is not a {kind.__name__}")
+
+
+# LEF
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = read_text(path)
+        for macro in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            name, body = macro.groups()
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+(\w+)(?:\s+(\w+))?\s*;", body, re.M)
+            if not size or not kind:
+                raise CheckError(f"{path}: macro {name} lacks SIZE or CLASS")
+            sizes[name] = (float(size.group(1)), float(size.group(2)), kind.group(1), kind.group(2) or "")
+    return sizes
+
+
+# DEF
+
+def statements(lines, start, path):
+    text = []
+    for number in range(start, len(lines)):
+        line = lines[number].strip()
+        if line.startswith("END "):
+            return number, " ".join(text)
+        text.append(line)
+    raise CheckError(f"{path}: section from line {start} is not closed")
+
+
+def read_def(path):
+    lines = read_text(path).splitlines()
+    design = {"components": {}, "pins": {}, "rows": [], "units": None, "die": None}
+    skipped = {"NETS", "SPECIALNETS", "VIAS", "BLOCKAGES", "GCELLGRID", "NONDEFAULTRULES", "REGIONS", "GROUPS",
+               "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS"}
+    header = re.compile(r"(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|TECHNOLOGY)\s.*;")
+    number = 0
+    while number < len(lines):
+        line = lines[number].strip()
+        number += 1
+        if not line or line.startswith("#") or header.fullmatch(line):
+            continue
+        if match := re.fullmatch(r"UNITS DISTANCE MICRONS (\d+) ;", line):
+            design["units"] = int(match.group(1))
+        elif match := re.fullmatch(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line):
+            design["die"] = tuple(int(value) for value in match.groups())
+        elif match := re.fullmatch(r"ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", line):
+            x, y, columns, rows, step_x, step_y = (int(value) for value in match.groups())
+            design["rows"].append((x, y, x + columns * step_x, y + max(rows - 1, 0) * step_y))
+        elif line.startswith("TRACKS "):
+            continue
+        elif match := re.fullmatch(r"COMPONENTS (\d+) ;", line):
+            end, body = statements(lines, number, path)
+            read_components(body, design, path)
+            if len(design["components"]) != int(match.group(1)):
+                raise CheckError(f"{path}: {len(design['components'])} components read, {match.group(1)} declared")
+            number = end + 1
+        elif match := re.fullmatch(r"PINS (\d+) ;", line):
+            end, body = statements(lines, number, path)
+            read_pins(body, design, path)
+            if len(design["pins"]) != int(match.group(1)):
+                raise CheckError(f"{path}: {len(design['pins'])} pins read, {match.group(1)} declared")
+            number = end + 1
+        elif (match := re.fullmatch(r"(\w+)(?: \d+)? ;", line)) and match.group(1) in skipped:
+            number = statements(lines, number, path)[0] + 1
+        elif line == "END DESIGN":
+            break
+        else:
+            raise CheckError(f"{path}:{number}: line not understood: {line[:80]}")
+    if design["units"] is None or design["die"] is None:
+        raise CheckError(f"{path}: no UNITS or DIEAREA")
+    return design
+
+
+def read_components(body, design, path):
+    for entry in filter(None, (part.strip() for part in body.split(";"))):
+        match = re.fullmatch(r"- (\S+) (\S+)(.*)", entry)
+        if not match:
+            raise CheckError(f"{path}: component not understood: {entry[:80]}")
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+        rest_words = re.sub(r"\+ (PLACED|FIXED|FIRM|COVER) \( -?\d+ -?\d+ \) \w+|\+ SOURCE \w+|\+ UNPLACED", "", rest).strip()
+        if rest_words:
+            raise CheckError(f"{path}: component {name} has words not understood: {rest_words[:60]}")
+        design["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+
+def read_pins(body, design, path):
+    for entry in filter(None, (part.strip() for part in body.split(";"))):
+        match = re.fullmatch(r"- (\S+) (.*)", entry)
+        if not match:
+            raise CheckError(f"{path}: pin not understood: {entry[:80]}")
+        name, rest = match.groups()
+        pin = {"direction": None, "use": "SIGNAL", "shapes": [], "place": None}
+        tokens = re.findall(r"\+ (NET \S+|SPECIAL|DIRECTION \w+|USE \w+|PORT|LAYER \w+ \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)|(?:PLACED|FIXED|COVER) \( -?\d+ -?\d+ \) \w+)", rest)
+        if re.sub(r"\s+", " ", " ".join("+ " + token for token in tokens)) != re.sub(r"\s+", " ", rest.strip()):
+            raise CheckError(f"{path}: pin {name} has words not understood: {rest[:80]}")
+        for token in tokens:
+            words = token.replace("(", " ").replace(")", " ").split()
+            if words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif words[0] == "USE":
+                pin["use"] = words[1]
+            elif words[0] == "LAYER":
+                pin["shapes"].append((words[1], *(int(value) for value in words[2:6])))
+            elif words[0] in ("PLACED", "FIXED", "COVER"):
+                pin["place"] = (int(words[1]), int(words[2]), words[3])
+        design["pins"][name] = pin
+
+
+def transform(shape, place):
+    layer, x1, y1, x2, y2 = shape
+    x, y, orient = place
+    corners = {"N": lambda a, b: (a, b), "S": lambda a, b: (-a, -b), "E": lambda a, b: (b, -a),
+               "W": lambda a, b: (-b, a), "FN": lambda a, b: (-a, b), "FS": lambda a, b: (a, -b),
+               "FE": lambda a, b: (b, a), "FW": lambda a, b: (-b, -a)}
+    if orient not in corners:
+        raise CheckError(f"pin orientation {orient} not understood")
+    points = [corners[orient](a, b) for a, b in ((x1, y1), (x2, y2))]
+    return layer, x + min(p[0] for p in points), y + min(p[1] for p in points), x + max(p[0] for p in points), y + max(p[1] for p in points)
+
+
+# CHECKS
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", type=Path, required=True)
+    parser.add_argument("--floorplan", type=Path, required=True)
+    parser.add_argument("--placed", type=Path, required=True)
+    parser.add_argument("--lef", type=Path, nargs="+", required=True)
+    args = parser.parse_args()
+
+    failures = []
+
+    def check(condition, text):
+        print(("PASS  " if condition else "FAIL  ") + text)
+        if not condition:
+            failures.append(text)
+
+    settings = read_settings(args.config)
+    sizes = read_lef_sizes(args.lef)
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+
+    # UTILIZATION AT THE FLOORPLAN
+    units = floorplan["units"]
+    margin = round(setting(settings, "CORE_MARGIN", float) * units)
+    die = floorplan["die"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    check(bool(floorplan["rows"]) and all(row[0] >= core[0] and row[1] >= core[1] and row[2] <= core[2] and row[3] <= core[3] for row in floorplan["rows"]),
+          f"rows lie inside the core of {(core[2] - core[0]) / units:.2f} x {(core[3] - core[1]) / units:.2f} um")
+    used = 0.0
+    for name, component in floorplan["components"].items():
+        if component["master"] not in sizes:
+            raise CheckError(f"{args.floorplan}: {name} has master {component['master']}, which no LEF defines")
+        width, height, kind, _ = sizes[component["master"]]
+        if kind in ("CORE", "BLOCK"):
+            used += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+    utilization = 100.0 * used / core_area
+    target = setting(settings, "CORE_UTILIZATION", float)
+    tolerance = setting(settings, "CORE_UTILIZATION_TOLERANCE", float)
+    check(abs(utilization - target) <= tolerance, f"utilization at the floorplan {utilization:.1f}% (cells, taps and macros over the core), {target:g} +/- {tolerance:g}")
+    aspect = (core[3] - core[1]) / (core[2] - core[0])
+    check(0.9 <= aspect <= 1.1, f"core aspect {aspect:.3f}, near square")
+
+    # MACROS
+    units = placed["units"]
+    die = placed["die"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    halo = round(setting(settings, "MACRO_HALO", float) * units)
+    macros = {name: component for name, component in placed["components"].items()
+              if sizes.get(component["master"], (0, 0, ""))[2] == "BLOCK"}
+    boxes = {}
+    for name, component in macros.items():
+        width, height, _, _ = sizes[component["master"]]
+        if component["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        boxes[name] = (component["x"], component["y"], component["x"] + round(width * units), component["y"] + round(height * units))
+        check(component["status"] in ("FIXED", "FIRM"), f"macro {name} is fixed")
+    edge = setting(settings, "MACRO_EDGE")
+    for name, box in boxes.items():
+        inside = box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
+        gap = {"top": core[3] - box[3], "bottom": box[1] - core[1], "left": box[0] - core[0], "right": core[2] - box[2]}[edge]
+        check(inside and 0 <= gap <= 0.1 * units, f"macro {name} inside the core at its {edge} edge ({gap / units:.3f} um off)")
+    placements = setting(settings, "MACRO_PLACEMENT").split()
+    if not placements:
+        raise CheckError("settings: MACRO_PLACEMENT is empty")
+    claimed = set()
+    for placement in placements:
+        fields = placement.split("/")
+        if len(fields) != 4 or fields[2] not in ORIENTATIONS:
+            raise CheckError(f"settings: MACRO_PLACEMENT entry {placement} is not master/pattern/orientation/position")
+        master, pattern, orientation, position = fields
+        found = [name for name, component in macros.items()
+                 if component["master"] == master and re.search(pattern, name.replace("\\", "")) and name not in claimed]
+        check(len(found) == 1, f"one macro for {placement} ({', '.join(found) or 'none'})")
+        if len(found) != 1:
+            continue
+        claimed.add(found[0])
+        component = macros[found[0]]
+        check(component["orient"] == ORIENTATIONS[orientation], f"macro {found[0]} orientation {component['orient']}, {orientation} ({ORIENTATIONS[orientation]}) wanted")
+        box = boxes[found[0]]
+        if position == "west":
+            offset = box[0] - core[0]
+        elif position == "east":
+            offset = core[2] - box[2]
+        else:
+            try:
+                offset = (box[0] + box[2]) / 2 - (core[0] + float(position) * (core[2] - core[0]))
+            except ValueError:
+                raise CheckError(f"settings: MACRO_PLACEMENT place {position} is neither west, east nor a share")
+        check(abs(offset) <= 0.5 * units, f"macro {found[0]} at {position} ({offset / units:.3f} um off)")
+    check(claimed == set(macros), f"every macro has its place in the settings ({len(macros)} macros)")
+    crowded = []
+    for name, component in placed["components"].items():
+        width, height, kind, _ = sizes.get(component["master"], (0, 0, "", ""))
+        if kind != "CORE" or component["x"] is None:
+            continue
+        cell = (component["x"], component["y"], component["x"] + round(width * units), component["y"] + round(height * units))
+        for box in boxes.values():
+            if cell[0] < box[2] + halo - 1 and cell[2] > box[0] - halo + 1 and cell[1] < box[3] + halo - 1 and cell[3] > box[1] - halo + 1:
+                crowded.append(name)
+    check(not crowded, f"no cell within the {halo / units:g} um halo of a macro ({len(crowded)} found{': ' + ', '.join(crowded[:3]) if crowded else ''})")
+    unplaced = [name for name, component in placed["components"].items() if component["status"] == "UNPLACED"]
+    check(not unplaced, f"every component is placed ({len(unplaced)} unplaced)")
+
+    # PINS
+    layer = setting(settings, "PIN_LAYER")
+    pin_edge = setting(settings, "PIN_EDGE")
+    width = die[2] - die[0]
+    misplaced = []
+    sides = {"INPUT": [], "OUTPUT": []}
+    clock_x = None
+    for name, pin in placed["pins"].items():
+        if pin["place"] is None or not pin["shapes"]:
+            misplaced.append(f"{name} (unplaced)")
+            continue
+        shapes = [transform(shape, pin["place"]) for shape in pin["shapes"]]
+        if any(shape[0] != layer for shape in shapes):
+            misplaced.append(f"{name} (layer)")
+            continue
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        _, x1, y1, x2, y2 = shapes[0]
+        touching = {"bottom": y1 <= die[1], "top": y2 >= die[3], "left": x1 <= die[0], "right": x2 >= die[2]}[pin_edge]
+        if not touching:
+            misplaced.append(f"{name} (edge)")
+        centre = (x1 + x2) / 2 - die[0]
+        if name == "clk":
+            clock_x = centre
+        elif pin["direction"] in sides:
+            sides[pin["direction"]].append(centre)
+    check(not misplaced, f"every pin on {layer} at the {pin_edge} edge, supply straps on {layer} ({len(misplaced)} not{': ' + ', '.join(misplaced[:3]) if misplaced else ''})")
+    check(bool(sides["INPUT"]) and bool(sides["OUTPUT"]) and max(sides["INPUT"]) < min(sides["OUTPUT"]),
+          "inputs lie toward the west end and outputs toward the east end")
+    check(clock_x is not None and abs(clock_x - width / 2) <= 0.05 * width, "clk near the centre of the edge")
+
+    # ROUTING LAYERS
+    low = setting(settings, "MIN_ROUTING_LAYER")
+    high = setting(settings, "MAX_ROUTING_LAYER")
+    check(low in LAYER_ORDER and high == "M5" and LAYER_ORDER.index(low) <= LAYER_ORDER.index(high),
+          f"routing on {low} to {high}, within M1 to M5")
+
+    # SCAN
+    flops = [component["master"] for component in placed["components"].values() if re.match(r"(DFF|SDF|DHL|DLL)", component["master"])]
+    plain = [master for master in flops if not master.startswith("SDF")]
+    check(bool(flops) and not plain, f"every flop is a scan flop ({len(flops)} flops, {len(plain)} without scan)")
+    chains = setting(settings, "SCAN_CHAINS", int)
+    largest = setting(settings, "SCAN_CHAIN_MAX_FLOPS", int)
+    check(chains > 0 and math.ceil(len(flops) / chains) <= largest, f"{math.ceil(len(flops) / max(chains, 1))} flops a chain in {chains} chains, at most {largest}")
+
+    if failures:
+        print(f"check_floorplan: FAIL ({len(failures)} of the checks)")
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"check_floorplan: FAIL: {error}")
+        sys.exit(1)
