@@ -298,8 +298,8 @@ Top
 ~~~
 
 The top is about 2:1, with the partitions in two rows of four. The north row
-stands mirrored (MX) so that its spine edge faces south, and the south row in
-R0. Channels between partitions and the spine are at most 12 um wide. Loads
+stands in R0, so that its pin edge (south) faces the spine, and the south row
+is mirrored (MX), so that its pin edge faces north. Channels between partitions and the spine are at most 12 um wide. Loads
 enter on the west edge, results leave on the east edge, the ring and the
 interrupt are on the south edge, and the clock and test pins on the north
 edge. The top routes signals on M1 to M7 and uses M8 and M9 for power alone.
