@@ -8,6 +8,7 @@ export VIEWS := build/views
 export LEVEL
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/$(LEVEL)/config.mk
 
 # PLATFORM
@@ -97,8 +98,12 @@ equiv_scan: $(BUILD)/2_floorplan.odb
 check_floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def --lef $(TECH_LEF) $(ADDITIONAL_LEFS) $(SC_LEF)
 
+equiv_rtl: $(BUILD)/3_place.odb
+	$(EQUIV_RTL_CMD)
+
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_place.def --out $(BUILD)/early
 
 clean_level:
 	rm -rf $(BUILD)
+include ci.mk

@@ -31,3 +31,4 @@ estimate_parasitics -placement
 report_stage 3_place
 write_db $build/3_place.odb
 write_def $build/3_place.def
+write_verilog $build/3_place.v
