@@ -1,0 +1,40 @@
+Runs
+====
+
+One line a run that decided something. Timing is setup at SS and hold at FF,
+with the sign-off derates and uncertainty. Records of the runs are beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth-lane-pairs
+     - lane_partition
+     - 8278221
+     - synthesis, LANE_PAIRS 1 to 3
+     - -52 / -61 / -60
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,449 / 4,217 / 6,151
+   * - partition-place-1
+     - lane_partition
+     - bef3e76
+     - placement
+     - +45.0
+     - 0
+     - -7.2
+     - \-
+     - \-
+     - 4,279 cells, 6,723 with macros
