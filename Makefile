@@ -9,6 +9,7 @@ export LEVEL
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/checks.mk
 include flow/$(LEVEL)/config.mk
 
 # PLATFORM

@@ -5,7 +5,7 @@ CI_OUT = build/ci
 
 .PHONY: ci ci_function ci_partition ci_top
 
-ci: ci_function ci_partition ci_top
+ci: ci_function xprop ci_partition ci_top
 
 ci_function:
 	python3 model/gen_cases.py --check
@@ -17,3 +17,7 @@ ci_partition:
 
 ci_top:
 	$(MAKE) LEVEL=mac_array synth early
+
+.PHONY: xprop
+xprop:
+	$(XPROP_CMD)
