@@ -1,0 +1,122 @@
+# OWN CHECKS
+# Flat timing, clock insertion, Vt mix, IR drop over both levels and scan shift. Each runs on the latest
+# stage of each level that has a netlist, unless PART_STAGE or TOP_STAGE names one (3_place, 4_cts, 6_final).
+include tools/own_checks.mk
+
+CHECKS = build/checks
+PART_DESIGN = lane_partition
+TOP_DESIGN = mac_array
+
+.PHONY: own_checks flat_timing clock_insertion vt_mix ir_sum scan_shift
+
+own_checks: flat_timing clock_insertion vt_mix ir_sum scan_shift
+
+# Prints the check's failure and stops when a named file is missing.
+define need_files
+	@for file in $(2); do [ -s "$$file" ] || { echo "$(1) FAIL: no file $$file"; exit 1; }; done
+endef
+
+# STAGES
+latest_stage = $(lastword $(foreach stage,3_place 4_cts 6_final,$(if $(wildcard build/$(1)/$(stage).v),$(stage))))
+PART_STAGE ?= $(call latest_stage,$(PART_DESIGN))
+TOP_STAGE ?= $(call latest_stage,$(TOP_DESIGN))
+PART_SIGNOFF ?= build/$(PART_DESIGN)/signoff
+TOP_SIGNOFF ?= build/$(TOP_DESIGN)/signoff
+has_tree = $(if $(filter 4_cts 6_final,$(1)),1,0)
+PART_TREE ?= $(call has_tree,$(PART_STAGE))
+TOP_TREE ?= $(call has_tree,$(TOP_STAGE))
+
+# PARASITICS
+# A final stage is timed with sign-off's extraction and its netlist when that run exists, else with the
+# flow's own extraction. Earlier stages get wire estimates from placement.
+parasitics_of = $(if $(filter 6_final,$(1)),$(if $(wildcard $(2)/parasitics/SS.spef),signoff,flow),estimate)
+PART_PARASITICS ?= $(call parasitics_of,$(PART_STAGE),$(PART_SIGNOFF))
+TOP_PARASITICS ?= $(call parasitics_of,$(TOP_STAGE),$(TOP_SIGNOFF))
+
+# source, level, stage, sign-off folder
+netlist_of = $(if $(filter signoff,$(1)),$(4)/layout/final.v,build/$(2)/$(3).v)
+# source, level, stage, sign-off folder, corner
+spef_of = $(if $(filter signoff,$(1)),$(4)/parasitics/$(5).spef,$(if $(filter flow,$(1)),build/$(2)/6_final.spef,$(CHECKS)/parasitics/$(2)_$(3).spef))
+
+PART_NETLIST = $(call netlist_of,$(PART_PARASITICS),$(PART_DESIGN),$(PART_STAGE),$(PART_SIGNOFF))
+TOP_NETLIST = $(call netlist_of,$(TOP_PARASITICS),$(TOP_DESIGN),$(TOP_STAGE),$(TOP_SIGNOFF))
+PARASITICS_NOTE = $(PART_DESIGN) $(PART_STAGE) $(PART_PARASITICS), $(TOP_DESIGN) $(TOP_STAGE) $(TOP_PARASITICS)
+
+MEMORY_LIBS = $(KIT_LIB)/fakeram_256x64.lib $(VIEWS)/fakeregfile_128x64_tt.lib
+PART_ABSTRACT_LIB = build/$(PART_DESIGN)/abstract/$(PART_DESIGN)_ss.lib
+
+$(CHECKS)/parasitics/$(PART_DESIGN)_%.spef: FORCE
+	$(call need_files,FLAT TIMING,build/$(PART_DESIGN)/$*.odb)
+	@mkdir -p $(@D)
+	CHECK_DB=build/$(PART_DESIGN)/$*.odb CHECK_SPEF=$@ CHECK_LIBS="$(SLOW_LIB_FILES) $(MEMORY_LIBS)" \
+	  $(CHECK_PNR_CMD) -log $(@:.spef=.log) scripts/level_parasitics.tcl > /dev/null || { tail -20 $(@:.spef=.log); exit 1; }
+
+$(CHECKS)/parasitics/$(TOP_DESIGN)_%.spef: FORCE
+	$(call need_files,FLAT TIMING,build/$(TOP_DESIGN)/$*.odb)
+	@mkdir -p $(@D)
+	CHECK_DB=build/$(TOP_DESIGN)/$*.odb CHECK_SPEF=$@ CHECK_LIBS="$(SLOW_LIB_FILES) $(PART_ABSTRACT_LIB)" \
+	  $(CHECK_PNR_CMD) -log $(@:.spef=.log) scripts/level_parasitics.tcl > /dev/null || { tail -20 $(@:.spef=.log); exit 1; }
+
+# FLAT TIMING
+# One session for each mode and corner, with both netlists linked and each copy of the partition given
+# its parasitics. SS is judged for setup and FF for hold. The session at func and SS also measures the tree.
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+FLAT_RESULTS = $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run)/result.txt)
+flat_sdc = constraints/$(TOP_DESIGN)$(if $(filter shift,$(1)),_shift).sdc
+estimated_spefs = $(filter $(CHECKS)/%,$(call spef_of,$(PART_PARASITICS),$(PART_DESIGN),$(PART_STAGE),$(PART_SIGNOFF),SS) \
+	$(call spef_of,$(TOP_PARASITICS),$(TOP_DESIGN),$(TOP_STAGE),$(TOP_SIGNOFF),SS))
+
+$(FLAT_RESULTS): $(CHECKS)/flat/%/result.txt: $(estimated_spefs) scripts/flat_timing.tcl FORCE
+	$(eval run_mode := $(word 1,$(subst _, ,$*)))
+	$(eval run_corner := $(word 2,$(subst _, ,$*)))
+	$(eval run_part_spef := $(call spef_of,$(PART_PARASITICS),$(PART_DESIGN),$(PART_STAGE),$(PART_SIGNOFF),$(run_corner)))
+	$(eval run_top_spef := $(call spef_of,$(TOP_PARASITICS),$(TOP_DESIGN),$(TOP_STAGE),$(TOP_SIGNOFF),$(run_corner)))
+	$(call need_files,FLAT TIMING,$(PART_NETLIST) $(TOP_NETLIST) $(run_part_spef) $(run_top_spef) $(call flat_sdc,$(run_mode)))
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo "flat timing $*: $(PARASITICS_NOTE)"
+	@CHECK_MODE=$(run_mode) CHECK_CORNER=$(run_corner) CHECK_OUT=$(@D) CHECK_SDC=$(call flat_sdc,$(run_mode)) \
+	  CHECK_CLOCKS=$(if $(filter func_SS,$*),1,0) CLOCK_TREE=$(if $(filter 11,$(PART_TREE)$(TOP_TREE)),1,0) \
+	  CHECK_LIBS="$(call kit_libs,$(run_corner)) $(MEMORY_LIBS)" PARASITICS_NOTE="$(PARASITICS_NOTE)" \
+	  PART_DESIGN=$(PART_DESIGN) TOP_DESIGN=$(TOP_DESIGN) PART_NETLIST=$(PART_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	  PART_SPEF=$(run_part_spef) TOP_SPEF=$(run_top_spef) \
+	  $(CHECK_PNR_CMD) -log $(@D)/session.log scripts/flat_timing.tcl > /dev/null \
+	  || { tail -20 $(@D)/session.log; echo "FLAT TIMING FAIL: the session $* ended with an error"; rm -f $@; exit 1; }
+
+flat_timing: $(FLAT_RESULTS)
+	python3 scripts/flat_results.py timing $^
+
+# CLOCK INSERTION
+# Clocks are propagated only where both levels have a tree. Without one the check fails.
+clock_insertion: $(CHECKS)/flat/func_SS/result.txt
+	python3 scripts/flat_results.py clocks $<
+
+# VT MIX
+vt_mix:
+	$(call need_files,VT MIX,$(PART_NETLIST) $(TOP_NETLIST))
+	python3 scripts/vt_mix.py --max-pct $(SLVT_MAX_PCT) --partition $(PART_DESIGN)=$(PART_NETLIST) --top $(TOP_DESIGN)=$(TOP_NETLIST)
+
+# IR DROP
+# The levels' own limits stand in their limits files, and their sum is held to the 3% of the rail.
+IR_TOTAL_PCT = 3
+ir_sum:
+	python3 scripts/ir_sum.py --total-pct $(IR_TOTAL_PCT) \
+	  --level $(PART_DESIGN)=$(PART_SIGNOFF)/report.json=signoff/$(PART_DESIGN).limits.toml \
+	  --level $(TOP_DESIGN)=$(TOP_SIGNOFF)/report.json=signoff/$(TOP_DESIGN).limits.toml
+
+# SCAN SHIFT
+# SCAN_LEVEL picks the partition (default) or the top, whose netlist is linked with the partition's.
+SCAN_LEVEL ?= $(PART_DESIGN)
+SCAN_DIR = $(CHECKS)/scan_$(SCAN_LEVEL)
+SCAN_NETLISTS = $(if $(filter $(TOP_DESIGN),$(SCAN_LEVEL)),$(TOP_NETLIST) $(PART_NETLIST),$(PART_NETLIST))
+SCAN_MODELS = sim/ICGx1_ASAP7_75t_R.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+
+scan_shift:
+	$(call need_files,SCAN SHIFT,$(SCAN_NETLISTS) $(SCAN_MODELS))
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py --top $(SCAN_LEVEL) $(foreach netlist,$(SCAN_NETLISTS),--netlist $(netlist)) \
+	  --kit-models $(PLATFORM_DIR)/verilog/stdcell $(foreach model,$(SCAN_MODELS),--model $(model)) \
+	  --testbench tb/scan_shift_tb.sv --out $(SCAN_DIR)
+	$(CHECK_SIM_CMD) -f $(SCAN_DIR)/files.f --top scan_shift_tb > $(SCAN_DIR)/run.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/run.log; echo "SCAN SHIFT FAIL: the simulation of $(SCAN_LEVEL) ended with an error"; exit 1; }
+	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run.log || { tail -20 $(SCAN_DIR)/run.log; echo "SCAN SHIFT FAIL: no verdict in $(SCAN_DIR)/run.log"; exit 1; }
+	@grep '^SCAN SHIFT' $(SCAN_DIR)/run.log
