@@ -122,12 +122,11 @@ Throughput
 
 With no fault and ``res_ready`` held high, the array accepts one activation
 word per cycle (192 checked MACs per cycle) for ``K`` of 8 or more. Each
-partition holds at most two unsent results, and a result credit returns 16
-cycles after the fetch of the vector's last word that took it (6 cycles to the
-partition's result output and 10 through the collector and back). Once the
-activation buffers have filled, shorter vectors therefore run at
-``2K / 16`` words per cycle: 0.125 for ``K`` = 1 and 0.5 for ``K`` = 4. Until
-the buffers fill, words are accepted at up to one per cycle.
+partition holds at most two unsent results, and a result credit returns 10
+cycles after the fetch of the vector's last word that took it. Once the
+activation buffers have filled, shorter vectors therefore run at ``2K / 10``
+words per cycle: 0.2 for ``K`` = 1 and 0.8 for ``K`` = 4. Until the buffers
+fill, words are accepted at up to one per cycle.
 
 The first result word leaves ``K + 12`` cycles or less after the vector's
 first word is accepted, when no fault occurs and ``res_ready`` is high.
@@ -370,6 +369,10 @@ Requests that meet
 
 Resets
 ------
+
+Each reset must be held low for at least three cycles of its own clock, and
+``rst_n`` also for at least three ``ring_clk`` cycles (30 ns), so that the
+ring node sees it.
 
 ``rst_n`` (main domain)
    Asserted: ``act_ready`` and ``wgt_ready`` fall at once. In the first rising

@@ -218,8 +218,8 @@ partition sends them in one cycle (``res_valid``) and the top returns a credit
 when that partition's collector entry is freed. A missing credit holds only the fetch
 of a vector's last word, never the lanes, because the results already in the
 lanes are what returns credits. The round trip from that fetch to the credit's
-return is 16 cycles, so two credits keep vectors of 8 words and more at full
-rate.
+return is 10 cycles, so two credits keep vectors of 5 words and more at full
+rate, and the stated full rate from 8 words has 3 words of margin.
 
 Top
 ---

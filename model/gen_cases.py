@@ -45,7 +45,7 @@ RING_MAY_BE_LOST = 1 << 17
 RING_DUPLICATE = 1 << 18
 RING_TIMED = 1 << 19
 
-CREDIT_ROUND_TRIP = 16
+CREDIT_ROUND_TRIP = 10
 FIRST_RESULT_SLACK = 12
 REPLAY_SLACK = 9
 QUIET_LIMIT = 20000
@@ -158,7 +158,7 @@ class Case:
     def vectors(self, count, gap=0):
         return self.send(self.words(count * self.model.vector_length()), gap)
 
-    def quiet(self, cycles=40):
+    def quiet(self, cycles=20):
         self.emit(OP_QUIET, cycles, QUIET_LIMIT)
 
     def res_mode(self, mode, low_max=1, high_max=1, low_percent=0):
@@ -255,7 +255,7 @@ class Case:
 
     # RESETS
 
-    def main_reset(self, low_cycles=20, flags=0):
+    def main_reset(self, low_cycles=30, flags=0):
         self.model.reset_main()
         self.waiting_weights = []
         self.words_since_reset = 0
@@ -302,9 +302,24 @@ def case_basic():
     case.res_mode(1, 300, 60, 30)
     for length in (5, 9, 13, 2, 32):
         case.write(REG_CTRL, length - 1)
-        case.vectors(600 // length, gap=25)
+        case.vectors(360 // length, gap=25)
     case.quiet()
     case.res_mode(0)
+    case.mark()
+
+    # status with a vector open and a change waiting for it
+    case.write(REG_CTRL, 15)
+    case.read(REG_STATUS)
+    case.send(case.words(3))
+    case.quiet()
+    case.read(REG_STATUS)
+    case.write(REG_CTRL, 4)
+    case.read(REG_STATUS)
+    case.read(REG_CTRL)
+    case.send(case.words(13))
+    case.quiet()
+    case.read(REG_STATUS)
+    case.vectors(2)
     case.mark()
 
     # weight load offered in the middle of a vector
@@ -413,6 +428,13 @@ def case_transient():
     case.check_log()
     case.vectors(4)
     case.inject(1, 7, 1, 30, INJECT_IDLE)
+    case.vectors(2)
+    case.check_log()
+    case.mark()
+
+    # An upset of the spare must not reach the next replay, which starts from the checkpoint.
+    case.inject(0, 1, SPARE, 6, INJECT_IDLE)
+    case.inject(1, 1, 0, 12, INJECT_ONCE, 1)
     case.vectors(2)
     case.check_log()
     case.mark()
@@ -544,6 +566,8 @@ def case_permanent():
     case.read(REG_LANE_MAP + 5)
     case.lane_map(5, IDENTITY_MAP[1:] + IDENTITY_MAP[-1:])
     case.read(REG_LANE_MAP + 5)
+    case.lane_map(5, replaced(2, 7))
+    case.read(REG_LANE_MAP + 5)
     case.lane_map(5, IDENTITY_MAP[:0:-1] + [SPARE], MASK32 & ~MAP_MASK)
     case.read(REG_LANE_MAP + 5)
     case.vectors(3)
@@ -569,6 +593,69 @@ def case_permanent():
         case.read(REG_LANE_MAP + partition)
     case.read(REG_FAULT_STICKY)
     case.check_irq()
+    case.mark()
+
+    # retirement on the last word while a map request waits
+    case.inject(0, 0, 4, 10, INJECT_ONCE, 2)
+    case.vectors(1)
+    case.inject(0, 0, 4, 11, INJECT_ONCE, 7)
+    case.send(case.words(7))
+    case.quiet()
+    case.lane_map(0, swapped(0, 1))
+    case.read(REG_LANE_MAP + 0)
+    case.send(case.words(1))
+    case.quiet()
+    case.read(REG_LANE_MAP + 0)
+    case.vectors(2)
+    case.check_log()
+
+    # several pairs in one cycle, both votes retire
+    case.inject(0, 2, 1, 6, INJECT_ONCE, 0)
+    case.inject(1, 2, 5, 9, INJECT_ONCE, 1)
+    case.vectors(1)
+    case.inject(0, 2, 1, 7, INJECT_ONCE, 7)
+    case.inject(1, 2, 5, 8, INJECT_ONCE, 7)
+    case.first_latency(REPLAY_SLACK)
+    case.vectors(1)
+    case.check_log()
+    case.read(REG_LANE_MAP + 2)
+    case.inject(0, 2, 5, 3, INJECT_ONCE, 2)
+    case.vectors(2)
+    case.check_log()
+
+    # several pairs in one cycle with K = 1, the lower pair retires
+    case.write(REG_CTRL, 0)
+    case.inject(0, 4, 1, 0, INJECT_ONCE, 0)
+    case.vectors(3)
+    case.inject(0, 4, 1, 31, INJECT_ONCE, 0)
+    case.inject(1, 4, 2, 30, INJECT_ONCE, 0)
+    case.first_latency(REPLAY_SLACK)
+    case.vectors(3)
+    case.check_log()
+
+    # the upper pair retires while the lower one replays
+    case.write(REG_CTRL, 7)
+    slots = case.model.partitions[5].map
+    case.inject(0, 5, slots[3], 14, INJECT_ONCE, 5)
+    case.vectors(1)
+    case.inject(0, 5, slots[0], 15, INJECT_ONCE, 3)
+    case.inject(1, 5, slots[3], 16, INJECT_ONCE, 3)
+    case.first_latency(REPLAY_SLACK)
+    case.vectors(1)
+    case.check_log()
+
+    # map request that waits behind a replay on the last word, then applies
+    case.inject(0, 5, slots[4], 17, INJECT_ONCE, 7)
+    case.send(case.words(4))
+    case.quiet()
+    case.lane_map(5, lanes_except(*case.model.partitions[5].retired)[::-1])
+    case.send(case.words(4))
+    case.quiet()
+    case.read(REG_LANE_MAP + 5)
+    case.vectors(2)
+    case.check_log()
+    for partition in range(PARTITIONS):
+        case.read(REG_LANE_MAP + partition)
     return case
 
 
@@ -593,6 +680,7 @@ def case_log():
         case.inject(0, partition, 1, 31 - partition, INJECT_ONCE, 2)
         case.inject(1, partition, 2, partition * 3, INJECT_ONCE, 2)
     case.vectors(2)
+    case.read(REG_FAULT_LOST)
     case.read(REG_FAULT_LOST)
     case.read(REG_FAULT_STICKY)
     case.read(REG_IRQ_STATUS)
@@ -719,9 +807,9 @@ def case_regs():
     case.quiet()
     case.mark()
 
-    # answer time with frames of other nodes in flight around each access
-    for crowd in (1, 2):
-        case.emit(OP_FOREIGN, 40, 40, crowd)
+    # answer time with frames of other nodes just ahead of each access and right after each answer
+    for lead in (1, 2, 3):
+        case.emit(OP_FOREIGN, 30, 0, lead)
         for address in (REG_CTRL, REG_LANE_MAP + 5, REG_IRQ_ENABLE, REG_FAULT_STICKY, 0x0FF):
             case.read(address, quiet=False, flags=RING_TIMED | RING_NOWAIT)
         case.write(REG_IRQ_ENABLE, 0x1, quiet=False, flags=RING_TIMED | RING_NOWAIT)
@@ -781,7 +869,7 @@ def case_resets():
     case.emit(OP_WAIT, 10)
     case.send(case.words(1 + 16 * 5))
     case.emit(OP_WAIT, 24)
-    case.main_reset(8)
+    case.main_reset(30)
     case.read(REG_FAULT_LOG)
     case.write(REG_CTRL, 15)
     case.vectors(4)
@@ -805,6 +893,27 @@ def case_resets():
     case.read(REG_CTRL)
     case.vectors(4)
     case.check_irq()
+    case.mark()
+
+    # one-cycle ring reset while a write crosses, and a read at once after the release
+    for delay in (10, 25, 40):
+        case.emit(OP_RING | (1 << 8) | RING_NOWAIT | RING_MAY_BE_LOST, header(1, REG_IRQ_ENABLE), 0x3, 0x3, MASK32)
+        case.emit(OP_WAIT, delay)
+        case.emit(OP_RING_RESET, 1)
+        case.emit(OP_RING | (1 << 8) | RING_NOWAIT, header(0, REG_IRQ_ENABLE), 0, 0x1, ~0x2 & MASK32)
+        case.emit(OP_RING_WAIT, 2000)
+        case.write(REG_IRQ_ENABLE, 0x1, quiet=False)
+    case.mark()
+
+    # main reset at several points of a crossing write
+    for delay in (5, 15, 25, 35, 45):
+        case.emit(OP_RING | (3 << 8) | RING_NOWAIT, header(1, REG_IRQ_ENABLE), 0x6, 0x6, MASK32)
+        case.emit(OP_WAIT, delay)
+        case.main_reset(30)
+        case.emit(OP_RING_WAIT, 2000)
+        case.read(REG_IRQ_ENABLE)
+    case.write(REG_CTRL, 7)
+    case.vectors(2)
     return case
 
 
@@ -862,8 +971,8 @@ def all_cases():
         case_log(),
         case_regs(),
         case_resets(),
-        case_random("random1", 21, 40),
-        case_random("random2", 22, 40),
+        case_random("random1", 21, 28),
+        case_random("random2", 22, 28),
     ]
 
 

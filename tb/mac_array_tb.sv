@@ -304,8 +304,8 @@ module mac_array_tb;
   logic [31:0] foreign_header [$];
   logic [31:0] foreign_data [$];
   int foreign_gap = 0;
-  int foreign_per_access = 0;                      // frames started while an own access waits, 0 for any
-  int foreign_started = 0;
+  int foreign_lead = 0;                            // frames just ahead of each own header, then none until its answer
+  int foreign_due = 0;
   int foreign_passed = 0;
 
   logic [31:0] send_word [$];
@@ -370,7 +370,7 @@ module mac_array_tb;
               fail($sformatf("response status %0d for request %h", response_status, out_header));
             if ((out_flags & RING_TIMED) && m + 1 - out_edge > 12)
               fail($sformatf("response to %h after %0d ring cycles", out_header, m + 1 - out_edge));
-            if (m + 1 - out_edge > ring_slowest && response_status == 0) ring_slowest = m + 1 - out_edge;
+            if ((out_flags & RING_TIMED) && m + 1 - out_edge > ring_slowest) ring_slowest = m + 1 - out_edge;
             response_state = 1;
           end
         end else begin
@@ -396,7 +396,8 @@ module mac_array_tb;
           word = send_word.pop_front();
           foreign = send_foreign.pop_front();
           present = 1'b1;
-        end else if (!outstanding && own_header.size() > 0 && m > chain_edge) begin
+        end else if (!outstanding && own_header.size() > 0 && m > chain_edge
+                     && (foreign_due == 0 || foreign_header.size() == 0)) begin
           out_header = own_header.pop_front();
           out_data = own_data.pop_front();
           out_expect = own_expect.pop_front();
@@ -404,7 +405,7 @@ module mac_array_tb;
           out_flags = own_flags.pop_front();
           out_edge = m + 1;
           outstanding = 1'b1;
-          foreign_started = 0;
+          foreign_due = foreign_lead;
           word = out_header;
           present = 1'b1;
           send_word.push_back(out_data);
@@ -417,9 +418,9 @@ module mac_array_tb;
           end else begin
             void'(own_second.pop_front());
           end
-        end else if (foreign_header.size() > 0 && (foreign_gap == 0 || $urandom_range(99) >= foreign_gap)
-                     && !(outstanding && foreign_per_access > 0 && foreign_started >= foreign_per_access)) begin
-          if (outstanding) foreign_started++;
+        end else if (foreign_header.size() > 0 && (foreign_lead > 0 ? !outstanding
+                                                    : foreign_gap == 0 || $urandom_range(99) >= foreign_gap)) begin
+          if (foreign_due > 0) foreign_due--;
           word = foreign_header.pop_front();
           foreign = 1'b1;
           present = 1'b1;
@@ -717,7 +718,8 @@ module mac_array_tb;
 
         OP_FOREIGN: begin
           foreign_gap = int'(b);
-          foreign_per_access = int'(c);
+          foreign_lead = int'(c);
+          foreign_due = int'(c);
           for (int i = 0; i < int'(a); i++) begin
             foreign_header.push_back(foreign_header_word());
             foreign_data.push_back($urandom);
@@ -768,7 +770,7 @@ module mac_array_tb;
 
     wait_ring_idle(2000);
     repeat (20) @(posedge ring_clk);
-    $display("%0d results, %0d ring words passed for other nodes, slowest answer %0d ring cycles", res_index,
+    $display("%0d results, %0d ring words passed for other nodes, slowest timed answer %0d ring cycles", res_index,
              foreign_passed, ring_slowest);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
