@@ -26,7 +26,7 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - The history keeps "first word" and ``fresh``. The spare starts from zero
        on a first word and the checkpoint alone is the third value when nothing
        has accumulated.
-     - @R1
+     - ``test=transient``, ``test=random1``, ``test=random2``
    * - R2
      - A mismatch on a vector's last word sends the bad value. With K = 1 the
        result register takes the sum one cycle after the compare while the log
@@ -34,7 +34,7 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - serious
      - Result registers take the accumulator only in a cycle in which the pair
        agrees and runs no replay.
-     - @R2
+     - ``test=transient``, ``test=permanent``
    * - R3
      - No majority restarts a replay on every later step. With K = 256 and no
        majority at word 10 there are 245 replays and the rate falls to about 13
@@ -42,7 +42,7 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - serious
      - An uncorrectable step loads one value into both lanes, moves the
        checkpoint, logs once and sets the channel's sticky bit.
-     - @R3
+     - ``test=permanent``
    * - R4
      - The lane map has two writers. A ring write after a retirement restores the
        retired lane, a map with lane 4 twice votes it twice, and a write
@@ -51,7 +51,7 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - The partition owns the map. Requests wait until the partition is idle,
        are applied only with four distinct lanes none of them retired, and a
        retirement wins. The register reads back the live map.
-     - @R4
+     - ``test=permanent``, ``test=regs``
    * - R5
      - A ring access raised just before ``rst_n`` is carried out after the
        reset, on fresh logic.
@@ -59,28 +59,28 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - Four-phase handshake. ``rst_n`` is synchronized into ``ring_clk`` and
        the node answers with status 1 while the main domain is in reset. After
        a reset the ``clk`` side waits to see the request low.
-     - @R5
+     - ``test=resets``
    * - R6
      - Result back-pressure never reaches the lanes. With ``res_ready`` low for
        20 cycles a result is overwritten.
      - serious
      - Registered credit stall on a vector's last word, two collector entries
        per partition, and the lower rate for short vectors stated.
-     - @R6
+     - ``test=basic``, ``test=short``, ``test=random1``
    * - R7
      - A weight write meets a bank that the lanes read every cycle, and a write
        during a replay stall is lost behind the clock gate.
      - serious
      - Separate phases. ``wgt_ready`` rises only when the array is idle, and
        bank writes bypass the stall gate.
-     - @R7
+     - ``test=basic``, ``test=random1``
    * - R8
      - The crossing needs about 6 ring cycles an access and can't take
        back-to-back frames from a ring without ready.
      - serious
      - One access outstanding at the master, fixed pass-through latency, and
        the response time stated.
-     - @R8
+     - ``test=regs``
    * - R9
      - The ECO's setup reserve is too small: the flop ban costs about 20 ps and
        the capacitance about 21 ps, against 15 ps reserved.
@@ -99,24 +99,26 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - serious
      - The checkpoint is added at the spare's A stage, so the two replays
        dispatch one cycle apart.
-     - RTL assertion on detection to next dispatch, and @R11
+     - RTL assertion on detection to next dispatch, and ``test=transient``, ``test=permanent``
    * - R12
      - ``LANE_PAIRS`` = 3 does not fit the result word or a one-bit bank
        select.
      - minor
      - Result word of 256 x ``LANE_PAIRS`` bits and a two-bit bank select.
-     - Synthesis at ``LANE_PAIRS`` = 1 and 3, recorded in the runs.
+     - Synthesis at ``LANE_PAIRS`` = 1, 2 and 3 (runs/synth-lane-pairs.rst).
+       The bench runs at 3 in CI. At 1 and 2 the case generator still
+       assumes six slots, so the bench has not run there.
    * - R13
      - Fault events from several partitions in one cycle are lost.
      - minor
      - Event registers held until taken, sticky bits and a lost-event count.
-     - @R13
+     - ``test=log``
    * - R14
      - ``act_ready`` is still high at the first edge after ``rst_n`` falls, so a
        word is accepted and dropped.
      - minor
      - The ready outputs fall with the asynchronous assertion of the reset.
-     - @R14
+     - ``test=resets``
    * - R15
      - Macros rotated to face the spine need 117.6 um of a 97 um edge.
      - minor
@@ -129,7 +131,7 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - minor
      - The top passes map requests at once. The partition holds a request
        until it is idle, and any retirement before then drops it.
-     - @R4
+     - ``test=permanent``, ``test=regs``
    * - R17
      - The kit's memory models OR a write into the old word and give unknown
        data after an edge without a read, so a second weight load gives wrong
@@ -137,25 +139,39 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - serious
      - Own models with a plain write, and memory clocks gated by the access, so
        an idle memory keeps its output.
-     - @R7
+     - ``test=basic``, ``test=random1``
    * - R18
      - With the spare in a slot, re-executing a step in place loses the three
        later steps that the pair's pipeline holds.
      - serious
      - The pair rewinds to its checkpoint and redispatches the four history entries
        while the rest of the partition holds.
-     - @PERM
+     - ``test=permanent``
    * - R19
      - On retirement the spare's pipeline does not hold the retired lane's
        steps in flight, so the next three steps are lost.
      - serious
      - The history's D, M and R entries are redispatched into the spare with its A
        stage held.
-     - @PERM
+     - ``test=permanent``
    * - R20
-     - A pair that agrees during the other pair's stall moves its checkpoint.
+     - A pair that agrees during another pair's stall moves its checkpoint.
        A later replay of its last step would then add that step twice.
      - serious
      - ``fresh`` is cleared whenever the checkpoint moves, and the checkpoint
        alone is then the third value.
-     - @R11
+     - ``test=transient``, ``test=permanent``
+   * - R21
+     - A reset of ``rst_n`` shorter than one ``ring_clk`` cycle is not seen by
+       the ring node, so a ring write whose header arrives during it is
+       carried out.
+     - minor
+     - The interface states a minimum reset width of three cycles of each
+       clock, and 30 ns for ``rst_n``.
+     - ``test=resets`` (resets of 30 cycles and more)
+   * - R22
+     - The credit round trip was first stated as 16 cycles. The design returns
+       credits in 10, so short vectors run faster than stated.
+     - minor
+     - The interface states 10 cycles and the rates that follow.
+     - ``test=short``
