@@ -105,7 +105,14 @@ module result_collector
       end else begin
         res_data <= head;
       end
-    end else if (assemble) begin
+    end
+  end
+
+  // The skid register loads on every assembly, so res_ready reaches the
+  // 768 output flops alone and not the skid's. Assembly waits for an empty
+  // skid, so a copy that is not needed is never read.
+  always_ff @(posedge clk) begin
+    if (assemble) begin
       skid_data <= head;
     end
   end
