@@ -13,15 +13,22 @@ read_lef -tech $::env(TECH_LEF)
 read_lef -library {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)
 
 # Every flop must have a scan twin, so the Q-output and set-reset flops, the latches and the scan cells
-# themselves are barred. Clock gates come only from the RTL's wrapper.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+# themselves are barred. Clock gates come only from the RTL's wrapper. A level may free cells by
+# SYNTH_ALLOWED_CELLS, as the top frees the set-reset flop for its reset synchronizers.
+set barred {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*} {
+    if {$pattern ni $::env(SYNTH_ALLOWED_CELLS)} {
+        lappend barred $pattern
+    }
+}
+set_dont_use $barred
 
 # REGISTERS
 # Registers keep their RTL names and polarity, so the sign-off's RTL check and eqcheck can pair them.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_reset_inputs rst_n
+set_reset_inputs $::env(SYNTH_RESET_INPUTS)
 
 # DESIGN
 read_slang -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)

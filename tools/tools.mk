@@ -7,7 +7,12 @@ PNR_CMD = laypnr -no_init -no_splash -exit -threads $(NUM_THREADS)
 # PICTURES
 # laypnr draws no picture, and openroad's save_image wrote no file here, so KLayout draws from the DEF.
 PYTHON_EXE ?= python3
-IMAGE_CMD = $(PYTHON_EXE) flow/common/image.py
+IMAGE_CMD = $(PYTHON_EXE) $(IMAGE_SCRIPT)
+ROUTED_IMAGE_CMD = $(PYTHON_EXE) flow/common/routed_image.py
+
+# GDS
+# KLayout merges the final DEF with the kit's cell layouts.
+GDS_CMD = $(PYTHON_EXE) flow/common/gds.py
 
 # SIMULATION AND EQUIVALENCE
 SIM_CMD = poppy sim
