@@ -72,7 +72,8 @@
   "model": "model/mac_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "lane_partition"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -27,10 +28,11 @@ def read_settings(path):
         stripped = line.strip()
         if not stripped or stripped.startswith("#"):
             continue
-        match = re.fullmatch(r"export\s+([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)", stripped)
+        match = re.fullmatch(r"(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)", stripped)
         if not match:
             raise CheckError(f"{path}:{number}: line not understood: {stripped}")
-        settings[match.group(1)] = match.group(2).strip()
+        # A make file writes a dollar sign twice.
+        settings[match.group(1)] = match.group(2).strip().replace("$$", "$")
     return settings
 
 
@@ -59,6 +61,35 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pin_edges(paths, names):
+    """Edges of the macro that each signal pin touches, by macro."""
+    edges = {}
+    for path in paths:
+        text = read_text(path)
+        for macro in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            name, body = macro.groups()
+            if name not in names:
+                continue
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            width, height = float(size.group(1)), float(size.group(2))
+            found = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                pin_name, pin_body = pin.groups()
+                if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    continue
+                rects = [tuple(float(value) for value in rect) for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", pin_body)]
+                if not rects:
+                    raise CheckError(f"{path}: pin {pin_name} of {name} has no shape")
+                x1, y1, x2, y2 = rects[0]
+                found[pin_name] = {edge for edge, touching in
+                                   (("bottom", y1 <= 0), ("top", y2 >= height), ("left", x1 <= 0), ("right", x2 >= width)) if touching}
+            edges[name] = found
+    missing = set(names) - set(edges)
+    if missing:
+        raise CheckError(f"no LEF defines the partitions {', '.join(sorted(missing))}")
+    return edges
+
+
 # DEF
 
 def statements(lines, start, path):
@@ -73,9 +104,9 @@ def statements(lines, start, path):
 
 def read_def(path):
     lines = read_text(path).splitlines()
-    design = {"components": {}, "pins": {}, "rows": [], "units": None, "die": None}
-    skipped = {"NETS", "SPECIALNETS", "VIAS", "BLOCKAGES", "GCELLGRID", "NONDEFAULTRULES", "REGIONS", "GROUPS",
-               "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS"}
+    design = {"components": {}, "pins": {}, "rows": [], "units": None, "die": None, "regions": {}, "groups": {},
+              "special_layers": {}, "net_layers": set()}
+    skipped = {"VIAS", "BLOCKAGES", "GCELLGRID", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS"}
     header = re.compile(r"(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|TECHNOLOGY)\s.*;")
     number = 0
     while number < len(lines):
@@ -103,6 +134,35 @@ def read_def(path):
             read_pins(body, design, path)
             if len(design["pins"]) != int(match.group(1)):
                 raise CheckError(f"{path}: {len(design['pins'])} pins read, {match.group(1)} declared")
+            number = end + 1
+        elif match := re.fullmatch(r"REGIONS \d+ ;", line):
+            end, body = statements(lines, number, path)
+            for entry in filter(None, (part.strip() for part in body.split(";"))):
+                region = re.fullmatch(r"- (\S+)((?: \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)(?: \+ TYPE \w+)?", entry)
+                if not region:
+                    raise CheckError(f"{path}: region not understood: {entry[:80]}")
+                values = [int(value) for value in re.findall(r"-?\d+", region.group(2))]
+                design["regions"][region.group(1)] = [tuple(values[index:index + 4]) for index in range(0, len(values), 4)]
+            number = end + 1
+        elif match := re.fullmatch(r"GROUPS \d+ ;", line):
+            end, body = statements(lines, number, path)
+            for entry in filter(None, (part.strip() for part in body.split(";"))):
+                group = re.fullmatch(r"- (\S+)((?: [^+\s]\S*)*)(?: \+ REGION (\S+))?", entry)
+                if not group:
+                    raise CheckError(f"{path}: group not understood: {entry[:80]}")
+                design["groups"][group.group(1)] = (group.group(2).split(), group.group(3))
+            number = end + 1
+        elif match := re.fullmatch(r"(SPECIALNETS|NETS) \d+ ;", line):
+            end, body = statements(lines, number, path)
+            if match.group(1) == "SPECIALNETS":
+                for entry in filter(None, (part.strip() for part in body.split(";"))):
+                    net = re.match(r"- (\S+)", entry)
+                    if not net:
+                        raise CheckError(f"{path}: special net not understood: {entry[:80]}")
+                    layers = design["special_layers"].setdefault(net.group(1), set())
+                    layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+) ", entry))
+            else:
+                design["net_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+) ", body))
             number = end + 1
         elif (match := re.fullmatch(r"(\w+)(?: \d+)? ;", line)) and match.group(1) in skipped:
             number = statements(lines, number, path)[0] + 1
@@ -171,26 +231,7 @@ def transform(shape, place):
 
 # CHECKS
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--config", type=Path, required=True)
-    parser.add_argument("--floorplan", type=Path, required=True)
-    parser.add_argument("--placed", type=Path, required=True)
-    parser.add_argument("--lef", type=Path, nargs="+", required=True)
-    args = parser.parse_args()
-
-    failures = []
-
-    def check(condition, text):
-        print(("PASS  " if condition else "FAIL  ") + text)
-        if not condition:
-            failures.append(text)
-
-    settings = read_settings(args.config)
-    sizes = read_lef_sizes(args.lef)
-    floorplan = read_def(args.floorplan)
-    placed = read_def(args.placed)
-
+def check_partition(settings, sizes, floorplan, placed, args, check):
     # UTILIZATION AT THE FLOORPLAN
     units = floorplan["units"]
     margin = round(setting(settings, "CORE_MARGIN", float) * units)
@@ -318,6 +359,180 @@ def main():
     chains = setting(settings, "SCAN_CHAINS", int)
     largest = setting(settings, "SCAN_CHAIN_MAX_FLOPS", int)
     check(chains > 0 and math.ceil(len(flops) / chains) <= largest, f"{math.ceil(len(flops) / max(chains, 1))} flops a chain in {chains} chains, at most {largest}")
+
+
+def check_top(settings, sizes, floorplan, placed, args, check):
+    units = placed["units"]
+    die = placed["die"]
+    margin = round(setting(settings, "CORE_MARGIN", float) * units)
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    check(bool(floorplan["rows"]) and all(row[0] >= core[0] and row[1] >= core[1] and row[2] <= core[2] and row[3] <= core[3] for row in floorplan["rows"]),
+          f"rows lie inside the core of {(core[2] - core[0]) / units:.2f} x {(core[3] - core[1]) / units:.2f} um")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    check(1.8 <= aspect <= 2.3, f"die aspect {aspect:.2f}:1, about 2:1")
+
+    # PARTITIONS
+    macros = {name: component for name, component in placed["components"].items()
+              if sizes.get(component["master"], (0, 0, ""))[2] == "BLOCK"}
+    boxes = {}
+    for name, component in macros.items():
+        width, height, _, _ = sizes[component["master"]]
+        if component["orient"] in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        boxes[name] = (component["x"], component["y"], component["x"] + round(width * units), component["y"] + round(height * units))
+        check(component["status"] in ("FIXED", "FIRM"), f"partition {name} is fixed")
+    placements = setting(settings, "PARTITION_PLACEMENT").split()
+    pin_edges = read_lef_pin_edges(args.lef, {entry.split("/")[0] for entry in placements})
+    rows = {}
+    claimed = set()
+    for placement in placements:
+        fields = placement.split("/")
+        if len(fields) != 4 or fields[2] not in ORIENTATIONS or fields[3] not in ("north", "south"):
+            raise CheckError(f"settings: PARTITION_PLACEMENT entry {placement} is not master/pattern/orientation/north or south")
+        master, pattern, orientation, row = fields
+        found = sorted(name for name, component in macros.items()
+                       if component["master"] == master and re.search(pattern, name.replace("\\", "")) and name not in claimed)
+        check(len(found) == 4, f"four partitions for {placement} ({', '.join(found) or 'none'})")
+        claimed.update(found)
+        rows[row] = found
+        for name in found:
+            check(macros[name]["orient"] == ORIENTATIONS[orientation],
+                  f"partition {name} orientation {macros[name]['orient']}, {orientation} ({ORIENTATIONS[orientation]}) wanted")
+            flipped = macros[name]["orient"] in ("S", "FS")
+            edges = set()
+            for pin in pin_edges[master].values():
+                edges |= {({"bottom": "top", "top": "bottom"}.get(edge, edge) if flipped else edge) for edge in pin}
+            wanted = {"north": "bottom", "south": "top"}[row]
+            check(edges == {wanted}, f"partition {name} has every signal pin on its {wanted} edge, facing the spine ({', '.join(sorted(edges)) or 'no pins'})")
+    check(claimed == set(macros), f"every partition has its place in the settings ({len(macros)} partitions)")
+
+    # CHANNELS
+    limit = round(setting(settings, "CHANNEL_WIDTH", float) * units)
+    for row, names in rows.items():
+        ordered = sorted(names, key=lambda name: boxes[name][0])
+        check(ordered == sorted(names), f"{row} row runs west to east in name order ({', '.join(ordered)})")
+        aligned = len({boxes[name][1] for name in names}) == 1
+        edge = boxes[names[0]][3] == core[3] if row == "north" else boxes[names[0]][1] == core[1]
+        check(aligned and edge, f"{row} row stands on one line at the core's {row} edge")
+        for west, east in zip(ordered, ordered[1:]):
+            gap = boxes[east][0] - boxes[west][2]
+            check(0 < gap <= limit, f"channel between {west} and {east} {gap / units:.3f} um, at most {limit / units:g}")
+    if "north" in rows and "south" in rows and rows["north"] and rows["south"]:
+        spine = min(boxes[name][1] for name in rows["north"]) - max(boxes[name][3] for name in rows["south"])
+        spine_limit = round(setting(settings, "SPINE_WIDTH", float) * units)
+        check(0 < spine <= spine_limit, f"spine {spine / units:.3f} um, at most {spine_limit / units:g}")
+
+    halo = round(setting(settings, "PARTITION_HALO", float) * units)
+    crowded = []
+    for name, component in placed["components"].items():
+        width, height, kind, _ = sizes.get(component["master"], (0, 0, "", ""))
+        if kind != "CORE" or component["x"] is None:
+            continue
+        cell = (component["x"], component["y"], component["x"] + round(width * units), component["y"] + round(height * units))
+        for box in boxes.values():
+            if cell[0] < box[2] + halo - 1 and cell[2] > box[0] - halo + 1 and cell[1] < box[3] + halo - 1 and cell[3] > box[1] - halo + 1:
+                crowded.append(name)
+    check(not crowded, f"no cell within the {halo / units:g} um halo of a partition ({len(crowded)} found{': ' + ', '.join(crowded[:3]) if crowded else ''})")
+    unplaced = [name for name, component in placed["components"].items() if component["status"] == "UNPLACED"]
+    check(not unplaced, f"every component is placed ({len(unplaced)} unplaced)")
+
+    # SPINE CENTRE
+    patterns = setting(settings, "CENTRE_CELLS").split()
+    centre = [component for name, component in placed["components"].items()
+              if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
+    region = placed["regions"].get("centre", [])
+    inside = [component for component in centre
+              if any(box[0] <= component["x"] <= box[2] and box[1] <= component["y"] <= box[3] for box in region)]
+    check(bool(centre) and bool(region) and len(inside) == len(centre),
+          f"spine pipeline registers in the centre region ({len(inside)} of {len(centre)})")
+
+    # PINS
+    sides = {}
+    for entry in setting(settings, "PIN_SIDES").split():
+        side, _, patterns = entry.partition(":")
+        if side not in ("left", "right", "top", "bottom") or not patterns:
+            raise CheckError(f"settings: PIN_SIDES entry {entry} is not side:patterns")
+        sides[side] = patterns.split(",")
+    layers = {"left": setting(settings, "PIN_LAYERS_HORIZONTAL").split(), "right": setting(settings, "PIN_LAYERS_HORIZONTAL").split(),
+              "top": setting(settings, "PIN_LAYERS_VERTICAL").split() + [setting(settings, "CLOCK_PIN_LAYER")],
+              "bottom": setting(settings, "PIN_LAYERS_VERTICAL").split()}
+    misplaced = []
+    clock_x = None
+    for name, pin in placed["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        wanted = [side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if len(wanted) != 1:
+            misplaced.append(f"{name} (no side)")
+            continue
+        if pin["place"] is None or not pin["shapes"]:
+            misplaced.append(f"{name} (unplaced)")
+            continue
+        layer, x1, y1, x2, y2 = transform(pin["shapes"][0], pin["place"])
+        side = wanted[0]
+        touching = {"bottom": y1 <= die[1], "top": y2 >= die[3], "left": x1 <= die[0], "right": x2 >= die[2]}[side]
+        if not touching:
+            misplaced.append(f"{name} (not on the {side} edge)")
+        elif layer not in layers[side]:
+            misplaced.append(f"{name} (layer {layer})")
+        elif side in ("top", "bottom") and LAYER_ORDER.index(layer) <= LAYER_ORDER.index("M5") and \
+                any(box[0] < x2 and x1 < box[2] for box in boxes.values()):
+            misplaced.append(f"{name} ({layer} over a partition)")
+        if name == "clk":
+            clock_x = (x1 + x2) / 2
+    check(not misplaced, f"every signal pin on its side and layer ({len(misplaced)} not{': ' + ', '.join(misplaced[:4]) if misplaced else ''})")
+    north = sorted(rows.get("north", []), key=lambda name: boxes[name][0])
+    check(clock_x is not None and len(north) == 4 and boxes[north[1]][2] <= clock_x <= boxes[north[2]][0],
+          "clk enters mid-north, in the channel between the second and third partitions of the north row")
+
+    # ROUTING LAYERS
+    low = setting(settings, "MIN_ROUTING_LAYER")
+    high = setting(settings, "MAX_ROUTING_LAYER")
+    check(low in LAYER_ORDER and high in LAYER_ORDER and LAYER_ORDER.index(low) <= LAYER_ORDER.index(high) <= LAYER_ORDER.index("M7"),
+          f"signals route on {low} to {high}, within M1 to M7")
+    signal_high = sorted(placed["net_layers"] & {"M8", "M9"})
+    check(not signal_high, f"no signal wire on M8 or M9 ({', '.join(signal_high) or 'none'})")
+    supplies = [name for name in placed["special_layers"] if name in ("VDD", "VSS")]
+    meshes = all({"M8", "M9"} <= placed["special_layers"][name] for name in supplies)
+    check(len(supplies) == 2 and meshes, f"VDD and VSS have straps on M8 and M9 ({', '.join(f'{name}: ' + ' '.join(sorted(placed['special_layers'][name])) for name in supplies) or 'no supply nets'})")
+    others = [name for name, layers in placed["special_layers"].items() if name not in ("VDD", "VSS") and layers & {"M8", "M9"}]
+    check(not others, f"M8 and M9 carry power alone ({len(others)} other special nets there)")
+
+    # SCAN
+    # The reset synchronizers keep their set-reset flops, which have no scan twin.
+    flops = {name: component["master"] for name, component in placed["components"].items() if re.match(r"(DFF|SDF|DHL|DLL)", component["master"])}
+    plain = [name for name, master in flops.items()
+             if not master.startswith("SDF") and not (master.startswith("DFFASRHQN") and name.replace("\\", "").startswith("u_reset_"))]
+    check(bool(flops) and not plain, f"every flop outside the reset synchronizers is a scan flop ({len(flops)} flops, {len(plain)} without scan)")
+    chains = setting(settings, "SCAN_CHAINS", int)
+    largest = setting(settings, "SCAN_CHAIN_MAX_FLOPS", int)
+    check(chains > 0 and math.ceil(len(flops) / chains) <= largest, f"{math.ceil(len(flops) / max(chains, 1))} flops a chain in {chains} chains, at most {largest}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", type=Path, required=True)
+    parser.add_argument("--floorplan", type=Path, required=True)
+    parser.add_argument("--placed", type=Path, required=True)
+    parser.add_argument("--lef", type=Path, nargs="+", required=True)
+    args = parser.parse_args()
+
+    failures = []
+
+    def check(condition, text):
+        print(("PASS  " if condition else "FAIL  ") + text)
+        if not condition:
+            failures.append(text)
+
+    settings = read_settings(args.config)
+    sizes = read_lef_sizes(args.lef)
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+
+    if "PARTITION_PLACEMENT" in settings:
+        check_top(settings, sizes, floorplan, placed, args, check)
+    else:
+        check_partition(settings, sizes, floorplan, placed, args, check)
 
     if failures:
         print(f"check_floorplan: FAIL ({len(failures)} of the checks)")

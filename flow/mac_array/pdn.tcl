@@ -1,0 +1,31 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# The top draws no M5, which would touch the partitions' pins at the spine edge. Rails reach the M6 straps
+# through M3 straps in the top's rows, M6 and M7 straps cross the partitions, and M8 and M9 form the mesh
+# that the supply enters.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.198 -pitch $::env(PDN_STRAP_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH) -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [expr {2 * $::env(PDN_STRAP_PITCH)}] -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(PDN_MESH_PITCH) -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(PDN_MESH_PITCH) -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
+# Cuts above M6 get a wider pitch than pdngen's default arrays, which break the via spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Their supply pins are the M5 straps, which the top's M6 straps join.
+define_pdn_grid -name partitions -macro -cells $::env(MACRO_NAMES)
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
