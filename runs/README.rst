@@ -38,3 +38,13 @@ table.
      - \-
      - \-
      - 4,279 cells, 6,723 with macros
+   * - top-place-1
+     - mac_array
+     - d776cee
+     - placement
+     - +70.1
+     - 0
+     - +11.6
+     - \-
+     - \-
+     - 4,088 own cells, die 121,290
