@@ -37,7 +37,7 @@ table.
      - -7.2
      - \-
      - \-
-     - 4,279 cells, 6,723 with macros
+     - 29,299 cells, 4,279 um2; 6,723 with macros
    * - top-place-1
      - mac_array
      - d776cee
@@ -47,4 +47,4 @@ table.
      - +11.6
      - \-
      - \-
-     - 4,088 own cells, die 121,290
+     - 23,834 own cells, 4,088 um2; die 121,290 um2
