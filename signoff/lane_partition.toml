@@ -3,7 +3,8 @@ design = "designs/lane_partition.json"
 
 [files]
 synth = "build/lane_partition/1_synth.v"
-def = "build/lane_partition/3_place.def"
+def = "build/lane_partition/6_final.def"
+gds = "build/lane_partition/6_final.gds"
 
 # MEMORIES
 [[macro]]
@@ -51,4 +52,4 @@ sdc = ["constraints/lane_partition_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and chained after placement"
+reason = "the flops are swapped for scan flops after the floorplan and chained by location after the first global placement"

@@ -26,6 +26,8 @@ export PDN_STRAP_PITCH = 5.4
 # M1 carries the rails and cell pins only, so signal routing starts on M2.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export CLOCK_ROUTING_LAYERS = M4-M5
+export ROUTING_ADJUSTMENT = 0.25
 
 # SCAN
 export SCAN_CHAINS = 4
@@ -35,3 +37,17 @@ export SCAN_CHAIN_MAX_FLOPS = 1050
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+# The top's flat timing reads hold inside the partition 4 to 6 ps worse than the partition alone. Setup
+# keeps the reserve for the late kit update.
+export HOLD_MARGIN = 10
+export SETUP_MARGIN = 30
+
+# FINISH
+export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# The kit has no layout of either memory.
+export GDS_ALLOW_EMPTY = fake.*
