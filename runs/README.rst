@@ -48,3 +48,13 @@ table.
      - \-
      - \-
      - 23,834 own cells, 4,088 um2; die 121,290 um2
+   * - partition-signoff-1
+     - lane_partition
+     - d8ce6e9
+     - sign-off, GDS
+     - +51.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 32,679 cells, 4,586 um2; 58.3%
