@@ -65,7 +65,9 @@
       "+test=regs",
       "+test=resets",
       "+test=random1 +seed=1",
-      "+test=random2 +seed=2"
+      "+test=random2 +seed=2",
+      "+test=sweep",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -218,8 +218,8 @@ class Case:
     def inject(self, slot, partition, lane, bit, mode, word=0):
         self.write(REG_INJECT0 + slot, inject_value(partition, lane, bit, mode, word))
 
-    def lane_map(self, partition, slots, extra=0):
-        self.write(REG_LANE_MAP + partition, pack_map(slots) | extra)
+    def lane_map(self, partition, slots, extra=0, quiet=True, flags=RING_TIMED):
+        self.write(REG_LANE_MAP + partition, pack_map(slots) | extra, quiet, flags)
 
     def check_irq(self):
         self.quiet()
@@ -276,8 +276,32 @@ def replaced(slot, lane):
     return slots
 
 
+def fit_slot(slot):
+    """A slot of the three-pair layout, folded onto the pairs that the package gives."""
+    return 2 * (slot // 2 % LANE_PAIRS) + slot % 2
+
+
+def fit_lane(lane):
+    return SPARE if lane == 6 else fit_slot(lane)
+
+
 def lanes_except(*lanes):
     return [lane for lane in range(LANES) if lane not in lanes][:SLOTS]
+
+
+def rotated(step):
+    return [(slot + step) % LANES for slot in range(SLOTS)]
+
+
+def spare_map(spare):
+    """Every lane in its own slot except the spare, whose slot the last lane takes."""
+    return [LANES - 1 if lane == spare else lane for lane in IDENTITY_MAP]
+
+
+def sweep_round(partition, round_index):
+    """Spare and target lane of one partition in one sweep round."""
+    spare = (partition + round_index + LANES - 1) % LANES
+    return spare, (spare + 1 + partition % SLOTS) % LANES
 
 
 # CASES
@@ -402,7 +426,7 @@ def case_transient():
 
     # K = 1, first and last word at once
     case.write(REG_CTRL, 0)
-    case.inject(0, 5, 3, 31, INJECT_ONCE, 0)
+    case.inject(0, 5, fit_lane(3), 31, INJECT_ONCE, 0)
     case.vectors(4)
     case.check_log()
     case.mark()
@@ -417,14 +441,14 @@ def case_transient():
 
     # both pairs in one cycle
     case.inject(0, 3, 0, 4, INJECT_ONCE, 2)
-    case.inject(1, 3, 3, 9, INJECT_ONCE, 2)
+    case.inject(1, 3, fit_lane(3), 9, INJECT_ONCE, 2)
     case.first_latency(REPLAY_SLACK)
     case.vectors(3)
     case.check_log()
     case.mark()
 
     # upset while idle
-    case.inject(0, 6, 2, 13, INJECT_IDLE)
+    case.inject(0, 6, fit_lane(2), 13, INJECT_IDLE)
     case.check_log()
     case.vectors(4)
     case.inject(1, 7, 1, 30, INJECT_IDLE)
@@ -456,7 +480,7 @@ def case_transient():
 
     # faults under back-pressure, and in a running stream
     case.res_mode(1, 120, 30, 40)
-    case.inject(0, 4, 2, 21, INJECT_ONCE, 5)
+    case.inject(0, 4, fit_lane(2), 21, INJECT_ONCE, 5)
     case.inject(1, 1, 0, 2, INJECT_ONCE, 3)
     case.vectors(30, gap=20)
     case.quiet()
@@ -492,7 +516,7 @@ def case_permanent():
     case.mark()
 
     # spare in use, re-execution on the pair
-    case.inject(1, 1, 2, 3, INJECT_ONCE, 5)
+    case.inject(1, 1, fit_lane(2), 3, INJECT_ONCE, 5)
     case.first_latency(REPLAY_SLACK)
     case.inject(1, 1, SPARE, 29, INJECT_ONCE, 3)
     case.vectors(2)
@@ -549,24 +573,24 @@ def case_permanent():
     case.mark()
 
     # outvote count survives a map write
-    case.inject(0, 7, 2, 1, INJECT_ONCE, 0)
+    case.inject(0, 7, fit_lane(2), 1, INJECT_ONCE, 0)
     case.vectors(1)
-    case.lane_map(7, swapped(0, 2))
+    case.lane_map(7, swapped(0, fit_slot(2)))
     case.read(REG_LANE_MAP + 7)
-    case.inject(0, 7, 2, 25, INJECT_ONCE, 4)
+    case.inject(0, 7, fit_lane(2), 25, INJECT_ONCE, 4)
     case.vectors(2)
     case.check_log()
     case.read(REG_LANE_MAP + 7)
     case.mark()
 
     # requests that are dropped
-    case.lane_map(7, swapped(0, 2))
+    case.lane_map(7, swapped(0, fit_slot(2)))
     case.read(REG_LANE_MAP + 7)
     case.lane_map(5, replaced(1, 0))
     case.read(REG_LANE_MAP + 5)
     case.lane_map(5, IDENTITY_MAP[1:] + IDENTITY_MAP[-1:])
     case.read(REG_LANE_MAP + 5)
-    case.lane_map(5, replaced(2, 7))
+    case.lane_map(5, replaced(fit_slot(2), 7))
     case.read(REG_LANE_MAP + 5)
     case.lane_map(5, IDENTITY_MAP[:0:-1] + [SPARE], MASK32 & ~MAP_MASK)
     case.read(REG_LANE_MAP + 5)
@@ -574,7 +598,7 @@ def case_permanent():
     case.mark()
 
     # retirement wins over a waiting request
-    case.inject(0, 3, 2, 17, INJECT_STUCK)
+    case.inject(0, 3, fit_lane(2), 17, INJECT_STUCK)
     case.send(case.words(1))
     case.quiet()
     case.lane_map(3, [slot ^ 1 for slot in IDENTITY_MAP])
@@ -584,8 +608,8 @@ def case_permanent():
     case.send(case.words(6))
     case.quiet()
     case.read(REG_LANE_MAP + 3)
-    case.inject(0, 3, 2, 17, INJECT_OFF)
-    case.lane_map(3, lanes_except(2))
+    case.inject(0, 3, fit_lane(2), 17, INJECT_OFF)
+    case.lane_map(3, lanes_except(fit_lane(2)))
     case.read(REG_LANE_MAP + 3)
     case.vectors(4)
     case.check_log()
@@ -596,9 +620,9 @@ def case_permanent():
     case.mark()
 
     # retirement on the last word while a map request waits
-    case.inject(0, 0, 4, 10, INJECT_ONCE, 2)
+    case.inject(0, 0, fit_lane(4), 10, INJECT_ONCE, 2)
     case.vectors(1)
-    case.inject(0, 0, 4, 11, INJECT_ONCE, 7)
+    case.inject(0, 0, fit_lane(4), 11, INJECT_ONCE, 7)
     case.send(case.words(7))
     case.quiet()
     case.lane_map(0, swapped(0, 1))
@@ -611,15 +635,15 @@ def case_permanent():
 
     # several pairs in one cycle, both votes retire
     case.inject(0, 2, 1, 6, INJECT_ONCE, 0)
-    case.inject(1, 2, 5, 9, INJECT_ONCE, 1)
+    case.inject(1, 2, fit_lane(5), 9, INJECT_ONCE, 1)
     case.vectors(1)
     case.inject(0, 2, 1, 7, INJECT_ONCE, 7)
-    case.inject(1, 2, 5, 8, INJECT_ONCE, 7)
+    case.inject(1, 2, fit_lane(5), 8, INJECT_ONCE, 7)
     case.first_latency(REPLAY_SLACK)
     case.vectors(1)
     case.check_log()
     case.read(REG_LANE_MAP + 2)
-    case.inject(0, 2, 5, 3, INJECT_ONCE, 2)
+    case.inject(0, 2, fit_lane(5), 3, INJECT_ONCE, 2)
     case.vectors(2)
     case.check_log()
 
@@ -628,7 +652,7 @@ def case_permanent():
     case.inject(0, 4, 1, 0, INJECT_ONCE, 0)
     case.vectors(3)
     case.inject(0, 4, 1, 31, INJECT_ONCE, 0)
-    case.inject(1, 4, 2, 30, INJECT_ONCE, 0)
+    case.inject(1, 4, fit_lane(2), 30, INJECT_ONCE, 0)
     case.first_latency(REPLAY_SLACK)
     case.vectors(3)
     case.check_log()
@@ -636,16 +660,16 @@ def case_permanent():
     # the upper pair retires while the lower one replays
     case.write(REG_CTRL, 7)
     slots = case.model.partitions[5].map
-    case.inject(0, 5, slots[3], 14, INJECT_ONCE, 5)
+    case.inject(0, 5, slots[fit_slot(3)], 14, INJECT_ONCE, 5)
     case.vectors(1)
     case.inject(0, 5, slots[0], 15, INJECT_ONCE, 3)
-    case.inject(1, 5, slots[3], 16, INJECT_ONCE, 3)
+    case.inject(1, 5, slots[fit_slot(3)], 16, INJECT_ONCE, 3)
     case.first_latency(REPLAY_SLACK)
     case.vectors(1)
     case.check_log()
 
     # map request that waits behind a replay on the last word, then applies
-    case.inject(0, 5, slots[4], 17, INJECT_ONCE, 7)
+    case.inject(0, 5, slots[fit_slot(4)], 17, INJECT_ONCE, 7)
     case.send(case.words(4))
     case.quiet()
     case.lane_map(5, lanes_except(*case.model.partitions[5].retired)[::-1])
@@ -668,7 +692,7 @@ def case_log():
     # sixteen events in one vector fill the log
     for partition in range(PARTITIONS):
         case.inject(0, partition, 0, partition, INJECT_ONCE, 4)
-        case.inject(1, partition, 3, 12 + partition, INJECT_ONCE, 4)
+        case.inject(1, partition, fit_lane(3), 12 + partition, INJECT_ONCE, 4)
     case.vectors(2)
     case.quiet()
     case.read(REG_FAULT_LOST)
@@ -678,7 +702,7 @@ def case_log():
     # sixteen more are lost
     for partition in range(PARTITIONS):
         case.inject(0, partition, 1, 31 - partition, INJECT_ONCE, 2)
-        case.inject(1, partition, 2, partition * 3, INJECT_ONCE, 2)
+        case.inject(1, partition, fit_lane(2), partition * 3, INJECT_ONCE, 2)
     case.vectors(2)
     case.read(REG_FAULT_LOST)
     case.read(REG_FAULT_LOST)
@@ -717,10 +741,10 @@ def case_log():
 
     # fill the log in two steps and overflow by a few
     for partition in range(PARTITIONS):
-        case.inject(0, partition, 3, 2, INJECT_ONCE, 1)
+        case.inject(0, partition, fit_lane(3), 2, INJECT_ONCE, 1)
     case.vectors(1)
     for partition in range(PARTITIONS):
-        case.inject(0, partition, 2, 5, INJECT_ONCE, 6)
+        case.inject(0, partition, fit_lane(2), 5, INJECT_ONCE, 6)
     case.vectors(1)
     case.quiet()
     for partition in range(0, PARTITIONS, 2):
@@ -826,6 +850,15 @@ def case_regs():
     case.write(REG_IRQ_ENABLE, 0x1)
     case.vectors(4)
     case.check_irq()
+
+    # one lane in every slot, dropped in every partition
+    for partition in range(PARTITIONS):
+        for lane in range(LANES):
+            case.lane_map(partition, [lane] * SLOTS, quiet=False, flags=RING_TIMED | RING_NOWAIT)
+    case.emit(OP_RING_WAIT, 4000)
+    for partition in range(PARTITIONS):
+        case.read(REG_LANE_MAP + partition, quiet=False)
+    case.vectors(2)
     return case
 
 
@@ -961,6 +994,85 @@ def case_random(name, seed, rounds):
     return case
 
 
+def case_sweep():
+    case = Case("sweep", 23)
+    case.setup(4)
+
+    # Every lane of every partition is the spare once and visits every slot.
+    # The target lane takes an upset while idle and a step fault, so its
+    # second outvote retires it.
+    for round_index in range(LANES):
+        if round_index:
+            case.main_reset(30)
+            case.write(REG_CTRL, 3)
+        first = round_index % 2
+        for partition in range(PARTITIONS):
+            spare, target = sweep_round(partition, round_index)
+            if spare != SPARE:
+                case.lane_map(partition, rotated(spare + 1))
+            case.inject(first, partition, target, (5 * round_index + partition) % 32, INJECT_IDLE)
+            case.inject(1 - first, partition, target, (3 * partition + 11) % 32, INJECT_ONCE, 2)
+        case.vectors(2)
+        for partition in range(PARTITIONS):
+            case.read(REG_LANE_MAP + partition, quiet=partition == 0)
+
+    # Each lane is the spare once more, now with the other lanes in their own
+    # slots. Each lane takes one more step fault, through the injector that
+    # gave it the idle upset above.
+    case.main_reset(30)
+    case.write(REG_CTRL, 3)
+    for round_index in range(LANES):
+        for partition in range(PARTITIONS):
+            spare = (partition + round_index) % LANES
+            lane = (spare + 1 + partition % SLOTS) % LANES
+            hit = [index for index in range(LANES) if sweep_round(partition, index)[1] == lane][0]
+            if spare != SPARE:
+                case.lane_map(partition, spare_map(spare))
+            case.inject(hit % 2, partition, lane, (partition + 4 * round_index) % 32, INJECT_ONCE,
+                        1 + round_index % 3)
+        case.vectors(2)
+    for partition in range(PARTITIONS):
+        case.read(REG_LANE_MAP + partition, quiet=partition == 0)
+    case.read(REG_FAULT_LOST)
+    return case
+
+
+def case_drain():
+    case = Case("drain", 24)
+    case.setup(20)
+
+    # Both lanes of one pair stuck, so every step of the vector replays and
+    # logs. The injectors are turned off while the partition still works
+    # through the vector, and the drain must wait for that partition alone.
+    for partition in range(PARTITIONS):
+        pair = partition % LANE_PAIRS
+        case.inject(0, partition, 2 * pair, partition % 32, INJECT_STUCK)
+        case.inject(1, partition, 2 * pair + 1, (partition + 9) % 32, INJECT_STUCK)
+        case.vectors(1)
+        case.write(REG_INJECT0, inject_value(partition, 2 * pair, 0, INJECT_OFF, 0), quiet=False)
+        case.write(REG_INJECT1, inject_value(partition, 2 * pair + 1, 0, INJECT_OFF, 0), quiet=False)
+        case.read(REG_FAULT_LOST)
+        case.read(REG_UNCORRECTABLE, quiet=False)
+        case.write(REG_UNCORRECTABLE, CHANNEL_MASK, quiet=False)
+    case.vectors(2)
+
+    # an uncorrectable step in each remaining channel
+    case.write(REG_CTRL, 3)
+    for shift in range(1, LANE_PAIRS):
+        for partition in range(PARTITIONS):
+            pair = (partition + shift) % LANE_PAIRS
+            case.inject(0, partition, 2 * pair, (partition + shift) % 32, INJECT_ONCE, shift)
+            case.inject(1, partition, 2 * pair + 1, (partition + 17) % 32, INJECT_ONCE, shift)
+        case.vectors(2)
+        case.read(REG_UNCORRECTABLE)
+        case.read(REG_FAULT_LOST, quiet=False)
+        case.write(REG_UNCORRECTABLE, CHANNEL_MASK, quiet=False)
+    case.check_irq()
+    for partition in range(PARTITIONS):
+        case.read(REG_LANE_MAP + partition, quiet=partition == 0)
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -973,6 +1085,8 @@ def all_cases():
         case_resets(),
         case_random("random1", 21, 28),
         case_random("random2", 22, 28),
+        case_sweep(),
+        case_drain(),
     ]
 
 

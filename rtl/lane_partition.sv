@@ -1,4 +1,4 @@
-// Lane partition: two checked channels on five lanes with their banks and activation buffer.
+// Lane partition: three checked channels on seven lanes with their banks and activation buffer.
 module lane_partition
   import mac_pkg::*;
 (

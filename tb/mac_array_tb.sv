@@ -45,8 +45,16 @@ module mac_array_tb;
   real clk_low_ns;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Both resets fall just after time zero, so the synchronizers' clears see an edge even from a random
+  // start state, ahead of the first clock edge.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   // DUT PORTS
   logic act_valid = 1'b0;
