@@ -43,3 +43,9 @@ define EQUIV_SCAN_CMD
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@grep -o 'Verdict: [A-Z]*[^:]*' $(EQUIV_DIR)/run.log
 endef
+
+# CONSTRAINT MATCHES
+# The timer only warns when a constraint names nothing (object not found, an empty list, no such
+# clock), so a stage's log is searched for those warnings and the stage fails on any of them.
+SDC_NOMATCH_PATTERN = STA-0(138|349|351|353|361|363|366|47[0-9])
+SDC_MATCH_CHECK = ! grep -E '$(SDC_NOMATCH_PATTERN)' $(1) || { echo "a constraint matches nothing, see $(1)"; exit 1; }
