@@ -52,6 +52,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+global_connect
+source flow/common/place_checks.tcl
 
 report_stage 3_place
 write_db $build/3_place.odb
