@@ -338,3 +338,11 @@ at most 540 ps of insertion before the derate, so that the ban on SLVT flops
 and x1 SLVT buffers and inverters (about 20 ps a path) and 10% more wire
 capacitance (about 21 ps on an 850 ps path) can be repaired by sizing and
 buffering.
+
+RTL freeze
+----------
+
+The RTL froze at commit a0cc575, once both levels had been placed, the
+partition had passed its whole sign-off but for its record, and the bench had
+reached full coverage and the mutant bars. From then on an RTL change needs a
+reason from a report, a review or a failing test, and each is listed here.
