@@ -58,3 +58,13 @@ table.
      - 0
      - 0
      - 32,679 cells, 4,586 um2; 58.3%
+   * - partition-signoff-1, third run
+     - lane_partition
+     - a0cc575
+     - SIGNOFF PASS
+     - +51.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 32,679 cells, 4,586 um2; 58.3%

@@ -53,3 +53,22 @@ power (workload, TT)         \-           41.1 mW
 - ``mutants`` needs better tests in the bench, mostly for replay, outvote and
   map logic of particular lanes. ``record`` needs a run with ``--record`` once
   the figures settle.
+
+Third whole run
+---------------
+
+After the bench drove both resets low from a falling edge and gained the
+``sweep`` and ``drain`` runs, and after placement began to connect the scan
+port buffers' supplies, we rebuilt the partition and ran the whole sign-off
+again with ``--record`` (commit a0cc575 for the RTL and bench, layout of the
+same tree plus the placement checks).
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_partition: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+   mutants  all 90 % (at least 85), 27 of 30 caught; control 90 %, 18 of 20
+   gatesim  24 of 24 items passed
+
+The layout figures are those of the second run, since the layout came out the
+same (setup +51.7 ps at SS, hold +10.4 ps at FF, IR 0.52%).
