@@ -10,6 +10,17 @@ export LEVEL
 include tools/tools.mk
 include tools/equiv.mk
 include tools/checks.mk
+
+# LEVEL DEFAULTS
+# A level's settings may override these. They are set here so that a call for the partition from the
+# top takes none of the top's values from the environment.
+PARTITIONS =
+PARTITION_VIEW_TARGET = abstract
+PARTITION_VIEW_SUFFIX =
+export SYNTH_ALLOWED_CELLS =
+export SYNTH_RESET_INPUTS = rst_n
+IMAGE_SCRIPT = flow/common/image.py
+
 include flow/$(LEVEL)/config.mk
 
 # PLATFORM
@@ -18,10 +29,23 @@ KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
 kit_libs = $(foreach vt,$(VT_FLAVORS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(KIT_LIB)/asap7sc7p5t_$(group)))
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SLOW_LIB_FILES = $(call kit_libs,SS)
+export TYPICAL_LIB_FILES = $(call kit_libs,TT)
+export FAST_LIB_FILES = $(call kit_libs,FF)
+
+# A level with partitions reads their placed or routed views, one Liberty file a corner. Synthesis takes the slow one.
+ifneq ($(PARTITIONS),)
+view_of = build/$(1)/abstract/$(1)$(PARTITION_VIEW_SUFFIX)$(2)
+PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(call view_of,$(block),.lef) $(foreach corner,ss tt ff,$(call view_of,$(block),_$(corner).lib)))
+export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(call view_of,$(block),.lef))
+export ADDITIONAL_LIBS = $(foreach block,$(PARTITIONS),$(call view_of,$(block),_ss.lib))
+export FAST_ADDITIONAL_LIBS = $(foreach block,$(PARTITIONS),$(call view_of,$(block),_ff.lib))
+LEVEL_VIEWS = $(PARTITION_VIEWS)
+else
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(KIT_LIB)/fakeram_256x64.lib $(VIEWS)/fakeregfile_128x64_tt.lib
-export SLOW_LIB_FILES = $(call kit_libs,SS)
-export FAST_LIB_FILES = $(call kit_libs,FF)
+LEVEL_VIEWS = $(VIEWS)/fakeregfile_128x64_tt.lib
+endif
 export SDC_FILE = constraints/$(LEVEL).sdc
 
 DESIGN_JSON = designs/$(LEVEL).json
@@ -32,7 +56,7 @@ FLOW_LEVEL = flow/$(LEVEL)
 
 .DELETE_ON_ERROR:
 
-.PHONY: views synth floorplan place check_floorplan equiv_scan early clean_level FORCE
+.PHONY: views abstract partitions synth floorplan place check_floorplan equiv_scan early clean_level FORCE
 
 # CONTENT STAMPS
 # A stage runs again only when the hash of its inputs changes, since its stamp is rewritten only then.
@@ -53,12 +77,22 @@ $(VIEW_FILES) &: $(VIEWS)/views.stamp
 	python3 scripts/gen_sram_views.py --platform $(PLATFORM_DIR) --views $(VIEWS) --sim sim
 	@touch $(VIEW_FILES)
 
+# PARTITION VIEWS
+# Each partition's own make call decides by its stamps whether its views are rebuilt.
+partitions:
+	$(foreach block,$(PARTITIONS),$(MAKE) $(PARTITION_VIEW_TARGET) LEVEL=$(block) &&) true
+
+ifneq ($(PARTITIONS),)
+$(PARTITION_VIEWS) &: partitions
+	@true
+endif
+
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk $(VIEWS)/fakeregfile_128x64_tt.lib
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk $(LEVEL_VIEWS)
 
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/synth.stamp: $(VIEWS)/fakeregfile_128x64_tt.lib FORCE
+$(BUILD)/synth.stamp: $(LEVEL_VIEWS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(VT_FLAVORS) $(PLATFORM_DIR))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
@@ -67,7 +101,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	@cat $(BUILD)/reports/1_synth_results.rpt
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl $(FLOW_LEVEL)/pdn.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(VIEWS)/fakeregfile_128x64_tt.lib
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl $(FLOW_LEVEL)/pdn.tcl $(wildcard $(FLOW_LEVEL)/scan_swap.tcl) flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -78,7 +112,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_CMD) -log $(BUILD)/logs/2_floorplan.log $(FLOW_LEVEL)/floorplan.tcl > /dev/null || { tail -30 $(BUILD)/logs/2_floorplan.log; exit 1; }
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/place.tcl flow/$(LEVEL)/config.mk tools/tools.mk
+PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/place.tcl $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
 
 place: $(BUILD)/3_place.odb
 
@@ -87,8 +121,26 @@ $(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(PNR_CMD) -log $(BUILD)/logs/3_place.log $(FLOW_LEVEL)/place.tcl > /dev/null || { tail -30 $(BUILD)/logs/3_place.log; exit 1; }
+	@$(call SDC_MATCH_CHECK,$(BUILD)/logs/3_place.log)
 	$(IMAGE_CMD) $(BUILD)/3_place.def $(BUILD)/reports/3_place.png > $(BUILD)/logs/3_place_image.log 2>&1 || { tail -30 $(BUILD)/logs/3_place_image.log; exit 1; }
 	@cat $(BUILD)/reports/3_place_summary.rpt
+
+# ABSTRACT
+# The placed partition's LEF and one Liberty view a corner, each corner in a session of its own.
+ABSTRACT_VIEWS = $(BUILD)/abstract/$(DESIGN_NAME).lef $(foreach corner,ss tt ff,$(BUILD)/abstract/$(DESIGN_NAME)_$(corner).lib)
+ABSTRACT_INPUTS = $(BUILD)/3_place.odb $(SDC_FILE) flow/common/parasitics.tcl $(FLOW_LEVEL)/abstract.tcl tools/tools.mk
+
+abstract: $(ABSTRACT_VIEWS)
+
+$(BUILD)/abstract.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(ABSTRACT_INPUTS),$(PLATFORM_DIR))
+
+$(ABSTRACT_VIEWS) &: $(BUILD)/abstract.stamp
+	@mkdir -p $(BUILD)/logs
+	for corner in SS TT FF; do \
+	  ABSTRACT_CORNER=$$corner $(PNR_CMD) -log $(BUILD)/logs/abstract_$$corner.log $(FLOW_LEVEL)/abstract.tcl > /dev/null \
+	    || { tail -30 $(BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
 
 # CHECKS
 comma := ,
@@ -107,4 +159,134 @@ early: $(BUILD)/3_place.odb
 
 clean_level:
 	rm -rf $(BUILD)
+# PARTITION BACK END
+# Clock tree, global and detailed route, fill and extraction, each stage stamped like placement, then the
+# GDS and the routed partition's views for the top.
+ifeq ($(LEVEL),lane_partition)
+.PHONY: cts grt route finish gds views_routed
+
+BACK_END_COMMON = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(FLOW_LEVEL)/cts.tcl $(BACK_END_COMMON),$(PLATFORM_DIR))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(PNR_CMD) -log $(BUILD)/logs/4_cts.log $(FLOW_LEVEL)/cts.tcl > /dev/null || { tail -30 $(BUILD)/logs/4_cts.log; exit 1; }
+	@cat $(BUILD)/reports/4_cts_summary.rpt
+
+grt: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/grt.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(FLOW_LEVEL)/grt.tcl $(BACK_END_COMMON),$(PLATFORM_DIR))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
+	$(PNR_CMD) -log $(BUILD)/logs/5_1_grt.log $(FLOW_LEVEL)/grt.tcl > /dev/null || { tail -30 $(BUILD)/logs/5_1_grt.log; exit 1; }
+	@cat $(BUILD)/reports/5_1_grt_summary.rpt
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.odb $(FLOW_LEVEL)/route.tcl $(BACK_END_COMMON),$(PLATFORM_DIR))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
+	$(PNR_CMD) -log $(BUILD)/logs/5_2_route.log $(FLOW_LEVEL)/route.tcl > /dev/null || { tail -30 $(BUILD)/logs/5_2_route.log; exit 1; }
+
+finish: $(BUILD)/6_final.odb
+
+$(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb $(FLOW_LEVEL)/finish.tcl $(BACK_END_COMMON),$(PLATFORM_DIR))
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp
+	$(PNR_CMD) -log $(BUILD)/logs/6_final.log $(FLOW_LEVEL)/finish.tcl > /dev/null || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
+	$(ROUTED_IMAGE_CMD) $(BUILD)/6_final.def $(BUILD)/reports/6_final.png > $(BUILD)/logs/6_final_image.log 2>&1 || { tail -30 $(BUILD)/logs/6_final_image.log; exit 1; }
+	@cat $(BUILD)/reports/6_final_summary.rpt
+
+KIT_GDS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.def flow/common/gds.py tools/tools.mk flow/$(LEVEL)/config.mk,$(KIT_GDS))
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
+	$(GDS_CMD) $(BUILD)/6_final.def $@ $(DESIGN_NAME) $(KIT_GDS) > $(BUILD)/logs/6_gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
+
+ROUTED_VIEWS = $(BUILD)/abstract/$(DESIGN_NAME)_routed.lef $(foreach corner,ss tt ff,$(BUILD)/abstract/$(DESIGN_NAME)_routed_$(corner).lib)
+
+views_routed: $(ROUTED_VIEWS)
+
+$(BUILD)/views_routed.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) $(FLOW_LEVEL)/views_routed.tcl tools/tools.mk,$(PLATFORM_DIR))
+
+$(ROUTED_VIEWS) &: $(BUILD)/views_routed.stamp
+	for corner in SS TT FF; do \
+	  ABSTRACT_CORNER=$$corner $(PNR_CMD) -log $(BUILD)/logs/7_views_routed_$$corner.log $(FLOW_LEVEL)/views_routed.tcl > /dev/null \
+	    || { tail -30 $(BUILD)/logs/7_views_routed_$$corner.log; exit 1; }; \
+	done
+endif
+
+# TOP BACK END
+# Clock tree, global and detailed route, fill and extraction, each stage stamped like placement, then the
+# GDS with the partitions' own layouts in it.
+ifneq ($(PARTITIONS),)
+.PHONY: cts grt route finish gds
+
+TOP_BACK_END = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
+# Router settings of the top from global route on, kept in the database.
+export PNR_TOP_SETTINGS = tools/pnr_top.tcl
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(FLOW_LEVEL)/cts.tcl $(TOP_BACK_END),$(PLATFORM_DIR))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(PNR_CMD) -log $(BUILD)/logs/4_cts.log $(FLOW_LEVEL)/cts.tcl > /dev/null || { tail -30 $(BUILD)/logs/4_cts.log; exit 1; }
+	@cat $(BUILD)/reports/4_cts_summary.rpt $(BUILD)/reports/4_cts_clock.rpt
+
+grt: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/grt.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(FLOW_LEVEL)/grt.tcl $(PNR_TOP_SETTINGS) $(TOP_BACK_END),$(PLATFORM_DIR))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
+	$(PNR_CMD) -log $(BUILD)/logs/5_1_grt.log $(FLOW_LEVEL)/grt.tcl > /dev/null || { tail -30 $(BUILD)/logs/5_1_grt.log; exit 1; }
+	@cat $(BUILD)/reports/5_1_grt_summary.rpt
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.odb $(FLOW_LEVEL)/route.tcl $(TOP_BACK_END),$(PLATFORM_DIR))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
+	$(PNR_CMD) -log $(BUILD)/logs/5_2_route.log $(FLOW_LEVEL)/route.tcl > /dev/null || { tail -30 $(BUILD)/logs/5_2_route.log; exit 1; }
+
+finish: $(BUILD)/6_final.odb
+
+$(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb $(FLOW_LEVEL)/finish.tcl $(TOP_BACK_END),$(PLATFORM_DIR))
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp
+	$(PNR_CMD) -log $(BUILD)/logs/6_final.log $(FLOW_LEVEL)/finish.tcl > /dev/null || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
+	$(ROUTED_IMAGE_CMD) $(BUILD)/6_final.def $(BUILD)/reports/6_final.png > $(BUILD)/logs/6_final_image.log 2>&1 || { tail -30 $(BUILD)/logs/6_final_image.log; exit 1; }
+	@cat $(BUILD)/reports/6_final_summary.rpt $(BUILD)/reports/6_final_clock.rpt
+
+KIT_GDS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS = $(foreach block,$(PARTITIONS),build/$(block)/6_final.gds)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.def $(PARTITION_GDS) flow/mac_array/gds.py tools/tools.mk flow/$(LEVEL)/config.mk,$(KIT_GDS))
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
+	$(GDS_MERGE_CMD) $(BUILD)/6_final.def $@ $(DESIGN_NAME) $(foreach block,$(PARTITIONS),$(block)=build/$(block)/6_final.gds) $(KIT_GDS) \
+	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
+endif
+
 include ci.mk
+include checks.mk
+include images.mk
+include signoff.mk

@@ -440,11 +440,53 @@ def check_top(settings, sizes, floorplan, placed, args, check):
     patterns = setting(settings, "CENTRE_CELLS").split()
     centre = [component for name, component in placed["components"].items()
               if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
-    region = placed["regions"].get("centre", [])
+    # The regions hold only for global placement, so they are read from the floorplan, and legalization and
+    # repair may move a cell a few rows off its region.
+    slack = round(5 * units)
+    region = floorplan["regions"].get("centre", [])
     inside = [component for component in centre
-              if any(box[0] <= component["x"] <= box[2] and box[1] <= component["y"] <= box[3] for box in region)]
+              if any(box[0] - slack <= component["x"] <= box[2] + slack and box[1] - slack <= component["y"] <= box[3] + slack for box in region)]
     check(bool(centre) and bool(region) and len(inside) == len(centre),
-          f"spine pipeline registers in the centre region ({len(inside)} of {len(centre)})")
+          f"broadcast centre stage in the centre region, within {slack / units:g} um ({len(inside)} of {len(centre)})")
+
+    # RETURN PATH BY COLUMN
+    rules = {}
+    for entry in setting(settings, "RETURN_CELLS").split():
+        family, _, rule = entry.partition("/")
+        if rule not in ("first", "major", "minor"):
+            raise CheckError(f"settings: RETURN_CELLS entry {entry} is not family/first, major or minor")
+        rules[family] = rule
+    families = {}
+    for name in placed["components"]:
+        match = re.match(r"([^\[$]+)((?:\[\d+\])+)", name.replace("\\", ""))
+        if match and match.group(1) in rules:
+            families[name] = (match.group(1), [int(value) for value in re.findall(r"\d+", match.group(2))])
+    family_sizes = {family: sum(1 for entry in families.values() if entry[0] == family) for family in rules}
+    count = len(macros)
+    columns = sorted({box[0] for box in boxes.values()})
+    spine_box = (min(box[3] for name, box in boxes.items() if name in rows.get("south", [])),
+                 max(box[1] for name, box in boxes.items() if name in rows.get("north", []))) if rows.get("north") and rows.get("south") else (0, 0)
+    channel = round(setting(settings, "CHANNEL_WIDTH", float) * units)
+    misplaced = []
+    for name, (family, indices) in families.items():
+        if not family_sizes[family] or family_sizes[family] % count:
+            raise CheckError(f"{args.placed}: {family_sizes[family]} registers of {family}, not a multiple of {count}")
+        served = {"first": indices[0], "major": indices[-1] // (family_sizes[family] // count), "minor": indices[-1] % count}[rules[family]]
+        partition = setting(settings, "PARTITION_NAME") % served
+        if partition not in boxes:
+            raise CheckError(f"{args.placed}: no partition {partition} for {name}")
+        column = columns.index(boxes[partition][0])
+        region = floorplan["regions"].get(f"column{column}", [])
+        box = boxes[partition]
+        component = placed["components"][name]
+        # The first box lies on the spine under the column, the others in the channel east of it.
+        on_spine = bool(region) and box[0] <= region[0][0] and region[0][2] <= box[2] and spine_box[0] <= region[0][1] and region[0][3] <= spine_box[1]
+        in_channel = all(box[2] <= area[0] and area[2] <= box[2] + channel for area in region[1:])
+        fits = any(area[0] - slack <= component["x"] <= area[2] + slack and area[1] - slack <= component["y"] <= area[3] + slack for area in region)
+        if not (on_spine and in_channel and fits):
+            misplaced.append(name)
+    check(bool(families) and not misplaced,
+          f"return stage and entries in their column's region on the spine and the channel east of it, within {slack / units:g} um ({len(families) - len(misplaced)} of {len(families)})")
 
     # PINS
     sides = {}

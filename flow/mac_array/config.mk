@@ -1,6 +1,9 @@
 export DESIGN_NAME = mac_array
 export MACRO_NAMES = lane_partition
 PARTITIONS = lane_partition
+# The routed partition's views, whose Liberty carries its clock tree's latency.
+PARTITION_VIEW_TARGET = views_routed
+PARTITION_VIEW_SUFFIX = _routed
 
 # SYNTHESIS
 export VT_FLAVORS = L R SL
@@ -18,21 +21,32 @@ export PARTITION_PLACEMENT = lane_partition/u_part[0-3]$$/R0/north lane_partitio
 export CHANNEL_WIDTH = 12
 export SPINE_WIDTH = 12
 export PARTITION_HALO = 1
-# Cells by instance name, the first match deciding. The collector's output stage stands in the east strip
-# beside the result pins, and its entries are left to find their place between it and the centre stage of
-# the spine pipeline, which stands in the middle. The loaders, the register file and the ring node stand
-# in the west strip and the west half of the spine.
+# Cells by instance name, the first match deciding. The output and skid registers stand in the east strip
+# beside the result pins, and the broadcast's centre stage where the clock trunk meets the spine. The
+# loaders, the register file and the ring node stand in the west strip.
 export OUTPUT_CELLS = u_result_collector.res_* u_result_collector.skid_*
-export COLLECTOR_CELLS = u_result_collector.*
-export CENTRE_CELLS = u_centre_*
+export CENTRE_CELLS = u_centre_act.* u_centre_weight.* u_centre_config.*
 export WEST_CELLS = u_act_loader.* u_weight_loader.* u_register_file.* u_ring_node.* u_reset_*
+# The return stage and the collector's entries stand on the spine beside the pins of the partition that
+# they serve, a region per column. Each register family is given as name/rule, and the rule finds the
+# partition from the indices: first (the first index), major (the last index over the bits a partition)
+# or minor (the last index modulo the partitions).
+export RETURN_CELLS = u_centre_return.data_out/major u_centre_return.control_out/minor u_result_collector.entry/first u_result_collector.entry_count/major u_result_collector.entry_read/major u_result_collector.entry_write/major
+export PARTITION_NAME = u_part%d
 export STRIP_UTILIZATION = 55
+# The spine's regions are sparser, since the broadcast's buffer trees and the partitions' pin buffers
+# share the spine with them.
+export SPINE_UTILIZATION = 45
+# Reach in um of a column's region up and down the channel east of it.
+export CHANNEL_REACH = 30
 # A strip is never narrower than a channel, which leaves room for the pin buffers beside the cells.
 export STRIP_MIN_WIDTH = 12
 export TAP_DISTANCE = 25
 
 # PINS
 export PIN_SIDES = left:act_*,wgt_* right:res_* bottom:ring_*,fault_irq top:clk,rst_n,scan_*
+# Scan ports over a partition can only be on M7.
+export SCAN_PIN_LAYER = M7
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_LAYERS_VERTICAL = M5 M7
 export CLOCK_PIN_LAYER = M7
@@ -45,11 +59,40 @@ export PDN_MESH_PITCH = 20
 # M1 carries the rails and cell pins only, and M8 and M9 carry power alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export ROUTING_ADJUSTMENT = 0.25
+# Over the partitions M6 and M7 are the only layers, and they carry long straight wires, so they keep more
+# of their tracks.
+export UPPER_ROUTING_LAYERS = M6-M7
+export UPPER_ROUTING_ADJUSTMENT = 0.10
+
+# CLOCK TREE
+# Trunk and H-tree are built by hand on M6 and M7, and the tree builder adds the trees under the taps.
+export CLOCK_ROUTING_LAYERS = M6-M7
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+# The top's registers are held back to the partitions' registers by chains of these, each stage taken
+# at this delay in ps.
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_STAGE = 28
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+# Slew at the registers' clock pins at SS in ps, which keeps them near 50 ps at TT.
+export CTS_MAX_SINK_SLEW = 70
+export HOLD_MARGIN = 10
+export SETUP_MARGIN = 30
 
 # SCAN
+# The partitions' chains come first, four each in instance order, then the top's own, the last of them
+# in ring_clk.
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAX_FLOPS = 1050
+export PARTITION_SCAN_CHAINS = 4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 IMAGE_SCRIPT = flow/mac_array/image.py
+
+# FINISH
+export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# The kit has no layout of either memory inside the partitions.
+export GDS_ALLOW_EMPTY = fake.*

@@ -8,7 +8,7 @@ source flow/common/parasitics.tcl
 
 # CELL AREAS
 # Flops count at their scan twin's size, since they are swapped before placement.
-set groups {output collector centre west}
+set groups {output centre west}
 proc cell_group {name} {
     foreach group $::groups {
         foreach pattern $::env([string toupper $group]_CELLS) {
@@ -17,24 +17,167 @@ proc cell_group {name} {
             }
         }
     }
+    if {[served_partition $name] >= 0} {
+        return return
+    }
     return other
+}
+
+# The database keeps the netlist's escapes before the brackets.
+proc register_indices {name} {
+    set name [string map [list \\ {}] $name]
+    if {[regexp {^([^\[$]+)((?:\[[0-9]+\])+)} $name -> family indices]} {
+        return [list $family [regexp -all -inline {[0-9]+} $indices]]
+    }
+    return {}
+}
+
+# Partition whose return path a register belongs to, or -1.
+proc served_partition {name} {
+    set parsed [register_indices $name]
+    if {![llength $parsed] || ![dict exists $::return_rules [lindex $parsed 0]]} {
+        return -1
+    }
+    lassign $parsed family indices
+    set last [lindex $indices end]
+    switch [dict get $::return_rules $family] {
+        first {return [lindex $indices 0]}
+        major {return [expr {$last / ([dict get $::family_sizes $family] / $::partition_count)}]}
+        minor {return [expr {$last % $::partition_count}]}
+    }
+    error "floorplan: rule [dict get $::return_rules $family] of $family not understood"
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set area [dict create output 0.0 collector 0.0 centre 0.0 west 0.0 other 0.0]
 set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partitions $inst
+    }
+}
+set partition_count [llength $partitions]
+
+set return_rules [dict create]
+foreach entry $::env(RETURN_CELLS) {
+    lassign [split $entry /] family rule
+    dict set return_rules $family $rule
+}
+set family_sizes [dict create]
+foreach inst [$block getInsts] {
+    set parsed [register_indices [$inst getName]]
+    if {[llength $parsed] && [dict exists $return_rules [lindex $parsed 0]]} {
+        dict incr family_sizes [lindex $parsed 0]
+    }
+}
+dict for {family rule} $return_rules {
+    if {![dict exists $family_sizes $family] || [dict get $family_sizes $family] % $partition_count} {
+        error "floorplan: return family $family has [expr {[dict exists $family_sizes $family] ? [dict get $family_sizes $family] : 0}] registers, not a multiple of $partition_count"
+    }
+}
+
+set membership [dict create]
+foreach inst [$block getInsts] {
+    set group [cell_group [$inst getName]]
+    if {$group eq "return"} {
+        set group "return [served_partition [$inst getName]]"
+    }
+    if {$group ne "other"} {
+        dict set membership [$inst getName] $group
+    }
+}
+
+# DATA PATH CONES
+# Logic follows the registers that it serves. A cell whose inputs all come from one column's return path
+# joins it (the entry select), and then a cell whose loads all lie in one group joins that group (the
+# write and output muxes). Left free, the output stage's muxes were placed along the spine and each word
+# crossed the die three times. Global placement keeps every cell outside a group out of its region, so
+# logic left free is squeezed into the gaps between the regions.
+proc combinational {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master getType] eq "CORE" && ![regexp {^(SDF|DFF|ICG|TAPCELL|TIE)} [$master getName]]}
+}
+
+proc driver_groups {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set source other
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set name [[$other getInst] getName]
+                set source [expr {[dict exists $::membership $name] ? [dict get $::membership $name] : "other"}]
+            }
+        }
+        lappend found $source
+    }
+    lsort -unique $found
+}
+
+proc load_groups {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+            lappend found other
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} {
+                set name [[$other getInst] getName]
+                lappend found [expr {[dict exists $::membership $name] ? [dict get $::membership $name] : "other"}]
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+set free {}
+foreach inst [$block getInsts] {
+    if {[combinational $inst] && ![dict exists $membership [$inst getName]]} {
+        lappend free $inst
+    }
+}
+foreach {rule limit} {driver_groups 2 load_groups 3} {
+    for {set round 0} {$round < $limit} {incr round} {
+        set joined 0
+        set left {}
+        foreach inst $free {
+            set groups [$rule $inst]
+            set group [lindex $groups 0]
+            if {[llength $groups] == 1 && ([string match "return *" $group] || ($group ne "other" && $rule eq "load_groups"))} {
+                dict set membership [$inst getName] $group
+                incr joined
+            } else {
+                lappend left $inst
+            }
+        }
+        set free $left
+        puts "floorplan: $rule round $round, $joined cells joined"
+    }
+}
+
+set area [dict create output 0.0 centre 0.0 west 0.0 return 0.0 other 0.0]
+set return_area [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        lappend partitions $inst
         continue
     }
     if {[regexp {^DFF([HL])QN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge drive suffix]} {
         set master [[ord::get_db] findMaster "SDF${edge}${drive}_${suffix}"]
     }
-    set group [cell_group [$inst getName]]
-    dict set area $group [expr {[dict get $area $group] + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set group [expr {[dict exists $membership [$inst getName]] ? [dict get $membership [$inst getName]] : "other"}]
+    if {[string match "return *" $group]} {
+        set served [lindex $group 1]
+        dict set return_area $served [expr {([dict exists $return_area $served] ? [dict get $return_area $served] : 0.0) + $cell_area}]
+        set group return
+    }
+    dict set area $group [expr {[dict get $area $group] + $cell_area}]
 }
 dict for {group value} $area {
     puts "floorplan: $group cells [format %.1f $value] um2"
@@ -137,21 +280,45 @@ set output_height [expr {min($core_height, [dict get $area output] / (($margin +
 set output_bottom [expr {$centre_y - $output_height / 2}]
 set output_top [expr {$centre_y + $output_height / 2}]
 
+# POWER GRID
+# Drawn ahead of the pins, so that the scan ports can keep clear of the M7 straps.
+source flow/mac_array/pdn.tcl
+
 # PINS
 # Loads enter on the west edge and results leave on the east edge. The ring and the interrupt leave on
 # the south edge under the west strip, and the clock enters mid-north in the trunk channel, with reset and
-# scan beside it. Pins on the north and south edges stay off the partitions, which block M1 to M5.
+# scan enable beside it. Pins on the north and south edges stay off the partitions on M5, which the
+# partitions block.
 place_pin -pin_name clk -layer $::env(CLOCK_PIN_LAYER) -location [list $centre_x $die_height] -force_to_die_boundary
+
+# Each partition's chains enter and leave on the north edge straight above its own scan pins, the
+# north and south partition of a column side by side, so that no chain crosses the die.
+set ordered [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set partition_ports {}
+foreach inst $ordered {
+    set base [expr {[lsearch -exact $ordered $inst] * $::env(PARTITION_SCAN_CHAINS)}]
+    for {set index 0} {$index < $::env(PARTITION_SCAN_CHAINS)} {incr index} {
+        foreach kind {scan_in scan_out} {
+            set box [[$inst findITerm "$kind\[$index\]"] getBBox]
+            lappend partition_ports [list "$kind\[[expr {$base + $index}]\]" [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+}
+foreach port [lsort -integer -index 1 $partition_ports] {
+    place_scan_port {*}$port
+}
+
 set west_end [expr {$first_x - $halo}]
+set own_scan_ports {}
+for {set chain [expr {$partition_count * $::env(PARTITION_SCAN_CHAINS)}]} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+    lappend own_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set_io_pin_constraint -pin_names [get_ports {act_valid act_ready act_data[*]}] -region left:[expr {$die_height / 2}]-[expr {$die_height - $margin}]
 set_io_pin_constraint -pin_names [get_ports {wgt_valid wgt_ready wgt_data[*]}] -region left:$margin-[expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [get_ports {res_valid res_ready res_data[*]}] -region right:$output_bottom-$output_top
 set_io_pin_constraint -pin_names [get_ports {ring_* fault_irq}] -region bottom:$margin-$west_end
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] -region top:[expr {$trunk_left + 0.5}]-[expr {$trunk_right - 0.5}]
+set_io_pin_constraint -pin_names [concat [get_ports {rst_n scan_en}] [get_ports $own_scan_ports]] -region top:[expr {$trunk_left + 0.5}]-[expr {$trunk_right - 0.5}]
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL)
-
-# POWER GRID
-source flow/mac_array/pdn.tcl
 
 # SCAN
 source flow/mac_array/scan_swap.tcl
@@ -160,7 +327,7 @@ global_connect
 # REGIONS
 # Each group of cells is drawn to its place along the data flow. Other cells may share the regions. They
 # are made after the scan swap, which makes the flops anew.
-proc draw_to_region {name boxes} {
+proc draw_to_region {name boxes members} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -169,26 +336,93 @@ proc draw_to_region {name boxes} {
         odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
     }
     set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[cell_group [$inst getName]] eq $name} {
-            $group addInst $inst
-            incr count
-        }
+    foreach inst $members {
+        $group addInst $inst
     }
-    puts "floorplan: region $name holds $count cells"
+    puts "floorplan: region $name holds [llength $members] cells at [join [lmap box $boxes {lmap value $box {format %.1f $value}}] {, }]"
+}
+
+set members [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $membership [$inst getName]]} {
+        dict lappend members [dict get $membership [$inst getName]] $inst
+    }
 }
 
 set spine_bottom [expr {$south_y + $part_height + $halo}]
 set spine_top [expr {$north_y - $halo}]
-set centre_length [expr {[dict get $area centre] / ($spine * $::env(STRIP_UTILIZATION) / 100.0)}]
+set centre_length [expr {[dict get $area centre] / (($spine_top - $spine_bottom) * $::env(SPINE_UTILIZATION) / 100.0)}]
 set centre_left [expr {$centre_x - $centre_length / 2}]
 set centre_right [expr {$centre_x + $centre_length / 2}]
-draw_to_region centre [list [list $centre_left $spine_bottom $centre_right $spine_top]]
-draw_to_region west [list \
-    [list $margin $margin [expr {$first_x - $halo}] [expr {$margin + $core_height}]] \
-    [list [expr {$first_x - $halo}] $spine_bottom $centre_left $spine_top]]
-draw_to_region output [list [list $east_left $output_bottom [expr {$margin + $core_width}] $output_top]]
+draw_to_region centre [list [list $centre_left $spine_bottom $centre_right $spine_top]] [dict get $members centre]
+draw_to_region output [list [list $east_left $output_bottom [expr {$margin + $core_width}] $output_top]] [dict get $members output]
+
+# The return stage and the entries of a column's two partitions take the spine under that column, centred
+# on the partitions' output pins.
+set columns [dict create]
+set column_lefts [dict create]
+for {set served 0} {$served < $partition_count} {incr served} {
+    set inst [$block findInst [format $::env(PARTITION_NAME) $served]]
+    if {$inst eq "NULL"} {
+        error "floorplan: no partition [format $::env(PARTITION_NAME) $served]"
+    }
+    set column [expr {round(([lindex [$inst getLocation] 0] / double($dbu) - $first_x) / $step)}]
+    dict lappend columns $column [list $inst $served]
+}
+foreach column [lsort -integer [dict keys $columns]] {
+    set column_left [expr {$first_x + $column * $step}]
+    set column_right [expr {$column_left + $part_width}]
+    set pins {}
+    set cells {}
+    set column_area 0.0
+    foreach pair [dict get $columns $column] {
+        lassign $pair inst served
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && ![string match scan_* [[$iterm getMTerm] getName]]} {
+                set box [$iterm getBBox]
+                lappend pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+        set cells [concat $cells [dict get $members "return $served"]]
+        set column_area [expr {$column_area + [dict get $return_area $served]}]
+    }
+    set length [expr {$column_area / (($spine_top - $spine_bottom) * $::env(SPINE_UTILIZATION) / 100.0)}]
+    # The centre stage keeps its own part of the spine.
+    if {$centre_left < $column_right && $centre_right > $column_left} {
+        if {$centre_x > ($column_left + $column_right) / 2} {
+            set column_right $centre_left
+        } else {
+            set column_left $centre_right
+        }
+    }
+    if {$length > $column_right - $column_left} {
+        error "floorplan: return path of column $column needs [format %.1f $length] um of spine, [format %.1f [expr {$column_right - $column_left}]] um free"
+    }
+    set middle [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+    set left [expr {max($column_left, min($middle - $length / 2, $column_right - $length))}]
+    set boxes [list [list $left $spine_bottom [expr {$left + $length}] $spine_top]]
+    dict set column_lefts $column $left
+
+    # The channel east of the column takes the overflow near the spine, less the clock's part of the
+    # trunk channel. With the spine alone the column's own wiring filled M6 and M7 beside it.
+    set channel_left [expr {$first_x + $column * $step + $part_width + $halo}]
+    set channel_right [expr {$first_x + ($column + 1) * $step - $halo}]
+    if {$channel_right < $last_x} {
+        set reach $::env(CHANNEL_REACH)
+        foreach {bottom top} [list [expr {$spine_bottom - $halo - $reach}] $spine_bottom $spine_bottom $spine_top \
+                                   $spine_top [expr {$spine_top + $halo + $reach}]] {
+            set clock_part [expr {$channel_left < $trunk_right && $channel_right > $trunk_left && $top > $spine_bottom}]
+            if {!$clock_part} {
+                lappend boxes [list $channel_left $bottom $channel_right $top]
+            }
+        }
+    }
+    draw_to_region column$column $boxes $cells
+}
+
+# The west units take their strip and the spine up to the first column's return path.
+draw_to_region west [list [list $margin $margin $west_end [expr {$margin + $core_height}]] \
+    [list $west_end $spine_bottom [dict get $column_lefts 0] $spine_top]] [dict get $members west]
 
 report_stage 2_floorplan
 write_db $build/2_floorplan.odb

@@ -19,11 +19,13 @@ placed.read(definition, options)
 top = placed.top_cell()
 
 # Cells are coloured by the group that the floorplan draws them to, the partitions by their outline.
+# The return path is named by register family, which the bit indices follow.
+returns = [entry.split("/")[0] + "[*" for entry in os.environ["RETURN_CELLS"].split()]
 groups = [
     ("output", os.environ["OUTPUT_CELLS"].split(), "#4daf4a"),
-    ("collector", os.environ["COLLECTOR_CELLS"].split(), "#ff7f00"),
     ("centre", os.environ["CENTRE_CELLS"].split(), "#e41a1c"),
     ("west", os.environ["WEST_CELLS"].split(), "#377eb8"),
+    ("return", returns, "#ff7f00"),
     ("other", ["*"], "#a0a0a0"),
 ]
 partitions = set(os.environ["MACRO_NAMES"].split())
@@ -43,7 +45,7 @@ for instance in top.each_inst():
     if instance.cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     for group, patterns, _ in groups:
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+        if any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns):
             canvas.shapes(layers[group]).insert(instance.bbox())
             break
 canvas.shapes(picture_layout.layer(101, 0, "die")).insert(top.bbox())
@@ -57,7 +59,7 @@ colours = {name: colour for name, _, colour in groups}
 colours.update({"partition": "#d8d8f0", "die": "#000000"})
 view.clear_layers()
 # Later layers are drawn over earlier ones, so the plain cells go first.
-for name in ["partition", "other", "west", "collector", "output", "centre", "die"]:
+for name in ["partition", "other", "west", "return", "output", "centre", "die"]:
     index = picture_layout.find_layer(db.LayerInfo(name))
     if index is None:
         continue

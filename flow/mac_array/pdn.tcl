@@ -24,8 +24,9 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# Their supply pins are the M5 straps, which the top's M6 straps join.
-define_pdn_grid -name partitions -macro -cells $::env(MACRO_NAMES)
+# Their supply pins are the M5 straps, which the top's M6 straps join. The core grid stops a halo short of
+# them: an M3 strap 0.06 um from u_part2 and u_part6 got M5 via pads closer to their edge than M5 spacing.
+define_pdn_grid -name partitions -macro -cells $::env(MACRO_NAMES) -halo $::env(PARTITION_HALO)
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen

@@ -8,6 +8,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -skip_io
+
+# The legalizer keeps every cell outside a group out of its region, so that repair and clock buffers were
+# carried up to 120 um off their loads. The regions go once global placement has drawn the groups in.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# SCAN CHAINS
+source flow/mac_array/scan_stitch.tcl
 estimate_parasitics -placement
 report_stage 3_1_global
 
