@@ -2,6 +2,7 @@
 # Every level from the committed files to GDS, the sign-off command on each, then the project's own
 # checks across the levels. The partition goes first, because the top's run reads its verdict.
 SIGNOFF_CORES = 8
+SIGNOFF_FLAGS =
 
 .PHONY: signoff signoff_partition signoff_top
 
@@ -10,8 +11,8 @@ signoff: signoff_top
 
 signoff_top: signoff_partition
 	$(MAKE) LEVEL=mac_array gds
-	signoff run signoff/mac_array.toml -j $(SIGNOFF_CORES) --out build/mac_array/signoff
+	signoff run signoff/mac_array.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/mac_array/signoff
 
 signoff_partition:
 	$(MAKE) LEVEL=lane_partition gds views_routed
-	signoff run signoff/lane_partition.toml -j $(SIGNOFF_CORES) --out build/lane_partition/signoff
+	signoff run signoff/lane_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/lane_partition/signoff
