@@ -6,8 +6,9 @@ SIGNOFF_FLAGS =
 
 .PHONY: signoff signoff_partition signoff_top
 
-signoff: signoff_top
-	$(MAKE) -k own_checks
+# The own checks run even when a level's sign-off fails, and the target fails if anything did.
+signoff:
+	status=0; $(MAKE) signoff_top || status=1; $(MAKE) -k own_checks || status=1; exit $$status
 
 signoff_top: signoff_partition
 	$(MAKE) LEVEL=mac_array gds
