@@ -68,3 +68,13 @@ table.
      - 0
      - 0
      - 32,679 cells, 4,586 um2; 58.3%
+   * - top-route-1
+     - mac_array
+     - 1b4c400
+     - sign-off, GDS
+     - -244
+     - -80,900
+     - +9.8
+     - 0 edges short
+     - 0
+     - 26,458 cells, 4,229 um2
