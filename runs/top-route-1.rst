@@ -91,8 +91,9 @@ Next
 Setup at the top is the main open item, 244 ps short. Three different
 attempts are still to come, in this order: a local copy of the partitions'
 live maps in the register file, so that its read multiplexer stays beside the
-ring node (tried once in a scratch copy: the bench passed, but the copies'
-200 wires overflowed the west end of the spine at global route, so the west
-strip needs more room first); a register stage on the fault, map and idle
+ring node (tried once in a scratch copy: the bench passed, and global route
+failed near u_part0 and u_part4 with 2,046 nets across 2,316 tracks, but that
+copy took the top's flow while it was still being changed, so the run decided
+nothing); a register stage on the fault, map and idle
 return bits and a broadcast stage per column pair; and more routed repair
 rounds once column 0 has room.
