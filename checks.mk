@@ -9,7 +9,7 @@ TOP_DESIGN = mac_array
 
 .PHONY: own_checks flat_timing clock_insertion vt_mix ir_sum scan_shift
 
-own_checks: flat_timing clock_insertion vt_mix ir_sum scan_shift
+own_checks: flat_timing clock_insertion vt_mix ir_sum scan_shift scan_shift_top
 
 # Prints the check's failure and stops when a named file is missing.
 define need_files
@@ -120,3 +120,8 @@ scan_shift:
 	  || { tail -20 $(SCAN_DIR)/run.log; echo "SCAN SHIFT FAIL: the simulation of $(SCAN_LEVEL) ended with an error"; exit 1; }
 	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run.log || { tail -20 $(SCAN_DIR)/run.log; echo "SCAN SHIFT FAIL: no verdict in $(SCAN_DIR)/run.log"; exit 1; }
 	@grep '^SCAN SHIFT' $(SCAN_DIR)/run.log
+
+# The top's chains, through its own registers and every partition's.
+.PHONY: scan_shift_top
+scan_shift_top:
+	$(MAKE) scan_shift SCAN_LEVEL=$(TOP_DESIGN)
