@@ -87,12 +87,16 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - serious
      - The closed design keeps 25 ps at SS on every path, and the ECO repairs
        timing by sizing and buffering.
-     - Sign-off of each level before and after the ECO.
+     - Sign-off of each level before the ECO: the partition keeps +51.7 ps
+       (met), the top misses setup by 244 ps (open). After the ECO: not done
+       yet.
    * - R10
      - The clock reserve ignores the 5% late derate (603 ps after the ECO).
      - serious
      - LVT trunk and H-tree on M6 and M7, 540 ps insertion before the derate.
-     - Flat insertion script on the routed levels, before and after the ECO.
+     - Own flat insertion check on the routed levels: 485.8 ps before the
+       derate, 510.1 ps with it (runs/top-route-1.rst). After the ECO: not
+       done yet.
    * - R11
      - Both pairs mismatch in one cycle and a serial replay takes about 14
        cycles.
@@ -106,8 +110,9 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - minor
      - Result word of 256 x ``LANE_PAIRS`` bits and a two-bit bank select.
      - Synthesis at ``LANE_PAIRS`` = 1, 2 and 3 (runs/synth-lane-pairs.rst).
-       The bench runs at 3 in CI. At 1 and 2 the case generator still
-       assumes six slots, so the bench has not run there.
+       The bench runs at 3 in CI, and all twelve runs passed once at 1 and at
+       2 in scratch copies of the tree with the package edited. At 1 some
+       runs lose their intent (several pairs in one cycle).
    * - R13
      - Fault events from several partitions in one cycle are lost.
      - minor
