@@ -832,8 +832,8 @@ def case_regs():
     case.mark()
 
     # answer time with frames of other nodes just ahead of each access and right after each answer
-    for lead in (1, 2, 3):
-        case.emit(OP_FOREIGN, 30, 0, lead)
+    for frames in (1, 2, 3):
+        case.emit(OP_FOREIGN, 30, 0, frames)
         for address in (REG_CTRL, REG_LANE_MAP + 5, REG_IRQ_ENABLE, REG_FAULT_STICKY, 0x0FF):
             case.read(address, quiet=False, flags=RING_TIMED | RING_NOWAIT)
         case.write(REG_IRQ_ENABLE, 0x1, quiet=False, flags=RING_TIMED | RING_NOWAIT)

@@ -455,7 +455,7 @@ module mac_array_tb;
     return header;
   endfunction
 
-  // COMMAND HELPERS
+  // COMMAND TASKS
   function automatic logic [31:0] own_request(input bit write, input logic [11:0] address);
     return {1'b0, write, RING_NODE_ID, 2'b00, 10'd0, address};
   endfunction
