@@ -15,3 +15,20 @@ lane_partition,setup_slack_ns,0.051658
 lane_partition,synth_cells,27190
 lane_partition,timed_endpoints,17330
 lane_partition,wire_length_um,259723
+mac_array,bench_act_words_per_cycle,1
+mac_array,bench_act_words_per_cycle_k1,0.2004
+mac_array,bench_act_words_per_cycle_k4,0.7996
+mac_array,bench_macs_per_cycle,192
+mac_array,cell_area_um2,4229.18
+mac_array,core_area_um2,119707
+mac_array,die_area_um2,121317
+mac_array,excepted_endpoints,340
+mac_array,exceptions,7
+mac_array,hold_slack_ns,0.009758
+mac_array,max_delays_ns,10.937
+mac_array,period_ns,0.937
+mac_array,power_mw,14.5289
+mac_array,setup_slack_ns,-0.244006
+mac_array,synth_cells,16470
+mac_array,timed_endpoints,28428
+mac_array,wire_length_um,1.13828e+06

@@ -13,6 +13,7 @@ name = "lane_partition"
 lef = "build/lane_partition/abstract/lane_partition_routed.lef"
 gds = "build/lane_partition/6_final.gds"
 lib = { slow = "build/lane_partition/abstract/lane_partition_routed_ss.lib", typical = "build/lane_partition/abstract/lane_partition_routed_tt.lib", fast = "build/lane_partition/abstract/lane_partition_routed_ff.lib" }
+report = "build/lane_partition/signoff/report.json"
 
 # MEMORIES
 # The partitions hold the memories, which need their entries at this level too.
