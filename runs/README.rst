@@ -78,3 +78,13 @@ table.
      - 0 edges short
      - 0
      - 26,458 cells, 4,229 um2
+   * - make-signoff-1
+     - both
+     - 335dc9c
+     - clean checkout to GDS and sign-off
+     - +51.7 / -244
+     - 0 / -80,900
+     - +10.4 / +9.8
+     - 0 edges short
+     - 0
+     - partition PASS, top FAIL (levels)
