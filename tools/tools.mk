@@ -3,6 +3,8 @@ SYNTH_CMD = gatesyn --run-record $(BUILD)/logs/1_synth.record.json tools/synth.t
 
 # PLACE AND ROUTE
 PNR_CMD = laypnr -no_init -no_splash -exit -threads $(NUM_THREADS)
+# Procedures for the router's own commands, which every layout script sources.
+export PNR_HOOKS = tools/pnr_hooks.tcl
 
 # PICTURES
 # laypnr draws no picture, and openroad's save_image wrote no file here, so KLayout draws from the DEF.
