@@ -81,10 +81,10 @@ set_output_delay {*}$ring -max $budget [get_ports {scan_out[39]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[39]}]
 
 # RESETS
-# rst_n and ring_rst_n assert asynchronously through the clear pins of the reset synchronizers, and rst_n
-# also reaches act_ready and wgt_ready through the clear-to-output arc. Each assertion is bounded to one
-# period of clk, so that the reset reaches every register and the ready outputs within a cycle. The
-# release is synchronized in two stages, so hold is not checked from either pin.
+# rst_n and ring_rst_n reach only the clear pins of the reset synchronizers' capture registers, whose
+# output passes two more stages in each clock before any logic uses it. Each pin is bounded to one period
+# of clk, so that a capture register is cleared before the next edge. Both edges of the reset are
+# synchronized, so hold is not checked from either pin.
 set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -178,5 +178,7 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - The credit round trip was first stated as 16 cycles. The design returns
        credits in 10, so short vectors run faster than stated.
      - minor
-     - The interface states 10 cycles and the rates that follow.
+     - The interface states the design's round trip and the rates that
+       follow (10 cycles then, 11 since the collector's assembly is
+       registered).
      - ``test=short``

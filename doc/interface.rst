@@ -122,10 +122,10 @@ Throughput
 
 With no fault and ``res_ready`` held high, the array accepts one activation
 word per cycle (192 checked MACs per cycle) for ``K`` of 8 or more. Each
-partition holds at most two unsent results, and a result credit returns 10
+partition holds at most two unsent results, and a result credit returns 11
 cycles after the fetch of the vector's last word that took it. Once the
-activation buffers have filled, shorter vectors therefore run at ``2K / 10``
-words per cycle: 0.2 for ``K`` = 1 and 0.8 for ``K`` = 4. Until the buffers
+activation buffers have filled, shorter vectors therefore run at ``2K / 11``
+words per cycle: 0.18 for ``K`` = 1 and 0.73 for ``K`` = 4. Until the buffers
 fill, words are accepted at up to one per cycle.
 
 The first result word leaves ``K + 12`` cycles or less after the vector's
@@ -186,10 +186,9 @@ The stall starts in the cycle in which the accumulators differ, so no new step
 enters the pair, the spare or the other pair after that cycle. From the
 mismatch to the next dispatch of a step takes at most 9 cycles for each pair,
 also when several pairs mismatch in the same cycle (pair 0 is replayed first,
-the others one cycle apart in pair order), and also after a retirement. The partition's fault
-event register holds one event per pair, and a vote that would log while its
-pair's event is still unread waits, which is the only case that may exceed
-9 cycles.
+the others one cycle apart in pair order), also after a retirement, and whatever
+the state of the fault events: no replay waits for an event to be taken (see
+Fault events and the log).
 
 Replays stall one partition. The other partitions go on, and the activation
 buffers absorb the difference (128 words each).
@@ -199,11 +198,23 @@ Fault events and the log
 
 Each logged outcome is one event: partition, pair, physical lane, class and
 vector count (the number of vectors that partition completed before the one
-with the step, modulo 65536). The top takes at most one event per cycle, the
-lowest partition first among those waiting, and appends it to the 16-entry
-fault log. An event that finds the log full is counted in ``FAULT_LOST``
-instead, and still sets its sticky bits. The events of one partition enter the
-log in the order in which they occurred. Between partitions the order is free.
+with the step, modulo 65536). Each partition queues its events in the order in
+which they occurred, six at most; events of several pairs in one cycle enter
+in pair order. The top takes at most one event per cycle, the lowest partition
+first among those waiting, and at most one from the same partition in eight
+cycles, and appends it to the 16-entry fault log.
+
+An event is lost in two cases: it finds its partition's queue full, or it is
+taken while the log is full. A lost event is counted in ``FAULT_LOST``, sets
+``IRQ_STATUS`` bit 2, and still sets its sticky bits: ``FAULT_STICKY`` for its
+partition, ``IRQ_STATUS`` bit 1 and, for an uncorrectable step, the channel's
+bit in ``UNCORRECTABLE``. An event lost to a full queue sets them within
+eight cycles of its vote. The events of one partition that enter the log keep
+the order in which they occurred. Between partitions the order is free.
+
+A queue overflows only when faults persist in several pairs of a partition
+faster than the top takes their events. The steps themselves are still
+corrected, re-executed or flagged as above.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -230,7 +241,9 @@ Lane map writes
 The partition owns the live map. A write to ``LANE_MAP[p]`` is a request. The
 top passes it to partition ``p`` at once, without closing the stream, and the
 partition holds it until it is idle: no activation word buffered, no step in
-flight, no replay running, and between vectors. It is then applied if it names
+flight, no replay running, and between vectors (every word of the vector it
+started has been fetched, so no partial sum is open). A pause of the stream
+in mid-vector therefore never applies a map. It is then applied if it names
 six distinct lanes of which none is retired. Otherwise it is dropped and the
 map is unchanged. A retirement while the request waits, or in the cycle in which
 it would apply, wins: the request is dropped. A newer request replaces a
@@ -301,8 +314,9 @@ Addr    Name           Access Reset    Fields
                                        only here), 1 any event, 2 lost event
 0x004   UNCORRECTABLE  RW1C   0        23:0 one bit per channel
 0x005   FAULT_STICKY   RW1C   0        7:0 one bit per partition, set by any event
-0x006   FAULT_LOST     RC     0        15:0 events lost to a full log, saturating.
-                                       A read or any write clears it
+0x006   FAULT_LOST     RC     0        15:0 events lost to a full queue or a full
+                                       log, saturating. A read or any write
+                                       clears it
 0x007   FAULT_LOG      RO     \-       read removes the oldest entry: 31 valid,
                                        30:28 partition, 27:26 pair, 25:23 lane,
                                        22:21 class, 15:0 vector count. An empty
@@ -362,8 +376,14 @@ Requests that meet
      - the read returns the older entry, the event is appended behind it
    * - event for a full log and a ``FAULT_LOG`` read in the same cycle
      - the read frees a place and the event is appended, not lost
-   * - ``FAULT_LOST`` cleared and an event lost in the same cycle
-     - the count reads 1
+   * - ``FAULT_LOST`` cleared and events lost in the same cycle
+     - the count reads the number lost in that cycle
+   * - a pair logs while its partition's queue is full
+     - the event is lost (counted, sticky bits set) and the replay goes on within its 9 cycles
+   * - the ring writes ``LANE_MAP[p]`` or arms a weight load while a vector is open and the stream pauses
+     - the map waits in the partition and the load's ``act_ready`` stays high until the vector's last word; both apply only between vectors
+   * - ``CTRL`` written while partitions are on different words (one behind after a replay)
+     - the stream closes at the next vector boundary and every partition drains before the new length is sent, so all partitions change at the same vector
    * - ``UNCORRECTABLE`` cleared and set in one cycle
      - the bit stays set
 
@@ -371,29 +391,41 @@ Resets
 ------
 
 Each reset must be held low for at least three cycles of its own clock, and
-``rst_n`` also for at least three ``ring_clk`` cycles (30 ns), so that the
-ring node sees it.
+``rst_n`` also for at least three ``ring_clk`` cycles (30 ns). Shorter pulses
+are captured too, but these widths are what the bench applies.
+
+Each reset is captured at once by a register that it clears, and reaches
+the logic of each clock that it resets through two more registers of that
+clock, when it falls as when it rises. No running register samples a reset
+pin, so the outputs and the ring node change only at their clock's edges. A
+low pulse of any width is captured.
 
 ``rst_n`` (main domain)
-   Asserted: ``act_ready`` and ``wgt_ready`` fall at once. In the first rising
-   edge of ``clk`` with ``rst_n`` low every main-domain register takes its
-   reset value: streams, words in flight, results not yet sent, replays, the
-   live maps (back to identity), retirements and outvote counts, the fault log,
-   sticky bits and injectors. The banks keep their contents. Released: the
-   release is synchronized to ``clk`` in two stages. ``act_ready`` is high
-   from the fourth rising edge of ``clk`` with ``rst_n`` high at the latest, and
-   ``wgt_ready`` stays low until a load is armed. The ring node answers every
-   access with status 1 while ``rst_n`` is low, and for at most three
-   ``ring_clk`` edges after it rises. After a main reset the ``clk`` side of the crossing carries out a
-   request only once it has seen the request low, so an access raised before
-   the reset is never carried out after it.
+   Asserted: ``act_ready`` and ``wgt_ready`` fall right after the second rising
+   edge of ``clk`` after ``rst_n`` falls, or the third when ``rst_n`` falls
+   close to an edge. A word accepted before then is dropped by the reset. In
+   the next edge every register of the top's main domain takes its reset value,
+   and in the edge after that every partition's: streams, words in flight,
+   results not yet sent, replays, the live maps (back to identity),
+   retirements and outvote counts, the fault log, sticky bits and injectors.
+   The banks keep their contents. Released: ``act_ready`` is high from the
+   fourth rising edge of ``clk`` with ``rst_n`` high, the fifth at the latest,
+   and ``wgt_ready`` stays low until a load is armed. The ring node sees the
+   main reset from the second or third ``ring_clk`` edge after ``rst_n`` falls
+   until the third or fourth after it rises, and answers every access with
+   status 1 while it sees it. After a main reset the ``clk`` side of the
+   crossing carries out a request only once it has seen the request low, so an
+   access raised before the reset is never carried out after it.
 
 ``ring_rst_n`` (ring domain)
-   Asserted: the node's ring-side registers reset, ``ring_out_valid`` falls in
-   the next ``ring_clk`` edge, and frames in flight in the node are lost. The
-   main domain goes on streaming. A write already handed to the ``clk`` side
-   is carried out, and its response is lost. Released: in two ``ring_clk``
-   cycles, after which the node passes and takes frames normally.
+   Asserted: the node's ring-side registers reset in the third ``ring_clk``
+   edge after ``ring_rst_n`` falls (the fourth when it falls close to an
+   edge), so ``ring_out_valid`` is low from then on, and frames in flight in
+   the node are lost. Until then the node goes on passing and taking frames.
+   The main domain goes on streaming. A write already handed to the ``clk``
+   side is carried out, and its response is lost. Released: from the fourth
+   ``ring_clk`` edge after ``ring_rst_n`` rises (the fifth at the latest) the
+   node passes and takes frames normally.
 
 A reset of one domain never changes a register of the other, except that an
 access pending across the crossing is dropped as above.

@@ -88,12 +88,14 @@ cfg_idle            out   1            idle, as defined for lane-map writes
 res_valid           out   1            every pair's result of one vector (pulse)
 res_data            out   32 x LP      pair 0 in bits 31:0
 res_credit          in    1            one collector entry freed (pulse)
-flt_valid           out   1            fault event held
+flt_valid           out   1            fault event at the head of the queue
 flt_pair            out   2
 flt_lane            out   3
 flt_class           out   2
 flt_vector          out   16
 flt_taken           in    1            event taken (pulse)
+flt_drop            out   LP           event of pair lost to a full queue (pulse)
+flt_drop_uncorrectable out LP          the lost event was uncorrectable (pulse)
 map_live            out   6 x LP       live map
 map_retired         out   2 x LP + 1   retired lanes
 scan_en             in    1
@@ -181,8 +183,18 @@ t+6     the next step is in the D stage: 6 cycles from detection
 When several pairs mismatch in cycle ``t``, their replays enter the spare one
 cycle apart in pair order and vote in ``t+4``, ``t+5`` and ``t+6``. The checkpoint is added at the
 spare's A stage, selected by the tag, so the two replays do not wait for each
-other. A replay of a pair whose event register is still full waits to be
-dispatched.
+other. No replay waits for the fault events: the partition queues six events
+(two a pair), and an event that finds the queue full is dropped and reported
+on ``flt_drop``, so that the top counts it as lost and still sets its sticky
+bits.
+
+The queue covers the worst burst that the top can serve without loss: every
+pair of every partition logging in one cycle. The top takes one event a cycle
+and one from each partition in eight cycles, so the last partition's first
+event waits about eight cycles and its pairs can add one more each in that
+time. Faults that persist in every pair of a partition log faster than one
+event in eight cycles, and no depth would hold them. Such events are counted
+in ``FAULT_LOST``.
 
 Retirement
 ~~~~~~~~~~
@@ -218,8 +230,8 @@ partition sends them in one cycle (``res_valid``) and the top returns a credit
 when that partition's collector entry is freed. A missing credit holds only the fetch
 of a vector's last word, never the lanes, because the results already in the
 lanes are what returns credits. The round trip from that fetch to the credit's
-return is 10 cycles, so two credits keep vectors of 5 words and more at full
-rate, and the stated full rate from 8 words has 3 words of margin.
+return is 11 cycles, so two credits keep vectors of 6 words and more at full
+rate, and the stated full rate from 8 words has 2 words of margin.
 
 Top
 ---
@@ -236,7 +248,9 @@ Unit                 Function
 ``register_file``    registers, fault log, change sequencing and quiesce
 ``ring_node``        frame passing and decoding in ``ring_clk``, four-phase
                      crossing
-``reset_sync``       asynchronous assertion, two-stage synchronized release
+``reset_sync``       capture register cleared by the pin, then two plain
+                     stages, so assertion and release reach the logic at
+                     clock edges
 ``sync_cell``        two-flop synchronizer
 ``mac_array``        top: the units above and eight ``lane_partition``
 ==================== ======================================================
@@ -246,10 +260,12 @@ Spine pipeline
 
 The activation and weight words leave the loaders on the west edge, run east
 along the spine and reach each partition's pin register. Every partition gets
-each word in the same cycle: the broadcast has two register stages on the
-spine (at the west end and at the centre), so the farthest partition pin is
-about 230 um from the last register. Results run the other way to the
-collector, with one register stage at the centre.
+each word in the same cycle: the broadcast has two register stages, the
+loaders' output at the west end and one copy per column of two partitions on
+the spine under that column, so each partition pin is close to its last
+register. Results run the other way to the collector, with one register stage
+per column, and the register file copies the partitions' status (idle, fault
+events, live maps) into a local stage before using it.
 
 Sizing
 ------
@@ -346,3 +362,30 @@ The RTL froze at commit a0cc575, once both levels had been placed, the
 partition had passed its whole sign-off but for its record, and the bench had
 reached full coverage and the mutant bars. From then on an RTL change needs a
 reason from a report, a review or a failing test, and each is listed here.
+
+Changes after the freeze:
+
+- ``replay_control``, ``lane_partition``, ``register_file``, ``mac_array``:
+  the partition's single event register per pair became a queue of six events
+  with a lost-event report (``flt_drop``). Before, a replay waited while its
+  pair's event was unread, which could stretch a replay beyond the 9 cycles
+  that the requirements fix. The assertion ``replay_within_nine`` now holds
+  with no exception.
+- ``reset_sync``: the reset pin clears a capture register, and two plain
+  stages follow, so that no running register samples an asynchronous edge
+  (the ring node's state and the ready outputs did).
+- ``register_file``: a local stage for the partitions' status, and
+  ``mac_array``: one broadcast stage per column in place of the centre stage.
+  Both follow the top's first sign-off, whose worst paths ran from the access
+  address through the read multiplexer over all eight partitions' maps
+  (-244 ps) and from the centre stage to column 0 (-197 ps).
+- ``result_collector``: every result now waits one cycle in its entries, and
+  the decision to assemble is registered. Before, a result could go straight
+  to assembly, so a path ran from one column's return stage through the AND
+  of all eight partitions and back to every column's entries (-174 ps after
+  routing). The credit round trip grew from 10 to 11 cycles, and the short
+  vectors' rates with it; the first result still leaves within ``K + 12``.
+- ``ring_node`` loads the access words a cycle ahead of ``access_valid``, and
+  ``register_file`` reads the lane map through a register and takes an
+  event's fields in the cycle after its pick, which shortens the register
+  file's read and pick paths (-66 and -79 ps after routing).

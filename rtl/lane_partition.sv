@@ -30,6 +30,8 @@ module lane_partition
   output logic [1:0]                      flt_class,
   output logic [15:0]                     flt_vector,
   input  logic                            flt_taken,
+  output logic [LANE_PAIRS-1:0]           flt_drop,
+  output logic [LANE_PAIRS-1:0]           flt_drop_uncorrectable,
   output logic [MAP_BITS-1:0]             map_live,
   output logic [LANES-1:0]                map_retired,
   input  logic                            scan_en,
@@ -286,7 +288,6 @@ module lane_partition
   logic                            history_step;
   logic                            history_last;
   logic [INJECTORS-1:0]            history_match;
-  logic [LANE_PAIRS-1:0]           event_wait;
   logic [LANE_PAIRS-1:0]           result_pending;
   logic [LANE_PAIRS-1:0]           result_full;
   logic [PAIR_BITS-1:0]            event_pair;
@@ -318,7 +319,6 @@ module lane_partition
     .history_step     (history_step),
     .history_last     (history_last),
     .history_match    (history_match),
-    .event_wait       (event_wait),
     .lane_advance     (lane_advance),
     .lane_hold        (lane_hold),
     .lane_valid       (lane_valid),
@@ -341,7 +341,9 @@ module lane_partition
     .event_pair       (event_pair),
     .event_lane       (flt_lane),
     .event_class      (flt_class),
-    .event_vector     (flt_vector)
+    .event_vector     (flt_vector),
+    .event_drop       (flt_drop),
+    .event_drop_uncorrectable (flt_drop_uncorrectable)
   );
 
   assign flt_pair = 2'(event_pair);
@@ -466,22 +468,17 @@ module lane_partition
   end
 
   // ASSERTIONS
-  logic waiting;
-
-  assign waiting = |event_wait;
-
   for (genvar p = 0; p < LANE_PAIRS; p++) begin : g_assert
     mismatch_stalls: assert property (
       @(posedge clk) disable iff (!reset_n)
       pair_mismatch[p] |-> stall
     ) else $error("pair %0d mismatches without a stall", p);
 
-    // Checked nine cycles after the mismatch rises, since the simulators take no delay ranges.
+    // Checked nine cycles after the mismatch rises, since the simulators take no delay ranges. No replay
+    // waits for the event queue, so the bound holds in every case.
     replay_within_nine: assert property (
       @(posedge clk) disable iff (!reset_n)
-      ($past(pair_mismatch[p], 9) && !$past(pair_mismatch[p], 10) && $past(reset_n, 10)
-        && !($past(waiting, 9) || $past(waiting, 8) || $past(waiting, 7) || $past(waiting, 6) || $past(waiting, 5))
-        && !($past(waiting, 4) || $past(waiting, 3) || $past(waiting, 2) || $past(waiting, 1) || waiting))
+      ($past(pair_mismatch[p], 9) && !$past(pair_mismatch[p], 10) && $past(reset_n, 10))
       |-> !(stall && $past(stall, 1) && $past(stall, 2) && $past(stall, 3) && $past(stall, 4)
             && $past(stall, 5) && $past(stall, 6) && $past(stall, 7) && $past(stall, 8))
     ) else $error("pair %0d held the lanes for more than 9 cycles after its mismatch", p);

@@ -59,6 +59,7 @@ package mac_pkg;
   localparam logic [11:0] REG_LANE_MAP = 12'h010;  // 0x010 to 0x017, one per partition
 
   localparam int FAULT_LOG_DEPTH = 16;
+  localparam int EVENT_DEPTH = 6;                   // fault events queued in each partition, two a pair
 
   // PARTITION
   localparam int PAIR_BITS = 2;                     // pair index, also the replay tag of the spare

@@ -34,6 +34,8 @@ module register_file
   input  logic [PARTITIONS-1:0][15:0]          flt_vector,
   input  logic [PARTITIONS-1:0][MAP_BITS-1:0]  map_live,
   input  logic [PARTITIONS-1:0][LANES-1:0]     map_retired,
+  input  logic [LANE_PAIRS-1:0][PARTITIONS-1:0] flt_drop,
+  input  logic [LANE_PAIRS-1:0][PARTITIONS-1:0] flt_drop_uncorrectable,
 
   // PARTITION CONTROL
   output logic [PARTITIONS-1:0]                flt_taken,
@@ -54,13 +56,15 @@ module register_file
   localparam int ENTRY_BITS = PART_BITS + 2 + LANE_BITS + 2 + 16;
   localparam int INJECT_BITS = 21;
 
-  // Partition status comes back through the spine with a round trip of about
-  // six cycles, so the array must look drained for longer than that.
-  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+  // Partition status comes back through the spine and the status stage below
+  // with a round trip of about seven cycles, so the array must look drained
+  // for longer than that.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd9;
 
-  // A partition clears its event four cycles after the take leaves this
-  // register. It is held off for six so that one event is never taken twice.
-  localparam logic [2:0] TAKE_GUARD = 3'd6;
+  // A partition's next event reaches the status stage five cycles after the
+  // take leaves this register. It is held off for seven so that one event is
+  // never taken twice.
+  localparam logic [2:0] TAKE_GUARD = 3'd7;
 
   typedef enum logic [1:0] {
     OPEN,
@@ -68,6 +72,53 @@ module register_file
     SEND,
     LOAD
   } phase_t;
+
+  function automatic logic drop_any(input logic [LANE_PAIRS-1:0][PARTITIONS-1:0] drops, input logic [PART_BITS-1:0] partition);
+    logic any;
+    any = 1'b0;
+    for (int q = 0; q < LANE_PAIRS; q++) begin
+      any = any | drops[q][partition];
+    end
+    return any;
+  endfunction
+
+  // STATUS STAGE
+  // The partitions' status is copied here from the return stages along the
+  // spine, so that the event pick, the drain detect and the read multiplexer
+  // work on local registers.
+  logic [PARTITIONS-1:0]                  idle_q;
+  logic [PARTITIONS-1:0]                  flt_valid_q;
+  logic [PARTITIONS-1:0][1:0]             flt_pair_q;
+  logic [PARTITIONS-1:0][LANE_BITS-1:0]   flt_lane_q;
+  logic [PARTITIONS-1:0][1:0]             flt_class_q;
+  logic [PARTITIONS-1:0][15:0]            flt_vector_q;
+  logic [PARTITIONS-1:0][MAP_BITS-1:0]    map_live_q;
+  logic [PARTITIONS-1:0][LANES-1:0]       map_retired_q;
+  logic [LANE_PAIRS-1:0][PARTITIONS-1:0]  drop_q;
+  logic [LANE_PAIRS-1:0][PARTITIONS-1:0]  drop_uncorrectable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q <= '0;
+      flt_valid_q <= '0;
+      drop_q <= '0;
+      drop_uncorrectable_q <= '0;
+    end else begin
+      idle_q <= part_idle;
+      flt_valid_q <= flt_valid;
+      drop_q <= flt_drop;
+      drop_uncorrectable_q <= flt_drop_uncorrectable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flt_pair_q <= flt_pair;
+    flt_lane_q <= flt_lane;
+    flt_class_q <= flt_class;
+    flt_vector_q <= flt_vector;
+    map_live_q <= map_live;
+    map_retired_q <= map_retired;
+  end
 
   // ACCESS DECODE
   logic                    write_strobe;
@@ -106,6 +157,8 @@ module register_file
   logic [PARTITIONS-1:0]   candidate;
   logic                    pick_any;
   logic [PART_BITS-1:0]    pick_index;
+  logic                    pick_valid;
+  logic [PART_BITS-1:0]    pick_held;
   logic                    event_valid;
   logic [ENTRY_BITS-1:0]   event_entry;
   logic [PART_BITS-1:0]    event_partition;
@@ -123,6 +176,8 @@ module register_file
   logic [31:0]             log_word;
 
   logic [31:0]             read_value;
+  logic [4:0]              drop_count;
+  logic [16:0]             lost_sum;
 
   // CTRL AND INJECT
   // Writes are held as pending changes and reach the partitions only while
@@ -179,7 +234,7 @@ module register_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet <= 4'd0;
-    end else if (phase != DRAIN || !(stream_closed && credits_full && (&part_idle))) begin
+    end else if (phase != DRAIN || !(stream_closed && credits_full && (&idle_q))) begin
       quiet <= 4'd0;
     end else if (quiet != DRAIN_CYCLES) begin
       quiet <= quiet + 4'd1;
@@ -274,7 +329,7 @@ module register_file
   // EVENT PICK
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      candidate[p] = flt_valid[p] & (guard[p] == 3'd0);
+      candidate[p] = flt_valid_q[p] & (guard[p] == 3'd0);
     end
   end
 
@@ -301,19 +356,26 @@ module register_file
     end
   end
 
+  // The event's fields are read in the cycle after the pick. The partition
+  // keeps them until the take reaches it, several cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pick_valid <= 1'b0;
       event_valid <= 1'b0;
       flt_taken <= '0;
     end else begin
-      event_valid <= pick_any;
+      pick_valid <= pick_any;
+      event_valid <= pick_valid;
       flt_taken <= pick_any ? (PARTITIONS'(1) << pick_index) : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_any) begin
-      event_entry <= {pick_index, flt_pair[pick_index], flt_lane[pick_index], flt_class[pick_index], flt_vector[pick_index]};
+      pick_held <= pick_index;
+    end
+    if (pick_valid) begin
+      event_entry <= {pick_held, flt_pair_q[pick_held], flt_lane_q[pick_held], flt_class_q[pick_held], flt_vector_q[pick_held]};
     end
   end
 
@@ -360,6 +422,19 @@ module register_file
     end
   end
 
+  // EVENTS DROPPED IN THE PARTITIONS
+  // An event that found its partition's queue full counts as lost, and still
+  // sets its sticky bits.
+  always_comb begin
+    drop_count = '0;
+    for (int q = 0; q < LANE_PAIRS; q++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        drop_count = drop_count + 5'(drop_q[q][p]);
+      end
+    end
+    lost_sum = 17'(drop_count) + 17'(event_lost);
+  end
+
   // STICKY BITS AND INTERRUPT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,20 +450,21 @@ module register_file
         irq_enable <= access_wdata[2:0];
       end
 
-      if (event_valid) begin
+      if (event_valid || (|drop_q)) begin
         irq_any <= 1'b1;
       end else if (write_strobe && access_addr == REG_IRQ_STATUS && access_wdata[1]) begin
         irq_any <= 1'b0;
       end
 
-      if (event_lost) begin
+      if (lost_sum != '0) begin
         irq_lost <= 1'b1;
       end else if (write_strobe && access_addr == REG_IRQ_STATUS && access_wdata[2]) begin
         irq_lost <= 1'b0;
       end
 
       for (int c = 0; c < CHANNELS; c++) begin
-        if (event_valid && event_class == CLASS_UNCORRECTABLE && int'(event_partition) * LANE_PAIRS + int'(event_pair) == c) begin
+        if ((event_valid && event_class == CLASS_UNCORRECTABLE && int'(event_partition) * LANE_PAIRS + int'(event_pair) == c)
+            || drop_uncorrectable_q[c % LANE_PAIRS][c / LANE_PAIRS]) begin
           uncorrectable[c] <= 1'b1;
         end else if (write_strobe && access_addr == REG_UNCORRECTABLE && access_wdata[c]) begin
           uncorrectable[c] <= 1'b0;
@@ -396,30 +472,43 @@ module register_file
       end
 
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (event_valid && event_partition == PART_BITS'(p)) begin
+        if ((event_valid && event_partition == PART_BITS'(p)) || drop_any(drop_q, PART_BITS'(p))) begin
           sticky[p] <= 1'b1;
         end else if (write_strobe && access_addr == REG_FAULT_STICKY && access_wdata[p]) begin
           sticky[p] <= 1'b0;
         end
       end
 
-      // A clear and a loss in one cycle leave a count of one.
+      // A clear and a loss in one cycle leave the count of that cycle.
       if (access_valid && access_addr == REG_FAULT_LOST) begin
-        lost_count <= 16'(event_lost);
-      end else if (event_lost && lost_count != 16'hFFFF) begin
-        lost_count <= lost_count + 16'd1;
+        lost_count <= 16'(lost_sum);
+      end else if (17'(lost_count) + lost_sum > 17'h0FFFF) begin
+        lost_count <= 16'hFFFF;
+      end else begin
+        lost_count <= lost_count + 16'(lost_sum);
       end
 
       fault_irq <= |(irq_enable & {irq_lost, irq_any, |uncorrectable});
     end
   end
 
+
   // READ
+  // The ring node sets the address a cycle ahead of access_valid, so the
+  // lane map is read through a register.
+  logic [MAP_BITS-1:0]     map_read_live;
+  logic [LANES-1:0]        map_read_retired;
+
+  always_ff @(posedge clk) begin
+    map_read_live <= map_live_q[map_index];
+    map_read_retired <= map_retired_q[map_index];
+  end
+
   always_comb begin
     read_value = 32'd0;
     case (access_addr)
       REG_CTRL: read_value[7:0] = ctrl_value;
-      REG_STATUS: read_value[2:0] = {credits_full & loader_empty & (&part_idle), change_pending, load_busy};
+      REG_STATUS: read_value[2:0] = {credits_full & loader_empty & (&idle_q), change_pending, load_busy};
       REG_IRQ_ENABLE: read_value[2:0] = irq_enable;
       REG_IRQ_STATUS: read_value[2:0] = {irq_lost, irq_any, |uncorrectable};
       REG_UNCORRECTABLE: read_value[CHANNELS-1:0] = uncorrectable;
@@ -431,8 +520,8 @@ module register_file
       REG_INJECT1: read_value[INJECT_BITS-1:0] = inject_value[1];
       default: begin
         if (map_hit) begin
-          read_value[MAP_BITS-1:0] = map_live[map_index];
-          read_value[24 +: LANES] = map_retired[map_index];
+          read_value[MAP_BITS-1:0] = map_read_live;
+          read_value[24 +: LANES] = map_read_retired;
         end
       end
     endcase

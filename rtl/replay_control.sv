@@ -33,7 +33,6 @@ module replay_control
   output logic                                                      history_step,
   output logic                                                      history_last,
   output logic [INJECTORS-1:0]                                      history_match,
-  output logic [LANE_PAIRS-1:0]                                     event_wait,
 
   // lanes
   output logic [LANES-1:0]                                          lane_advance,
@@ -62,7 +61,9 @@ module replay_control
   output logic [PAIR_BITS-1:0]                                      event_pair,
   output logic [LANE_BITS-1:0]                                      event_lane,
   output logic [1:0]                                                event_class,
-  output logic [15:0]                                               event_vector
+  output logic [15:0]                                               event_vector,
+  output logic [LANE_PAIRS-1:0]                                     event_drop,
+  output logic [LANE_PAIRS-1:0]                                     event_drop_uncorrectable
 );
 
   // LIVE MAP
@@ -176,7 +177,6 @@ module replay_control
   logic [LANE_PAIRS-1:0][2:0]   rerun_count;      // re-execution cycle, 0 when none
   logic [LANE_PAIRS-1:0]        fresh;
   logic [LANE_PAIRS-1:0]        busy;
-  logic [LANE_PAIRS-1:0]        event_held;
 
   // retirement, at most one at a time
   logic                         retire_pending;
@@ -226,14 +226,14 @@ module replay_control
     end
   end
 
-  // A vote can decide a retirement, so no replay enters the spare in a vote cycle.
+  // A vote can decide a retirement, so no replay enters the spare in a vote cycle. No replay waits for
+  // the event queue.
   always_comb begin
     replay_dispatch = '0;
     replay_pair = '0;
     for (int p = LANE_PAIRS - 1; p >= 0; p--) begin
-      event_wait[p] = mismatch[p] & ~busy[p] & event_held[p];
-      replay_ready[p] = mismatch[p] & ~busy[p] & ~event_held[p] & spare_free & ~vote_now;
-      rerun_start[p] = mismatch[p] & ~busy[p] & ~event_held[p] & ~spare_free;
+      replay_ready[p] = mismatch[p] & ~busy[p] & spare_free & ~vote_now;
+      rerun_start[p] = mismatch[p] & ~busy[p] & ~spare_free;
       if (replay_ready[p]) begin
         replay_dispatch = '0;
         replay_dispatch[p] = 1'b1;
@@ -576,30 +576,22 @@ module replay_control
     end
   end
 
-  // EVENT REGISTER
-  // One entry per pair at most, because a pair starts no replay while its event is held.
-  logic [LANE_PAIRS-1:0]                  entry_valid;
-  logic [LANE_PAIRS-1:0][PAIR_BITS-1:0]   entry_pair;
-  logic [LANE_PAIRS-1:0][LANE_BITS-1:0]   entry_lane;
-  logic [LANE_PAIRS-1:0][1:0]             entry_class;
-  logic [LANE_PAIRS-1:0][15:0]            entry_vector;
-  logic [LANE_PAIRS-1:0]                  next_valid;
-  logic [LANE_PAIRS-1:0][PAIR_BITS-1:0]   next_pair;
-  logic [LANE_PAIRS-1:0][LANE_BITS-1:0]   next_lane;
-  logic [LANE_PAIRS-1:0][1:0]             next_class;
-  logic [LANE_PAIRS-1:0][15:0]            next_vector;
-  int                                     fill;
-
-  always_comb begin
-    event_held = '0;
-    for (int e = 0; e < LANE_PAIRS; e++) begin
-      for (int p = 0; p < LANE_PAIRS; p++) begin
-        if (entry_valid[e] && entry_pair[e] == PAIR_BITS'(p)) begin
-          event_held[p] = 1'b1;
-        end
-      end
-    end
-  end
+  // EVENT QUEUE
+  // The events of this partition in the order in which they occurred, EVENT_DEPTH of them at most. Pairs
+  // that log in one cycle enter in pair order. An event that finds the queue full is dropped and reported,
+  // so that the top counts it, and no replay ever waits for the queue.
+  logic [EVENT_DEPTH-1:0]                  entry_valid;
+  logic [EVENT_DEPTH-1:0][PAIR_BITS-1:0]   entry_pair;
+  logic [EVENT_DEPTH-1:0][LANE_BITS-1:0]   entry_lane;
+  logic [EVENT_DEPTH-1:0][1:0]             entry_class;
+  logic [EVENT_DEPTH-1:0][15:0]            entry_vector;
+  logic [EVENT_DEPTH-1:0]                  next_valid;
+  logic [EVENT_DEPTH-1:0][PAIR_BITS-1:0]   next_pair;
+  logic [EVENT_DEPTH-1:0][LANE_BITS-1:0]   next_lane;
+  logic [EVENT_DEPTH-1:0][1:0]             next_class;
+  logic [EVENT_DEPTH-1:0][15:0]            next_vector;
+  logic [LANE_PAIRS-1:0]                   drop;
+  int                                      fill;
 
   always_comb begin
     next_valid = entry_valid;
@@ -608,29 +600,34 @@ module replay_control
     next_class = entry_class;
     next_vector = entry_vector;
     if (event_taken && entry_valid[0]) begin
-      for (int e = 0; e < LANE_PAIRS - 1; e++) begin
+      for (int e = 0; e < EVENT_DEPTH - 1; e++) begin
         next_valid[e] = entry_valid[e + 1];
         next_pair[e] = entry_pair[e + 1];
         next_lane[e] = entry_lane[e + 1];
         next_class[e] = entry_class[e + 1];
         next_vector[e] = entry_vector[e + 1];
       end
-      next_valid[LANE_PAIRS - 1] = 1'b0;
+      next_valid[EVENT_DEPTH - 1] = 1'b0;
     end
     fill = 0;
-    for (int e = 0; e < LANE_PAIRS; e++) begin
+    for (int e = 0; e < EVENT_DEPTH; e++) begin
       if (next_valid[e]) begin
         fill = e + 1;
       end
     end
+    drop = '0;
     for (int p = 0; p < LANE_PAIRS; p++) begin
-      if (push[p] && fill < LANE_PAIRS) begin
-        next_valid[fill] = 1'b1;
-        next_pair[fill] = PAIR_BITS'(p);
-        next_lane[fill] = push_lane[p];
-        next_class[fill] = push_class[p];
-        next_vector[fill] = push_vector[p];
-        fill = fill + 1;
+      if (push[p]) begin
+        if (fill < EVENT_DEPTH) begin
+          next_valid[fill] = 1'b1;
+          next_pair[fill] = PAIR_BITS'(p);
+          next_lane[fill] = push_lane[p];
+          next_class[fill] = push_class[p];
+          next_vector[fill] = push_vector[p];
+          fill = fill + 1;
+        end else begin
+          drop[p] = 1'b1;
+        end
       end
     end
   end
@@ -638,8 +635,14 @@ module replay_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      event_drop <= '0;
+      event_drop_uncorrectable <= '0;
     end else begin
       entry_valid <= next_valid;
+      event_drop <= drop;
+      for (int p = 0; p < LANE_PAIRS; p++) begin
+        event_drop_uncorrectable[p] <= drop[p] & (push_class[p] == CLASS_UNCORRECTABLE);
+      end
     end
   end
 

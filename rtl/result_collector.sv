@@ -18,11 +18,16 @@ module result_collector
   logic [PARTITIONS-1:0][1:0]                  entry_count;
   logic [PARTITIONS-1:0]                       entry_read;
   logic [PARTITIONS-1:0]                       entry_write;
-  logic [PARTITIONS-1:0]                       entry_held;
-  logic [PARTITIONS-1:0]                       present;
   logic [PARTITIONS-1:0]                       store;
   logic [PARTITIONS-1:0][PART_RESULT_BITS-1:0] head;
+  logic [PARTITIONS-1:0][1:0]                  level;
+  logic [PARTITIONS-1:0]                       holds_one;
+  logic [PARTITIONS-1:0]                       holds_two;
 
+  logic                                        ready;
+  logic                                        ready_kept;
+  logic                                        ready_popped;
+  logic                                        assembled;
   logic                                        assemble;
   logic                                        skid_valid;
   logic [RESULT_BITS-1:0]                      skid_data;
@@ -30,18 +35,18 @@ module result_collector
   logic                                        credit_q;
 
   // ENTRIES
-  // A result that finds its entries empty goes straight to assembly, so a
-  // vector whose results arrive together costs no extra cycle.
+  // Every result waits in its partition's entries for at least one cycle, so that no path runs from one
+  // column's return stage through the assembly decision and back to the entries of every column.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      entry_held[p] = entry_count[p] != 2'd0;
-      present[p] = entry_held[p] | part_valid[p];
-      head[p] = entry_held[p] ? entry[p][entry_read[p]] : part_data[p];
+      head[p] = entry[p][entry_read[p]];
+      level[p] = entry_count[p] + 2'(part_valid[p]);
+      holds_one[p] = level[p] != 2'd0;
+      holds_two[p] = level[p][1];
     end
   end
 
-  assign assemble = (&present) & ~skid_valid;
-  assign store = part_valid & ~({PARTITIONS{assemble}} & ~entry_held);
+  assign store = part_valid;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -50,8 +55,8 @@ module result_collector
         entry_read[p] <= 1'b0;
         entry_write[p] <= 1'b0;
       end else begin
-        entry_count[p] <= entry_count[p] + 2'(store[p]) - 2'(assemble & entry_held[p]);
-        if (assemble & entry_held[p]) begin
+        entry_count[p] <= level[p] - 2'(assemble);
+        if (assemble) begin
           entry_read[p] <= ~entry_read[p];
         end
         if (store[p]) begin
@@ -68,6 +73,24 @@ module result_collector
       end
     end
   end
+
+  // ASSEMBLY
+  // Whether every partition holds an entry in the next cycle is registered for both outcomes of this
+  // cycle's assembly, and the registered outcome picks one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_kept <= 1'b0;
+      ready_popped <= 1'b0;
+      assembled <= 1'b0;
+    end else begin
+      ready_kept <= &holds_one;
+      ready_popped <= &holds_two;
+      assembled <= assemble;
+    end
+  end
+
+  assign ready = assembled ? ready_popped : ready_kept;
+  assign assemble = ready & ~skid_valid;
 
   // CREDITS
   // Every partition gives up one entry per assembled word.

@@ -50,6 +50,8 @@ module ring_node
   logic        request_clk;
   logic        acknowledge;
   logic        armed;
+  logic        take;
+  logic        access_load;
 
   // RING INPUT
   always_ff @(posedge ring_clk) begin
@@ -186,15 +188,21 @@ module ring_node
   );
 
   // After a main reset a request is taken only once it has been seen low,
-  // so an access raised before the reset is never carried out after it.
+  // so an access raised before the reset is never carried out after it. The
+  // access words are loaded a cycle ahead of access_valid, so that the
+  // register file can decode the address from registers.
+  assign take = request_clk & armed & ~acknowledge & ~access_load & ~access_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      access_load <= 1'b0;
       access_valid <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       armed <= armed | ~request_clk;
-      access_valid <= request_clk & armed & ~acknowledge & ~access_valid;
+      access_load <= take;
+      access_valid <= access_load;
       if (access_valid) begin
         acknowledge <= 1'b1;
       end else if (!request_clk) begin
@@ -205,7 +213,7 @@ module ring_node
 
   // The ring side holds these stable while the request is high.
   always_ff @(posedge clk) begin
-    if (request_clk && armed && !acknowledge && !access_valid) begin
+    if (take) begin
       access_write <= header_high[30];
       access_addr <= header_low[11:0];
       access_wdata <= write_data;

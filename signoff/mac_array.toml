@@ -49,7 +49,7 @@ sdc = ["constraints/mac_array_shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "pin resets, asserted at once and released through two stages in each clock that they reset"
+reason = "pin resets, captured by a register that the pin clears and passed through two plain stages in each clock that they reset, when they fall as when they rise"
 
 [[crossing]]
 scheme = "synchroniser"
