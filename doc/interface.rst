@@ -53,10 +53,10 @@ are both high at the rising edge of ``clk``. Valid, once high, must stay high
 with stable data until the word moves. Ready may rise and fall at any time.
 
 Every input is sampled into a register next to its pin and every output comes
-from a register, so no path runs combinationally from an input port to an
-output port. The ready outputs are the one exception to "from a register"
-alone: ``act_ready`` and ``wgt_ready`` are also forced low as soon as
-``rst_n`` falls, without waiting for a clock edge.
+from registers, so no path runs combinationally from an input port to an
+output port, and every output changes only at an edge of its clock.
+``act_ready`` and ``wgt_ready`` are each a register gated by the synchronized
+main reset (see Resets).
 
 Scan chains are stitched after synthesis. In the RTL ``scan_out`` is tied low
 and ``scan_in`` is unread. Chains 0 to 31 run through the partitions (four per

@@ -383,8 +383,12 @@ Changes after the freeze:
   the decision to assemble is registered. Before, a result could go straight
   to assembly, so a path ran from one column's return stage through the AND
   of all eight partitions and back to every column's entries (-174 ps after
-  routing). The credit round trip grew from 10 to 11 cycles, and the short
-  vectors' rates with it; the first result still leaves within ``K + 12``.
+  routing). The entries shift, so that each column's head is a register and
+  only the assembled word crosses to the output stage. The credit round trip
+  grew from 10 to 11 cycles, and the short vectors' rates with it; the first
+  result still leaves within ``K + 12``.
+- ``register_file`` counts the events lost in the partitions a cycle ahead
+  of adding them to ``FAULT_LOST`` (-205 ps at placement without).
 - ``ring_node`` loads the access words a cycle ahead of ``access_valid``, and
   ``register_file`` reads the lane map through a register and takes an
   event's fields in the cycle after its pick, which shortens the register

@@ -176,6 +176,7 @@ module register_file
   logic [31:0]             log_word;
 
   logic [31:0]             read_value;
+  logic [4:0]              drop_total;
   logic [4:0]              drop_count;
   logic [16:0]             lost_sum;
 
@@ -424,16 +425,25 @@ module register_file
 
   // EVENTS DROPPED IN THE PARTITIONS
   // An event that found its partition's queue full counts as lost, and still
-  // sets its sticky bits.
+  // sets its sticky bits. The drops are counted a cycle ahead of the sum.
   always_comb begin
-    drop_count = '0;
+    drop_total = '0;
     for (int q = 0; q < LANE_PAIRS; q++) begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        drop_count = drop_count + 5'(drop_q[q][p]);
+        drop_total = drop_total + 5'(drop_q[q][p]);
       end
     end
-    lost_sum = 17'(drop_count) + 17'(event_lost);
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_total;
+    end
+  end
+
+  assign lost_sum = 17'(drop_count) + 17'(event_lost);
 
   // STICKY BITS AND INTERRUPT
   always_ff @(posedge clk) begin

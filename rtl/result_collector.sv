@@ -14,15 +14,14 @@ module result_collector
   output logic [RESULT_BITS-1:0]                        res_data
 );
 
-  logic [PART_RESULT_BITS-1:0]                 entry [PARTITIONS][RESULT_CREDITS];
+  logic [PART_RESULT_BITS-1:0]                 entry [PARTITIONS][RESULT_CREDITS];   // entry 0 is the head
   logic [PARTITIONS-1:0][1:0]                  entry_count;
-  logic [PARTITIONS-1:0]                       entry_read;
-  logic [PARTITIONS-1:0]                       entry_write;
-  logic [PARTITIONS-1:0]                       store;
   logic [PARTITIONS-1:0][PART_RESULT_BITS-1:0] head;
   logic [PARTITIONS-1:0][1:0]                  level;
   logic [PARTITIONS-1:0]                       holds_one;
   logic [PARTITIONS-1:0]                       holds_two;
+  logic [PARTITIONS-1:0]                       write_head;
+  logic [PARTITIONS-1:0]                       write_second;
 
   logic                                        ready;
   logic                                        ready_kept;
@@ -36,40 +35,39 @@ module result_collector
 
   // ENTRIES
   // Every result waits in its partition's entries for at least one cycle, so that no path runs from one
-  // column's return stage through the assembly decision and back to the entries of every column.
+  // column's return stage through the assembly decision and back to the entries of every column. The
+  // entries shift, so that the head is a register of its column and only the assembled word crosses to
+  // the output stage.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      head[p] = entry[p][entry_read[p]];
+      head[p] = entry[p][0];
       level[p] = entry_count[p] + 2'(part_valid[p]);
       holds_one[p] = level[p] != 2'd0;
       holds_two[p] = level[p][1];
+      write_head[p] = part_valid[p] & ((entry_count[p] == 2'd0) | (assemble & (entry_count[p] == 2'd1)));
+      write_second[p] = part_valid[p] & (assemble ? (entry_count[p] == 2'd2) : (entry_count[p] == 2'd1));
     end
   end
-
-  assign store = part_valid;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
       if (!rst_n) begin
         entry_count[p] <= 2'd0;
-        entry_read[p] <= 1'b0;
-        entry_write[p] <= 1'b0;
       end else begin
         entry_count[p] <= level[p] - 2'(assemble);
-        if (assemble) begin
-          entry_read[p] <= ~entry_read[p];
-        end
-        if (store[p]) begin
-          entry_write[p] <= ~entry_write[p];
-        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (store[p]) begin
-        entry[p][entry_write[p]] <= part_data[p];
+      if (assemble && entry_count[p] == 2'd2) begin
+        entry[p][0] <= entry[p][1];
+      end else if (write_head[p]) begin
+        entry[p][0] <= part_data[p];
+      end
+      if (write_second[p]) begin
+        entry[p][1] <= part_data[p];
       end
     end
   end
