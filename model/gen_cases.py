@@ -8,8 +8,8 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mac_model import (  # noqa: E402
-    ACT_DEPTH, CHANNEL_MASK, CHANNELS, IDENTITY_MAP, INJECT_IDLE, INJECT_OFF, INJECT_ONCE, INJECT_STUCK, LANES,
-    MAP_MASK, MASK32, NODE_ID, PARTITIONS, REG_CTRL, REG_FAULT_LOG, REG_FAULT_LOST, REG_FAULT_STICKY, REG_INJECT0,
+    ACT_DEPTH, CHANNEL_MASK, CHANNELS, IDENTITY_MAP, INJECT_IDLE, INJECT_OFF, INJECT_ONCE, INJECT_STUCK, LANE_NONE,
+    LANES, MAP_MASK, MASK32, NODE_ID, PARTITIONS, REG_CTRL, REG_FAULT_LOG, REG_FAULT_LOST, REG_FAULT_STICKY, REG_INJECT0,
     REG_INJECT1, REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_LANE_MAP, REG_STATUS, REG_UNCORRECTABLE, REG_WEIGHT_LOAD,
     LANE_PAIRS, RESULT_BITS, RETIRED_SHIFT, SLOTS, SPARE, MacArray, inject_value, pack_map,
 )
@@ -38,6 +38,7 @@ OP_RATE = 0x0F
 OP_LATENCY = 0x10
 OP_ARM = 0x11
 OP_MARK = 0x12
+OP_LOG_TOTAL = 0x13
 OP_START = 0x14
 
 RING_NOWAIT = 1 << 16
@@ -45,10 +46,14 @@ RING_MAY_BE_LOST = 1 << 17
 RING_DUPLICATE = 1 << 18
 RING_TIMED = 1 << 19
 
-CREDIT_ROUND_TRIP = 10
+CREDIT_ROUND_TRIP = 11
 FIRST_RESULT_SLACK = 12
 REPLAY_SLACK = 9
 QUIET_LIMIT = 20000
+
+# RESETS
+RESET_PHASE = 300                     # rst_n falls this many thousandths of a period after a clk edge
+RING_RESET_OFFSET = 3000              # ring_rst_n falls this many ps after a ring_clk edge
 
 # RATE FIGURES
 FIGURE_NONE = 0
@@ -103,6 +108,7 @@ class Case:
         self.waiting_weights = []
         self.held_back = None
         self.words_since_reset = 0
+        self.events_from = 0
         self.marks = 0
 
     # OUTPUT
@@ -237,6 +243,35 @@ class Case:
         self.model.read(REG_FAULT_LOG)
         return len(entries)
 
+    def log_total(self, settle=200):
+        """Lost and logged events added up, for a stretch in which a partition's queue may overflow.
+
+        The model has no event queue, so it cannot tell which events a full queue drops. Only the
+        total since the log and FAULT_LOST were last empty is compared, and each entry read must match
+        the fields that every event of the stretch shares."""
+        self.quiet(settle)
+        events = self.model.events[self.events_from:]
+        if not events:
+            raise RuntimeError("no events to total in case " + self.name)
+        value = events[0].value()
+        mask = (1 << 31) | (7 << 28) | (3 << 21)
+        if all(event.vector == events[0].vector and not event.idle for event in events):
+            mask |= 0xFFFF
+        for event in events:
+            if (event.value() ^ value) & mask & ~0xFFFF:
+                raise RuntimeError("events of several partitions or classes in case " + self.name)
+        self.emit(OP_LOG_TOTAL, len(events), value, mask)
+        self.model.read(REG_FAULT_LOST)
+        while self.model.log:
+            self.model.read(REG_FAULT_LOG)
+        self.events_from = len(self.model.events)
+
+    def start_total(self):
+        """Start a stretch for log_total; the log and FAULT_LOST must be empty in the model."""
+        if self.model.log or self.model.lost:
+            raise RuntimeError("log or FAULT_LOST not empty in case " + self.name)
+        self.events_from = len(self.model.events)
+
     # MEASUREMENTS
 
     def rate(self, count, minimum=0.0, maximum=1.0, figure=FIGURE_NONE, window=0, gap=0):
@@ -255,14 +290,18 @@ class Case:
 
     # RESETS
 
-    def main_reset(self, low_cycles=30, flags=0):
+    def main_reset(self, low_cycles=30, flags=0, phase=RESET_PHASE):
         self.model.reset_main()
         self.waiting_weights = []
         self.words_since_reset = 0
-        self.emit(OP_RESET, low_cycles, len(self.res), flags)
+        self.emit(OP_RESET, low_cycles, len(self.res), flags, phase)
+
+    def ring_reset(self, low_cycles, offset=RING_RESET_OFFSET):
+        self.emit(OP_RING_RESET, low_cycles, offset)
 
 
 # LANE MAPS
+PAIRS_EXCHANGED = [2, 3, 0, 1] + IDENTITY_MAP[4:]
 
 def swapped(first, second):
     slots = list(IDENTITY_MAP)
@@ -305,6 +344,12 @@ def sweep_round(partition, round_index):
 
 
 # CASES
+PAUSE_WORD = 100
+OVERFLOW_PARTITION = 5
+OVERFLOW_LENGTH = 128
+BEHIND_SYNC_WORD = 8
+BEHIND_FAULT_WORD = 40
+BEHIND_WRITE_WORD = 62
 
 def case_workload():
     case = Case("workload", 11)
@@ -379,6 +424,29 @@ def case_basic():
     case.write(REG_CTRL, 0xFFFFFFFF)
     case.read(REG_CTRL)
     case.vectors(3)
+    case.mark()
+
+    # map request in a pause at word 100, applied only after the vector
+    case.send(case.words(PAUSE_WORD))
+    case.quiet()
+    case.lane_map(3, PAIRS_EXCHANGED)
+    case.read(REG_LANE_MAP + 3)
+    case.send(case.words(256 - PAUSE_WORD))
+    case.quiet()
+    case.read(REG_LANE_MAP + 3)
+    case.vectors(1)
+    case.mark()
+
+    # weight load armed in the same pause, act_ready stays high for the rest of the vector
+    case.send(case.words(PAUSE_WORD))
+    case.load(0, 256)
+    case.emit(OP_RATE, 1, 0)
+    case.send(case.words(256 - PAUSE_WORD))
+    case.quiet()
+    case.emit(OP_RATE, 2, int(0.99 * 1e6), int(1e6), FIGURE_NONE, case.model.vector_length())
+    case.vectors(2)
+    case.quiet()
+    case.read(REG_WEIGHT_LOAD)
     case.write(REG_CTRL, 7)
     case.res_mode(1, 40, 10, 50)
     case.vectors(50)
@@ -496,6 +564,23 @@ def case_transient():
     case.vectors(2)
     case.inject(0, 4, 1, 3, INJECT_OFF, 200)
     case.read(REG_INJECT0)
+    case.check_log()
+    case.mark()
+
+    # CTRL written while partition 0 runs behind after a replay. The source holds the last words of the
+    # vector until the write is answered, so the write lands inside it.
+    case.load(0, 64)
+    case.write(REG_CTRL, 63)
+    case.vectors(9)
+    case.inject(0, 0, 1, 19, INJECT_ONCE, BEHIND_FAULT_WORD)
+    case.send(case.words(BEHIND_SYNC_WORD))
+    case.emit(OP_SYNC, QUIET_LIMIT)
+    case.send(case.words(BEHIND_WRITE_WORD - BEHIND_SYNC_WORD))
+    case.write(REG_CTRL, 31, quiet=False)
+    case.send(case.words(64 - BEHIND_WRITE_WORD))
+    case.vectors(6)
+    case.quiet()
+    case.read(REG_CTRL)
     case.check_log()
     return case
 
@@ -678,6 +763,26 @@ def case_permanent():
     case.read(REG_LANE_MAP + 5)
     case.vectors(2)
     case.check_log()
+    case.mark()
+
+    # Lanes of pairs 0 and 1 are outvoted once each, then at one word together. Pair 0's lane retires, pair 1's
+    # is logged PERMANENT and keeps its slot, and its next fault is re-executed on the pair.
+    slots = case.model.partitions[6].map
+    retiring, staying = slots[1], slots[2]
+    case.inject(0, 6, retiring, 21, INJECT_ONCE, 2)
+    case.inject(1, 6, staying, 22, INJECT_ONCE, 5)
+    case.vectors(1)
+    case.check_log()
+    case.inject(0, 6, retiring, 23, INJECT_ONCE, 4)
+    case.inject(1, 6, staying, 24, INJECT_ONCE, 4)
+    case.first_latency(REPLAY_SLACK)
+    case.vectors(1)
+    case.check_log()
+    case.read(REG_LANE_MAP + 6)
+    case.inject(0, 6, staying, 26, INJECT_ONCE, 6)
+    case.vectors(2)
+    case.check_log()
+    case.read(REG_LANE_MAP + 6)
     for partition in range(PARTITIONS):
         case.read(REG_LANE_MAP + partition)
     return case
@@ -754,6 +859,48 @@ def case_log():
     case.check_log()
     case.write(REG_FAULT_LOST, 0xFFFFFFFF)
     case.read(REG_FAULT_LOST)
+    case.mark()
+
+    # With the spare in a slot, pairs 0 and 1 of one partition re-execute and disagree at every step of a long
+    # vector, faster than the top takes their events. The upper lanes are stuck, so the lower slots' values
+    # keep the results right.
+    case.read(REG_FAULT_LOST)
+    case.write(REG_IRQ_STATUS, 0x6)
+    case.write(REG_FAULT_STICKY, 0xFF)
+    case.write(REG_UNCORRECTABLE, CHANNEL_MASK)
+    case.write(REG_IRQ_ENABLE, 0x4)
+    case.load(0, OVERFLOW_LENGTH)
+    case.write(REG_CTRL, OVERFLOW_LENGTH - 1)
+    case.vectors(1)
+    case.start_total()
+    case.inject(0, OVERFLOW_PARTITION, 1, 4, INJECT_STUCK)
+    case.inject(1, OVERFLOW_PARTITION, 3, 17, INJECT_STUCK)
+    case.vectors(1)
+    case.inject(0, OVERFLOW_PARTITION, 1, 4, INJECT_OFF)
+    case.inject(1, OVERFLOW_PARTITION, 3, 17, INJECT_OFF)
+    case.vectors(1)
+    case.log_total()
+    case.read(REG_UNCORRECTABLE)
+    case.read(REG_FAULT_STICKY)
+    case.read(REG_IRQ_STATUS)
+    case.check_irq()
+    case.write(REG_IRQ_STATUS, 0x4)
+    case.check_irq()
+
+    # The same with K = 8: the log has room for every event, so any loss is the queue's. The model cannot
+    # say whether IRQ_STATUS bit 2 is set, so it is cleared before the interrupt is checked.
+    case.write(REG_CTRL, 7)
+    case.start_total()
+    case.inject(0, OVERFLOW_PARTITION, 1, 6, INJECT_STUCK)
+    case.inject(1, OVERFLOW_PARTITION, 3, 19, INJECT_STUCK)
+    case.vectors(1)
+    case.inject(0, OVERFLOW_PARTITION, 1, 6, INJECT_OFF)
+    case.inject(1, OVERFLOW_PARTITION, 3, 19, INJECT_OFF)
+    case.vectors(1)
+    case.log_total()
+    case.write(REG_IRQ_STATUS, 0x6)
+    case.check_irq()
+    case.read(REG_UNCORRECTABLE)
     return case
 
 
@@ -851,10 +998,12 @@ def case_regs():
     case.vectors(4)
     case.check_irq()
 
-    # one lane in every slot, dropped in every partition
+    # one lane in every slot, and a lane number past the last, dropped in every partition
     for partition in range(PARTITIONS):
         for lane in range(LANES):
             case.lane_map(partition, [lane] * SLOTS, quiet=False, flags=RING_TIMED | RING_NOWAIT)
+        for slot in range(SLOTS):
+            case.lane_map(partition, replaced(slot, LANE_NONE), quiet=False, flags=RING_TIMED | RING_NOWAIT)
     case.emit(OP_RING_WAIT, 4000)
     for partition in range(PARTITIONS):
         case.read(REG_LANE_MAP + partition, quiet=False)
@@ -914,7 +1063,7 @@ def case_resets():
     case.emit(OP_FOREIGN, 20, 0)
     case.emit(OP_RING | (1 << 8) | RING_NOWAIT | RING_MAY_BE_LOST, header(1, REG_IRQ_ENABLE), 0x3, 0x3, MASK32)
     case.emit(OP_WAIT, 40)
-    case.emit(OP_RING_RESET, 4)
+    case.ring_reset(4)
     case.emit(OP_RING | (1 << 8) | RING_NOWAIT, header(0, REG_IRQ_ENABLE), 0, 0x1, ~0x2 & MASK32)
     case.emit(OP_RING_WAIT, 2000)
     case.model.irq_enable = 0x3
@@ -932,7 +1081,7 @@ def case_resets():
     for delay in (10, 25, 40):
         case.emit(OP_RING | (1 << 8) | RING_NOWAIT | RING_MAY_BE_LOST, header(1, REG_IRQ_ENABLE), 0x3, 0x3, MASK32)
         case.emit(OP_WAIT, delay)
-        case.emit(OP_RING_RESET, 1)
+        case.ring_reset(1)
         case.emit(OP_RING | (1 << 8) | RING_NOWAIT, header(0, REG_IRQ_ENABLE), 0, 0x1, ~0x2 & MASK32)
         case.emit(OP_RING_WAIT, 2000)
         case.write(REG_IRQ_ENABLE, 0x1, quiet=False)
@@ -946,6 +1095,31 @@ def case_resets():
         case.emit(OP_RING_WAIT, 2000)
         case.read(REG_IRQ_ENABLE)
     case.write(REG_CTRL, 7)
+    case.vectors(2)
+    case.mark()
+
+    # main reset just before and just after a clk edge, in mid-traffic
+    case.res_mode(1, 30, 20, 30)
+    for phase in (985, 15, 650):
+        case.vectors(30, gap=10)
+        case.emit(OP_WAIT, 40)
+        case.main_reset(30, phase=phase)
+        case.write(REG_CTRL, 7)
+        case.vectors(3)
+    case.quiet()
+    case.res_mode(0)
+    case.mark()
+
+    # ring reset just before and just after a ring_clk edge, with frames passing
+    for offset in (9990, 10):
+        case.vectors(20, gap=10)
+        case.emit(OP_FOREIGN, 40, 0)
+        case.emit(OP_WAIT, 30)
+        case.ring_reset(3, offset)
+        case.emit(OP_RING | (1 << 8) | RING_NOWAIT, header(0, REG_CTRL), 0, case.model.ctrl, MASK32)
+        case.emit(OP_RING_WAIT, 2000)
+        case.quiet()
+    case.read(REG_CTRL)
     case.vectors(2)
     return case
 

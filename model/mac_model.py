@@ -303,6 +303,7 @@ class MacArray:
         self.changes = []
         self.held_words = []
         self.results = []
+        self.events = []
 
     # STREAMS
 
@@ -401,6 +402,9 @@ class MacArray:
     # FAULT EVENTS
 
     def take_events(self, events):
+        # Events go straight to the log. A partition's queue that overflows would lose some of them instead,
+        # which only happens when faults persist in several pairs, so such runs compare totals alone.
+        self.events += events
         for event in events:
             channel = event.partition * LANE_PAIRS + event.pair
             self.sticky |= 1 << event.partition

@@ -30,6 +30,7 @@ module mac_array_tb;
   localparam logic [7:0] OP_LATENCY = 8'h10;
   localparam logic [7:0] OP_ARM = 8'h11;
   localparam logic [7:0] OP_MARK = 8'h12;
+  localparam logic [7:0] OP_LOG_TOTAL = 8'h13;
   localparam logic [7:0] OP_START = 8'h14;
 
   // RING ACCESS FLAGS
@@ -38,6 +39,13 @@ module mac_array_tb;
   localparam int RING_DUPLICATE = 1 << 18;
   localparam int RING_TIMED = 1 << 19;
   localparam int RING_LOST = 4;                    // status recorded for a response lost to a ring reset
+
+  // RESET TIMING
+  localparam int READY_FALL_EDGES = 3;             // ready low after this edge once rst_n has fallen
+  localparam int READY_RISE_EDGES = 5;             // act_ready high after this edge once rst_n has risen
+  localparam int RING_RESET_EDGES = 4;             // node quiet from this ring_clk edge after ring_rst_n falls
+  localparam int RING_RELEASE_EDGES = 5;           // first ring_clk edge that must take a frame after the release
+  localparam real EDGE_DELTA_NS = 0.01;            // output change allowed after a clock edge
 
   // CLOCKS AND RESETS
   real period_ns;
@@ -112,6 +120,7 @@ module mac_array_tb;
   int ring_edge = 0;
   bit started = 1'b0;
   int progress = 0;
+  int dropped_words = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -123,6 +132,29 @@ module mac_array_tb;
   endtask
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // RESET AND EDGE TRACKING
+  int main_fall_cycle = 0;
+  int ring_reset_edge = 0;
+  realtime clk_rise_ns = 0.0;
+
+  always @(negedge rst_n) main_fall_cycle = cycle;
+  always @(negedge ring_rst_n) ring_reset_edge = ring_edge;
+  always @(posedge clk) clk_rise_ns = $realtime;
+
+  // Each ready output comes from a register, so it may change only in the time step of a clk edge.
+  always @(act_ready or wgt_ready) begin
+    if (started && $realtime - clk_rise_ns > EDGE_DELTA_NS)
+      fail($sformatf("act_ready %b, wgt_ready %b changed %0.3f ns after the last rising edge of clk", act_ready,
+                     wgt_ready, $realtime - clk_rise_ns));
+  end
+
+  // In a posedge block, cycle still holds the count before this edge.
+  always @(posedge clk) begin
+    if (!rst_n && cycle - main_fall_cycle >= READY_FALL_EDGES && (act_ready || wgt_ready))
+      fail($sformatf("act_ready %b, wgt_ready %b at edge %0d after rst_n fell", act_ready, wgt_ready,
+                     cycle - main_fall_cycle + 1));
+  end
 
   // ACTIVATION SOURCE
   int act_queue [$];
@@ -142,8 +174,10 @@ module mac_array_tb;
 
   always @(posedge clk) begin
     if (act_valid && act_ready) begin
+      // A word taken before the ready outputs fall is dropped by the reset.
       if (!rst_n) begin
-        fail("activation word accepted while rst_n is low");
+        dropped_words++;
+        act_taken = 1'b1;
       end else begin
         accept_cycle[act_index] = cycle;
         act_count++;
@@ -190,7 +224,6 @@ module mac_array_tb;
   bit wgt_flush = 1'b0;
 
   always @(posedge clk) begin
-    if (wgt_ready && !rst_n) fail("wgt_ready high while rst_n is low");
     if (wgt_ready && rst_n && started && load_remaining == 0)
       fail("wgt_ready high with no weight load armed");
     if (wgt_valid && wgt_ready && rst_n) begin
@@ -322,7 +355,7 @@ module mac_array_tb;
   bit in_foreign [HISTORY];
   logic [31:0] in_word [HISTORY];
   int ring_hold_until = 0;
-  int ring_reset_edge = -1;
+  int ring_window_words = 0;
   bit ring_trace = 1'b0;
 
   always @(posedge ring_clk) ring_edge <= ring_edge + 1;
@@ -346,8 +379,12 @@ module mac_array_tb;
     foreign = 1'b0;
     word = $urandom;
 
-    if (!ring_rst_n) begin
-      if (m > ring_reset_edge && ring_out_valid) fail("ring_out_valid high during ring reset");
+    // The node goes on passing frames until its registers reset, up to three edges after ring_rst_n falls,
+    // also after a shorter pulse. Its output is not checked in that window.
+    if (!ring_rst_n || m < ring_reset_edge + RING_RESET_EDGES) begin
+      if (m >= ring_reset_edge + RING_RESET_EDGES && ring_out_valid)
+        fail($sformatf("ring_out_valid high at ring_clk edge %0d after ring_rst_n fell", m - ring_reset_edge));
+      else if (ring_out_valid) ring_window_words++;
       if (outstanding) begin
         if (out_flags & RING_MAY_BE_LOST) finish_access(RING_LOST, '0);
         else fail($sformatf("ring access %h lost to a ring reset", out_header));
@@ -556,12 +593,44 @@ module mac_array_tb;
     ring_access(own_request(1'b0, REG_FAULT_LOG), 32'h0, 32'h0, 32'hFFFF_FFFF, 32'h0000_0100 | RING_TIMED, 32'h0);
   endtask
 
-  task automatic main_reset(input int low_cycles, input int next_result, input int flags);
+  task automatic check_release();
+    repeat (READY_RISE_EDGES - 2) @(posedge clk);
+    #(EDGE_DELTA_NS);
+    if (act_ready !== 1'b0) fail($sformatf("act_ready high before edge %0d after rst_n rose", READY_RISE_EDGES - 1));
+    repeat (2) @(posedge clk);
+    #(EDGE_DELTA_NS);
+    if (act_ready !== 1'b1) fail($sformatf("act_ready low after edge %0d after rst_n rose", READY_RISE_EDGES));
+  endtask
+
+  // Reads FAULT_LOST, then empties the log. Lost and logged events must add up to the total, and every entry
+  // read must match under the mask.
+  task automatic check_log_total(input int total, input logic [31:0] expected, input logic [31:0] mask);
+    int lost;
+    int entries;
+    ring_access(own_request(1'b0, REG_FAULT_LOST), 32'h0, 32'h0, 32'h0, 32'h0000_0100 | RING_TIMED, 32'h0);
+    lost = int'(own_response[15:0]);
+    entries = 0;
+    forever begin
+      ring_access(own_request(1'b0, REG_FAULT_LOG), 32'h0, 32'h0, 32'h0, 32'h0000_0100 | RING_TIMED, 32'h0);
+      if (!own_response[31]) break;
+      entries++;
+      if (((own_response ^ expected) & mask) != 0)
+        fail($sformatf("fault log entry %h, expected %h under mask %h", own_response, expected, mask));
+      if (entries > FAULT_LOG_DEPTH) begin
+        fail($sformatf("more than %0d fault log entries", FAULT_LOG_DEPTH));
+        break;
+      end
+    end
+    $display("fault log: %0d entries read, %0d lost, %0d events expected", entries, lost, total);
+    if (lost + entries != total)
+      fail($sformatf("%0d entries read and %0d lost, expected %0d events in all", entries, lost, total));
+  endtask
+
+  // phase is the fall's delay after a clk edge, in thousandths of a period.
+  task automatic main_reset(input int low_cycles, input int next_result, input int flags, input int phase);
     @(posedge clk);
-    #(period_ns * 0.3);
+    #(period_ns * phase / 1000.0);
     rst_n = 1'b0;
-    #0.02;
-    if (act_ready !== 1'b0 || wgt_ready !== 1'b0) fail("act_ready or wgt_ready still high after rst_n fell");
     load_remaining = 0;
     act_fence = -1;
     rate_on = 1'b0;
@@ -582,21 +651,19 @@ module mac_array_tb;
       // An access raised right after the release may still meet the reset.
       ring_access(own_request(1'b0, REG_CTRL), 32'h0, 32'h0, 32'hFFFF_FFFF, 32'h0000_0300 | RING_NOWAIT, 32'h0);
     end
-    repeat (4) @(posedge clk);
-    #0.01;
-    if (act_ready !== 1'b1) fail("act_ready low on the fourth edge after rst_n rose");
+    check_release();
   endtask
 
-  task automatic ring_reset(input int low_cycles);
+  // offset_ns is the fall's delay after a ring_clk edge.
+  task automatic ring_reset(input int low_cycles, input real offset_ns);
     @(posedge ring_clk);
-    #(3.0);
+    #(offset_ns);
     ring_rst_n = 1'b0;
-    ring_reset_edge = ring_edge;
     ring_hold_until = 1 << 30;
     repeat (low_cycles) @(posedge ring_clk);
     #(1.0);
     ring_rst_n = 1'b1;
-    ring_hold_until = ring_edge + 2;
+    ring_hold_until = ring_edge + RING_RELEASE_EDGES - 1;
   endtask
 
   // COMMAND INTERPRETER
@@ -646,11 +713,9 @@ module mac_array_tb;
     repeat (2) @(posedge ring_clk);
     #(1.0);
     ring_rst_n = 1'b1;
-    ring_hold_until = ring_edge + 2;
+    ring_hold_until = ring_edge + RING_RELEASE_EDGES - 1;
     rst_n = 1'b1;
-    repeat (4) @(posedge clk);
-    #0.01;
-    if (act_ready !== 1'b1) fail("act_ready low on the fourth edge after the start-up reset");
+    check_release();
     repeat (4) @(posedge ring_clk);
 
     pc = 0;
@@ -710,9 +775,9 @@ module mac_array_tb;
 
         OP_WAIT: wait_clk(int'(a));
 
-        OP_RESET: main_reset(int'(a), int'(b), int'(c));
+        OP_RESET: main_reset(int'(a), int'(b), int'(c), int'(d));
 
-        OP_RING_RESET: ring_reset(int'(a));
+        OP_RING_RESET: ring_reset(int'(a), real'(b) / 1000.0);
 
         OP_IRQ: begin
           wait_clk(4);
@@ -723,6 +788,8 @@ module mac_array_tb;
           check_log(int'(a), pc);
           pc += int'(a);
         end
+
+        OP_LOG_TOTAL: check_log_total(int'(a), b, c);
 
         OP_FOREIGN: begin
           foreign_gap = int'(b);
@@ -780,6 +847,8 @@ module mac_array_tb;
     repeat (20) @(posedge ring_clk);
     $display("%0d results, %0d ring words passed for other nodes, slowest timed answer %0d ring cycles", res_index,
              foreign_passed, ring_slowest);
+    $display("%0d activation words taken after rst_n fell, %0d ring words sent while ring_rst_n took effect",
+             dropped_words, ring_window_words);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
