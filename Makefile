@@ -165,7 +165,7 @@ clean_level:
 ifeq ($(LEVEL),lane_partition)
 .PHONY: cts grt route finish gds views_routed
 
-BACK_END_COMMON = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk
+BACK_END_COMMON = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(PNR_HOOKS)
 
 cts: $(BUILD)/4_cts.odb
 
@@ -233,7 +233,7 @@ endif
 ifneq ($(PARTITIONS),)
 .PHONY: cts grt route finish gds
 
-TOP_BACK_END = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
+TOP_BACK_END = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(PNR_HOOKS) $(LEVEL_VIEWS)
 # Router settings of the top from global route on, kept in the database.
 export PNR_TOP_SETTINGS = tools/pnr_top.tcl
 
@@ -290,3 +290,4 @@ include ci.mk
 include checks.mk
 include images.mk
 include signoff.mk
+include eco.mk

@@ -125,3 +125,17 @@ scan_shift:
 .PHONY: scan_shift_top
 scan_shift_top:
 	$(MAKE) scan_shift SCAN_LEVEL=$(TOP_DESIGN)
+
+# RESET REACH
+# On the top's synthesized netlist, whose partitions are linked by their views. The router's timer has no
+# fanout search, so OpenSTA runs this one.
+.PHONY: reset_reach
+RESET_REACH_NETLIST ?= build/$(TOP_DESIGN)/1_synth.v
+reset_reach:
+	$(call need_files,RESET REACH,$(RESET_REACH_NETLIST) $(PART_ABSTRACT_LIB))
+	@mkdir -p $(CHECKS)
+	@CHECK_NETLIST=$(RESET_REACH_NETLIST) CHECK_DESIGN=$(TOP_DESIGN) CHECK_RESET_PINS="rst_n ring_rst_n" CHECK_CLOCKS="clk ring_clk" \
+	  CHECK_ALLOWED='u_reset_*' CHECK_LIBS="$(call kit_libs,SS) $(MEMORY_LIBS) $(PART_ABSTRACT_LIB)" \
+	  timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/reset_reach.tcl > $(CHECKS)/reset_reach.log 2>&1 \
+	  || { grep -h 'RESET REACH' $(CHECKS)/reset_reach.log || tail -20 $(CHECKS)/reset_reach.log; exit 1; }
+	@grep -h 'RESET REACH' $(CHECKS)/reset_reach.log

@@ -436,19 +436,6 @@ def check_top(settings, sizes, floorplan, placed, args, check):
     unplaced = [name for name, component in placed["components"].items() if component["status"] == "UNPLACED"]
     check(not unplaced, f"every component is placed ({len(unplaced)} unplaced)")
 
-    # SPINE CENTRE
-    patterns = setting(settings, "CENTRE_CELLS").split()
-    centre = [component for name, component in placed["components"].items()
-              if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
-    # The regions hold only for global placement, so they are read from the floorplan, and legalization and
-    # repair may move a cell a few rows off its region.
-    slack = round(5 * units)
-    region = floorplan["regions"].get("centre", [])
-    inside = [component for component in centre
-              if any(box[0] - slack <= component["x"] <= box[2] + slack and box[1] - slack <= component["y"] <= box[3] + slack for box in region)]
-    check(bool(centre) and bool(region) and len(inside) == len(centre),
-          f"broadcast centre stage in the centre region, within {slack / units:g} um ({len(inside)} of {len(centre)})")
-
     # RETURN PATH BY COLUMN
     rules = {}
     for entry in setting(settings, "RETURN_CELLS").split():
@@ -467,9 +454,12 @@ def check_top(settings, sizes, floorplan, placed, args, check):
     spine_box = (min(box[3] for name, box in boxes.items() if name in rows.get("south", [])),
                  max(box[1] for name, box in boxes.items() if name in rows.get("north", []))) if rows.get("north") and rows.get("south") else (0, 0)
     channel = round(setting(settings, "CHANNEL_WIDTH", float) * units)
+    # The regions hold only for global placement, so they are read from the floorplan, and legalization and
+    # repair may move a cell a few rows off its region.
+    slack = round(5 * units)
     misplaced = []
     for name, (family, indices) in families.items():
-        if not family_sizes[family] or family_sizes[family] % count:
+        if not family_sizes[family] or (rules[family] == "major" and family_sizes[family] % count):
             raise CheckError(f"{args.placed}: {family_sizes[family]} registers of {family}, not a multiple of {count}")
         served = {"first": indices[0], "major": indices[-1] // (family_sizes[family] // count), "minor": indices[-1] % count}[rules[family]]
         partition = setting(settings, "PARTITION_NAME") % served
@@ -486,7 +476,7 @@ def check_top(settings, sizes, floorplan, placed, args, check):
         if not (on_spine and in_channel and fits):
             misplaced.append(name)
     check(bool(families) and not misplaced,
-          f"return stage and entries in their column's region on the spine and the channel east of it, within {slack / units:g} um ({len(families) - len(misplaced)} of {len(families)})")
+          f"return stage, entries and broadcast stage in their column's region on the spine and the channel east of it, within {slack / units:g} um ({len(families) - len(misplaced)} of {len(families)})")
 
     # PINS
     sides = {}

@@ -12,27 +12,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
 
-# PORT BUFFERS
-# Synthesis left a few inputs straight on gates, where sign-off wants a buffer. Each such gate gets one,
-# kept out of the repairs' reach.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} {
-        continue
-    }
-    set gates {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|SDF)} [[$inst getMaster] getName]]} {
-            lappend gates [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    if {[llength $gates]} {
-        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $gates -buffer_name port_buffer]
-        set_dont_touch $buffer
-    }
-}
+source flow/common/port_buffers.tcl
 estimate_parasitics -placement
 report_stage 3_1_global
 

@@ -22,16 +22,15 @@ export CHANNEL_WIDTH = 12
 export SPINE_WIDTH = 12
 export PARTITION_HALO = 1
 # Cells by instance name, the first match deciding. The output and skid registers stand in the east strip
-# beside the result pins, and the broadcast's centre stage where the clock trunk meets the spine. The
-# loaders, the register file and the ring node stand in the west strip.
+# beside the result pins. The loaders, the register file and the ring node stand in the west strip.
 export OUTPUT_CELLS = u_result_collector.res_* u_result_collector.skid_*
-export CENTRE_CELLS = u_centre_act.* u_centre_weight.* u_centre_config.*
 export WEST_CELLS = u_act_loader.* u_weight_loader.* u_register_file.* u_ring_node.* u_reset_*
-# The return stage and the collector's entries stand on the spine beside the pins of the partition that
-# they serve, a region per column. Each register family is given as name/rule, and the rule finds the
-# partition from the indices: first (the first index), major (the last index over the bits a partition)
-# or minor (the last index modulo the partitions).
-export RETURN_CELLS = u_centre_return.data_out/major u_centre_return.control_out/minor u_result_collector.entry/first u_result_collector.entry_count/major u_result_collector.entry_read/major u_result_collector.entry_write/major
+# The return stage, the collector's entries and the broadcast stage of each column stand on the spine beside
+# the pins of the partitions that they serve, a region per column. Each register family is given as
+# name/rule, and the rule finds the partition from the indices: first (the first index), major (the last
+# index over the bits a partition) or minor (the last index modulo the partitions). A column's broadcast
+# stage takes the place of its north partition, whose index is the column's.
+export RETURN_CELLS = g_column/first u_centre_return.data_out/major u_centre_return.control_out/minor u_result_collector.entry/first u_result_collector.entry_count/major
 export PARTITION_NAME = u_part%d
 export STRIP_UTILIZATION = 55
 # The spine's regions are sparser, since the broadcast's buffer trees and the partitions' pin buffers
@@ -80,6 +79,8 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SINK_SLEW = 70
 export HOLD_MARGIN = 10
 export SETUP_MARGIN = 30
+# Rounds of repair on the routed and extracted top.
+export ROUTED_REPAIR_ROUNDS = 2
 
 # SCAN
 # The partitions' chains come first, four each in instance order, then the top's own, the last of them

@@ -153,7 +153,7 @@ foreach side {west east} first {0 2} {
     }
 }
 set trunk_nets [lmap net $trunk_nets {get_nets [$net getName]}]
-set_net_routing -layers $::env(CLOCK_ROUTING_LAYERS) $trunk_nets
+keep_net_layers $::env(CLOCK_ROUTING_LAYERS) $trunk_nets
 
 # SINKS TO TAPS
 # Each tap drives its two partitions directly. The top's registers nearest to it in x hang on a register

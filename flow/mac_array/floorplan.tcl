@@ -8,7 +8,7 @@ source flow/common/parasitics.tcl
 
 # CELL AREAS
 # Flops count at their scan twin's size, since they are swapped before placement.
-set groups {output centre west}
+set groups {output west}
 proc cell_group {name} {
     foreach group $::groups {
         foreach pattern $::env([string toupper $group]_CELLS) {
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
     }
 }
 dict for {family rule} $return_rules {
-    if {![dict exists $family_sizes $family] || [dict get $family_sizes $family] % $partition_count} {
+    if {![dict exists $family_sizes $family] || ($rule eq "major" && [dict get $family_sizes $family] % $partition_count)} {
         error "floorplan: return family $family has [expr {[dict exists $family_sizes $family] ? [dict get $family_sizes $family] : 0}] registers, not a multiple of $partition_count"
     }
 }
@@ -160,7 +160,7 @@ foreach {rule limit} {driver_groups 2 load_groups 3} {
     }
 }
 
-set area [dict create output 0.0 centre 0.0 west 0.0 return 0.0 other 0.0]
+set area [dict create output 0.0 west 0.0 return 0.0 other 0.0]
 set return_area [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -280,6 +280,14 @@ set output_height [expr {min($core_height, [dict get $area output] / (($margin +
 set output_bottom [expr {$centre_y - $output_height / 2}]
 set output_top [expr {$centre_y + $output_height / 2}]
 
+# The west units take a band of the west strip centred on the spine, as high as the strip utilization
+# asks. Spread over the full height, their registers sat up to 200 um apart and a loader's own counter
+# missed by 160 ps.
+set west_end [expr {$first_x - $halo}]
+set west_height [expr {min($core_height, [dict get $area west] / (($west_end - $margin) * $::env(STRIP_UTILIZATION) / 100.0))}]
+set west_bottom [expr {$centre_y - $west_height / 2}]
+set west_top [expr {$centre_y + $west_height / 2}]
+
 # POWER GRID
 # Drawn ahead of the pins, so that the scan ports can keep clear of the M7 straps.
 source flow/mac_array/pdn.tcl
@@ -308,13 +316,12 @@ foreach port [lsort -integer -index 1 $partition_ports] {
     place_scan_port {*}$port
 }
 
-set west_end [expr {$first_x - $halo}]
 set own_scan_ports {}
 for {set chain [expr {$partition_count * $::env(PARTITION_SCAN_CHAINS)}]} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
     lappend own_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_io_pin_constraint -pin_names [get_ports {act_valid act_ready act_data[*]}] -region left:[expr {$die_height / 2}]-[expr {$die_height - $margin}]
-set_io_pin_constraint -pin_names [get_ports {wgt_valid wgt_ready wgt_data[*]}] -region left:$margin-[expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [get_ports {act_valid act_ready act_data[*]}] -region left:$centre_y-$west_top
+set_io_pin_constraint -pin_names [get_ports {wgt_valid wgt_ready wgt_data[*]}] -region left:$west_bottom-$centre_y
 set_io_pin_constraint -pin_names [get_ports {res_valid res_ready res_data[*]}] -region right:$output_bottom-$output_top
 set_io_pin_constraint -pin_names [get_ports {ring_* fault_irq}] -region bottom:$margin-$west_end
 set_io_pin_constraint -pin_names [concat [get_ports {rst_n scan_en}] [get_ports $own_scan_ports]] -region top:[expr {$trunk_left + 0.5}]-[expr {$trunk_right - 0.5}]
@@ -351,14 +358,10 @@ foreach inst [$block getInsts] {
 
 set spine_bottom [expr {$south_y + $part_height + $halo}]
 set spine_top [expr {$north_y - $halo}]
-set centre_length [expr {[dict get $area centre] / (($spine_top - $spine_bottom) * $::env(SPINE_UTILIZATION) / 100.0)}]
-set centre_left [expr {$centre_x - $centre_length / 2}]
-set centre_right [expr {$centre_x + $centre_length / 2}]
-draw_to_region centre [list [list $centre_left $spine_bottom $centre_right $spine_top]] [dict get $members centre]
 draw_to_region output [list [list $east_left $output_bottom [expr {$margin + $core_width}] $output_top]] [dict get $members output]
 
-# The return stage and the entries of a column's two partitions take the spine under that column, centred
-# on the partitions' output pins.
+# The return stage, the entries and the broadcast stage of a column's two partitions take the spine under
+# that column, centred on the partitions' output pins.
 set columns [dict create]
 set column_lefts [dict create]
 for {set served 0} {$served < $partition_count} {incr served} {
@@ -387,14 +390,6 @@ foreach column [lsort -integer [dict keys $columns]] {
         set column_area [expr {$column_area + [dict get $return_area $served]}]
     }
     set length [expr {$column_area / (($spine_top - $spine_bottom) * $::env(SPINE_UTILIZATION) / 100.0)}]
-    # The centre stage keeps its own part of the spine.
-    if {$centre_left < $column_right && $centre_right > $column_left} {
-        if {$centre_x > ($column_left + $column_right) / 2} {
-            set column_right $centre_left
-        } else {
-            set column_left $centre_right
-        }
-    }
     if {$length > $column_right - $column_left} {
         error "floorplan: return path of column $column needs [format %.1f $length] um of spine, [format %.1f [expr {$column_right - $column_left}]] um free"
     }
@@ -420,8 +415,8 @@ foreach column [lsort -integer [dict keys $columns]] {
     draw_to_region column$column $boxes $cells
 }
 
-# The west units take their strip and the spine up to the first column's return path.
-draw_to_region west [list [list $margin $margin $west_end [expr {$margin + $core_height}]] \
+# The west units take their band and the spine up to the first column's region.
+draw_to_region west [list [list $margin $west_bottom $west_end $west_top] \
     [list $west_end $spine_bottom [dict get $column_lefts 0] $spine_top]] [dict get $members west]
 
 report_stage 2_floorplan

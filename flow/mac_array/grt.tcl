@@ -11,9 +11,19 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment $::env(UPPER_ROUTING_LAYERS) $::env(UPPER_ROUTING_ADJUSTMENT)
 
 # GLOBAL ROUTE
-# Repair is left to the routed stage. Buffers added here for slew alone (2,300) or for setup and hold
-# (4,500 and 3,750) overflowed column 0's spine and the channel beside it once the nets were routed anew.
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON ROUTED WIRES
+# The long register-to-register wires along the spine (return stages to the register file, loaders to the
+# column stages) come out 200 ps slower on their routes than on placement's estimates, so they are
+# buffered here, with the routes kept for every net that repair leaves alone.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 write_db $build/5_1_grt.odb

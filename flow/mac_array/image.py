@@ -23,7 +23,6 @@ top = placed.top_cell()
 returns = [entry.split("/")[0] + "[*" for entry in os.environ["RETURN_CELLS"].split()]
 groups = [
     ("output", os.environ["OUTPUT_CELLS"].split(), "#4daf4a"),
-    ("centre", os.environ["CENTRE_CELLS"].split(), "#e41a1c"),
     ("west", os.environ["WEST_CELLS"].split(), "#377eb8"),
     ("return", returns, "#ff7f00"),
     ("other", ["*"], "#a0a0a0"),
@@ -59,7 +58,7 @@ colours = {name: colour for name, _, colour in groups}
 colours.update({"partition": "#d8d8f0", "die": "#000000"})
 view.clear_layers()
 # Later layers are drawn over earlier ones, so the plain cells go first.
-for name in ["partition", "other", "west", "return", "output", "centre", "die"]:
+for name in ["partition", "other", "west", "return", "output", "die"]:
     index = picture_layout.find_layer(db.LayerInfo(name))
     if index is None:
         continue

@@ -21,6 +21,7 @@ foreach region [$block getRegions] {
 
 # SCAN CHAINS
 source flow/mac_array/scan_stitch.tcl
+source flow/common/port_buffers.tcl
 estimate_parasitics -placement
 report_stage 3_1_global
 
@@ -40,6 +41,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+global_connect
+source flow/common/place_checks.tcl
 
 report_stage 3_place
 write_db $build/3_place.odb

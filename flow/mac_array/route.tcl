@@ -15,14 +15,15 @@ global_route
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 # ROUTED REPAIR
-repair_routed_timing -rounds 2 -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+repair_routed $::env(ROUTED_REPAIR_ROUNDS) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 detailed_route -check_only -output_drc $build/reports/5_2_route_drc.rpt
 
 # ANTENNAS
 # The kit has no antenna rules and no diode, so this only confirms that nothing is found.
 check_antennas -report_file $build/reports/5_2_route_antenna.rpt
 
-check_wiring
+if {[check_routed_wiring]} {
+    error "route: the wiring has opens or dead ends"
+}
 write_db $build/5_2_route.odb
 write_def $build/5_2_route.def

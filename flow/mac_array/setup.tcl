@@ -1,5 +1,6 @@
 set build $::env(BUILD)
 file mkdir $build/reports
+source $::env(PNR_HOOKS)
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)
