@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before any design work, against the requirements alone,
 by working concrete cases through it. Rows R1 to R15 are that review's
-findings. Rows R16 onward are faults we found while writing the specification
-and the RTL. Each row names the failing case, its severity, the fix, and the
+findings. Rows R16 to R22 are faults we found while writing the specification
+and the RTL. Rows R23 to R27 come from a second review of the plan, made the
+same way after the first full sign-off; for each we added a directed test or
+check and ran it on the frozen design before deciding. Each row names the failing case, its severity, the fix, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
 
@@ -182,3 +184,63 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
        follow (10 cycles then, 11 since the collector's assembly is
        registered).
      - ``test=short``
+   * - R23
+     - A lane-map write or a weight load armed while a vector is open and the
+       stream has paused. If "idle" meant only an empty pipeline, the map
+       would exchange two pairs' partial sums at word 100 of 256, or words
+       100 to 255 would use new weights, and both lanes of each pair would
+       agree on the wrong result.
+     - serious
+     - Held by the design as frozen: a partition is idle only between
+       vectors, and a load keeps ``act_ready`` up to the vector's last word.
+       The specification now says so in Lane map writes.
+     - ``test=basic`` (pause at word 100 of K = 256, map exchange and load
+       armed there), passed on the frozen and the current RTL
+   * - R24
+     - A write of ``K`` while one partition runs nine words behind after a
+       replay. Sampled at each partition's own vector start, the new length
+       would split the partitions onto different vector boundaries, and every
+       later result word would mix vectors.
+     - serious
+     - Held by the design as frozen: ``CTRL`` is sent only after the stream
+       has closed at a vector boundary and every partition has drained.
+     - ``test=transient`` (K = 64 to 32 with partition 0 replaying behind),
+       passed on the frozen and the current RTL
+   * - R25
+     - The asynchronous assertion of ``rst_n`` was used as data by running
+       logic: the ring node's state registers and the ready outputs (which
+       fell combinationally, in mid-cycle, into the sender's logic). One
+       register could see the reset and another not, and a ring access could
+       be dropped without a response.
+     - serious
+     - Fixed: each reset clears a capture register, and two plain stages in
+       each clock follow, so assertion and release reach the logic at clock
+       edges, and the ready outputs fall after a clock edge.
+     - ``test=resets`` (ready changes only at ``clk`` edges, rst_n falling at
+       four phases; fails on the frozen RTL) and ``make reset_reach`` (the
+       reset pins reach only the synchronizers; 460 other endpoints on the
+       frozen netlist)
+   * - R26
+     - Two lanes of different pairs outvoted a second time in one replay
+       window. Both retirements would give the one spare to two slots.
+     - serious
+     - Held by the design as frozen: the lowest pair's retirement takes the
+       spare, the other lane is logged PERMANENT and keeps its slot, and the
+       pair re-executes from then on, as the specification's requests that
+       meet state.
+     - ``test=permanent`` (pairs 0 and 1 of partition 6), passed on the
+       frozen and the current RTL
+   * - R27
+     - A single event register per pair: a replay waited while its pair's
+       event was unread, so under faults in several partitions a replay took
+       longer than the 9 cycles that the requirements fix. The frozen
+       specification allowed that wait.
+     - serious
+     - Fixed: a queue of six events per partition, no wait, and an event that
+       finds the queue full is counted in ``FAULT_LOST`` and still sets its
+       sticky bits.
+     - ``test=log`` (256 and 16 events against the log and the queue) and the
+       assertion ``replay_within_nine`` with no exception in every run (on
+       the frozen RTL, with its old exception removed, it fires in
+       ``test=log`` and ``test=permanent``)
+
