@@ -15,6 +15,22 @@ lane_partition,setup_slack_ns,0.05125
 lane_partition,synth_cells,27467
 lane_partition,timed_endpoints,17654
 lane_partition,wire_length_um,263992
+lane_partition_eco,bench_act_words_per_cycle,1
+lane_partition_eco,bench_act_words_per_cycle_k1,0.1822
+lane_partition_eco,bench_act_words_per_cycle_k4,0.7268
+lane_partition_eco,bench_macs_per_cycle,192
+lane_partition_eco,cell_area_um2,4685.02
+lane_partition_eco,core_area_um2,12129.3
+lane_partition_eco,die_area_um2,12609.7
+lane_partition_eco,excepted_endpoints,0
+lane_partition_eco,exceptions,1
+lane_partition_eco,hold_slack_ns,0.01485
+lane_partition_eco,period_ns,0.937
+lane_partition_eco,power_mw,41.4754
+lane_partition_eco,setup_slack_ns,0.035123
+lane_partition_eco,synth_cells,27467
+lane_partition_eco,timed_endpoints,17654
+lane_partition_eco,wire_length_um,264522
 mac_array,bench_act_words_per_cycle,1
 mac_array,bench_act_words_per_cycle_k1,0.2004
 mac_array,bench_act_words_per_cycle_k4,0.7996
