@@ -339,6 +339,13 @@ The drop limit of 3% per rail is split as 2% at the top and 1% in the
 partition. Each SRAM counts 2.5 mW. SLVT cells are at most 35% at each level
 and overall.
 
+The supply enters through bumps of 16 um on M9, each rail's 40 um apart along
+the die and 50 um across it. At the top every partition draws its own 41 mW
+through the top's grid, 0.33 W in all, so the grid above the partitions is
+dense: M8 and M9 straps of 2 and 3 um at a 10 um pitch, and M6 and M7 straps
+of 0.544 um (their widest) at 5.4 um, with a pair of M6 straps over the middle
+row of each partition row, where sign-off takes the partition's current in.
+
 Test
 ----
 

@@ -52,7 +52,7 @@ export CLOCK_PIN_LAYER = M7
 
 # POWER GRID
 export PDN_STRAP_PITCH = 5.4
-export PDN_MESH_PITCH = 20
+export PDN_MESH_PITCH = 10
 
 # ROUTING
 # M1 carries the rails and cell pins only, and M8 and M9 carry power alone.
@@ -97,3 +97,4 @@ IMAGE_SCRIPT = flow/mac_array/image.py
 export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 # The kit has no layout of either memory inside the partitions.
 export GDS_ALLOW_EMPTY = fake.*
+

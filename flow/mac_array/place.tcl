@@ -22,6 +22,39 @@ foreach region [$block getRegions] {
 # SCAN CHAINS
 source flow/mac_array/scan_stitch.tcl
 source flow/common/port_buffers.tcl
+
+# Output ports stand at the die's edge, up to 15 um from their registers, so their buffers are x4: two of
+# the common step's x2 buffers broke the slew limit there.
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [llength [[$iterm getNet] getBTerms]]} {
+                $inst setDoNotTouch 0
+                $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+                $inst setDoNotTouch 1
+            }
+        }
+    }
+}
+
+# The common step leaves an input that meets a scan flop alone. At the top two ring_in_data bits then met
+# their flop with no buffer, which the sign-off's port check failed, so such inputs get one too. Their
+# flops may stand far from the pins, so the buffer is an x4: as x2, five of them broke the slew limit.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $flops]} {
+        set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $flops -buffer_name port_buffer]
+    }
+}
 estimate_parasitics -placement
 report_stage 3_1_global
 
