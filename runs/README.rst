@@ -88,3 +88,43 @@ table.
      - 0 edges short
      - 0
      - partition PASS, top FAIL (levels)
+   * - partition-signoff-2
+     - lane_partition
+     - 7cdd154
+     - SIGNOFF PASS
+     - +51.3
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 32,916 cells, 4,643 um2; 58.4%
+   * - top-route-2, column stages and band
+     - mac_array
+     - 860a2eb
+     - routing, sign-off slack
+     - +31.1
+     - 0
+     - +15.2
+     - 11 edges over, free tracks
+     - 0
+     - \-
+   * - top-route-2, IR grid
+     - mac_array
+     - 759561a
+     - whole sign-off, GDS
+     - +41.0
+     - 0
+     - +1.2
+     - 0 edges short
+     - 0
+     - 33,045 cells; IR VSS 2.02%, 649 DRC markers (M4.W.2)
+   * - eco partition
+     - lane_partition
+     - 7cdd154
+     - ECO, SIGNOFF PASS
+     - +35.1
+     - 0
+     - +14.9
+     - \-
+     - 0
+     - 0 banned cells (1,407 before)

@@ -32,19 +32,19 @@ lane_partition_eco,synth_cells,27467
 lane_partition_eco,timed_endpoints,17654
 lane_partition_eco,wire_length_um,264522
 mac_array,bench_act_words_per_cycle,1
-mac_array,bench_act_words_per_cycle_k1,0.2004
-mac_array,bench_act_words_per_cycle_k4,0.7996
+mac_array,bench_act_words_per_cycle_k1,0.1822
+mac_array,bench_act_words_per_cycle_k4,0.7268
 mac_array,bench_macs_per_cycle,192
-mac_array,cell_area_um2,4229.18
-mac_array,core_area_um2,119707
-mac_array,die_area_um2,121317
-mac_array,excepted_endpoints,340
+mac_array,cell_area_um2,5095.56
+mac_array,core_area_um2,120390
+mac_array,die_area_um2,122005
+mac_array,excepted_endpoints,328
 mac_array,exceptions,7
-mac_array,hold_slack_ns,0.009758
+mac_array,hold_slack_ns,0.00116
 mac_array,max_delays_ns,10.937
 mac_array,period_ns,0.937
-mac_array,power_mw,14.5289
-mac_array,setup_slack_ns,-0.244006
-mac_array,synth_cells,16470
-mac_array,timed_endpoints,28428
-mac_array,wire_length_um,1.13828e+06
+mac_array,power_mw,345.735
+mac_array,setup_slack_ns,0.040961
+mac_array,synth_cells,18630
+mac_array,timed_endpoints,32720
+mac_array,wire_length_um,1.02016e+06

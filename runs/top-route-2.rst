@@ -103,7 +103,7 @@ M6 0.544 um, M7 at 5.4 um                             2.43     2.97
 each bump feeds both straps of its rail under it      2.29     2.83
 bump rows 12 um from the partitions' middle rows      2.19     2.70
 a pair of M6 straps centred on those middle rows      < 2      2.03
-VSS bump rows 6 um from them                          (below)  (below)
+VSS bump rows 6 um from them (final, whole run)       1.31     2.02
 ===================================================== ======== ========
 
 The denser M6 and M7 took signal tracks over the partitions, and the routed
@@ -112,3 +112,32 @@ four port buffers stood ended at -172 ps (long return and broadcast wires
 detoured around a 164% gcell near the west band) and in a global route that
 did not finish (167% near column 0). The runs that closed are listed in the
 table of runs.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/mac_array.toml --record`` on the layout of commit
+759561a:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mac_array (not signed off): 26 passed; failed: ir, drc, levels
+   ir     drop/VSS: 2.0193 % (at most 2), 14.1 mV at u_part0 (68.484, 181.435)
+   drc    rule/M4.W.2: 649 of 'Max. vertical width of M4 : 480nm' at
+          (130.98, 110.54) in mac_array and 648 more
+   levels nothing fails under the pending row mac_array:levels: remove the row
+   figures: setup_slack_ns=0.040961 hold_slack_ns=0.00116 power_mw=345.74
+
+- ``ir``: VDD passes (1.31%), VSS misses by 0.02 points.
+- ``drc``: the grid's M3-to-M6 via stacks land on M4 pads as tall as the
+  M6 straps, and the last IR step widened those to 0.544 um, over M4's
+  0.48 um. Straps of 0.416 um (the next width that M6 allows) keep the pads
+  legal, at some cost in drop. Not run again before the stop.
+- ``levels``: the partition's report is named and judged; the pending row
+  for it was obsolete and is gone.
+
+Own checks on the same layouts: setup +3.9 ps flat, hold -4.4 ps flat on
+``act_data`` and ``wgt_valid`` into the loaders (open); insertion 523.3 ps
+(498.4 ps before the derate); skew 41.3 ps flat and 21.4 ps in a partition;
+SLVT 21.9% overall; summed drop 1.83% VDD and 2.40% VSS; scan shift through
+all 40 chains passes; the reset pins reach only the synchronizers.
