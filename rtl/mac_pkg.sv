@@ -2,7 +2,7 @@
 package mac_pkg;
 
   // SIZING
-  localparam int LANE_PAIRS = 3;                    // pairs per partition, 1 to 3
+  localparam int LANE_PAIRS = 2;                    // pairs per partition, 1 to 3
   localparam int LANES = 2 * LANE_PAIRS + 1;        // physical lanes, the last is the spare at reset
   localparam int SLOTS = 2 * LANE_PAIRS;            // logical lane slots of the map
   localparam int LANE_BITS = 3;                     // physical lane index, 7 means none

@@ -12,9 +12,9 @@ export CORE_MARGIN = 1.08
 export MACRO_EDGE = top
 export MACRO_HALO = 3
 # Each memory as master/name pattern/orientation/place, the place being the west or east corner or the
-# macro's centre as a share of the core's width. Bank 1 and its pair lie left of the middle, so the spare
-# and the replay control in the middle sit between bank 1 and the activation buffer.
-export MACRO_PLACEMENT = fakeram_256x64/bank\D*0/MY/west fakeram_256x64/bank\D*1/R0/0.40 fakeregfile_128x64/./R0/0.62 fakeram_256x64/bank\D*2/R0/east
+# macro's centre as a share of the core's width. Each bank stands over its pair's lanes, and the activation
+# buffer, which feeds every lane, stands between them.
+export MACRO_PLACEMENT = fakeram_256x64/bank\D*0/MY/west fakeregfile_128x64/./R0/0.50 fakeram_256x64/bank\D*1/R0/east
 export PIN_EDGE = bottom
 export PIN_LAYER = M5
 export TAP_DISTANCE = 25
@@ -31,9 +31,8 @@ export ROUTING_ADJUSTMENT = 0.25
 
 # SCAN
 export SCAN_CHAINS = 4
-# The plan asks for about 1,000 flops a chain. Three lane pairs give 4,087 flops, 1,022 a chain,
-# and the plan keeps four chains a partition, so the bound allows that 2% over.
-export SCAN_CHAIN_MAX_FLOPS = 1050
+# The plan asks for about 1,000 flops a chain and four chains a partition.
+export SCAN_CHAIN_MAX_FLOPS = 1000
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
