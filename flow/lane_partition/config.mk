@@ -14,7 +14,7 @@ export MACRO_HALO = 3
 # Each memory as master/name pattern/orientation/place, the place being the west or east corner or the
 # macro's centre as a share of the core's width. Each bank stands over its pair's lanes, and the activation
 # buffer, which feeds every lane, stands between them.
-export MACRO_PLACEMENT = fakeram_256x64/bank\D*0/MY/west fakeregfile_128x64/./R0/0.50 fakeram_256x64/bank\D*1/R0/east
+export MACRO_PLACEMENT = fakeram_256x64/bank\D*0/MY/west fakeregfile_128x64/./R0/0.48 fakeram_256x64/bank\D*1/R0/east
 export PIN_EDGE = bottom
 export PIN_LAYER = M5
 export TAP_DISTANCE = 25
