@@ -154,6 +154,15 @@ check_floorplan: $(BUILD)/3_place.odb
 equiv_rtl: $(BUILD)/3_place.odb
 	$(EQUIV_RTL_CMD)
 
+# The top's supply bumps in its sign-off configurations follow its floorplan.
+TOP_CONFIGS = signoff/mac_array.toml signoff/mac_array_eco.toml
+.PHONY: bumps check_bumps
+bumps: build/mac_array/2_floorplan.odb
+	python3 scripts/gen_bumps.py build/mac_array/2_floorplan.def $(TOP_CONFIGS)
+
+check_bumps: build/mac_array/2_floorplan.odb
+	python3 scripts/gen_bumps.py --check build/mac_array/2_floorplan.def $(TOP_CONFIGS)
+
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_place.def --out $(BUILD)/early
 
@@ -291,3 +300,4 @@ include checks.mk
 include images.mk
 include signoff.mk
 include eco.mk
+include handoff.mk

@@ -21,7 +21,7 @@ ci_part_function: xprop
 
 ci_flow:
 	$(MAKE) LEVEL=lane_partition NUM_THREADS=4 place check_floorplan equiv_rtl early
-	$(MAKE) LEVEL=mac_array NUM_THREADS=4 place check_floorplan early
+	$(MAKE) LEVEL=mac_array NUM_THREADS=4 place check_floorplan check_bumps early
 
 xprop:
 	$(XPROP_CMD)

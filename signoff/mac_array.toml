@@ -44,6 +44,11 @@ sdc = ["constraints/mac_array.sdc"]
 name = "shift"
 sdc = ["constraints/mac_array_shift.sdc"]
 
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/mac_array/mac_array_routed*"
+built = "build/handoff/mac_array/frozen/mac_array_routed*"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -80,11 +85,10 @@ text = ["if (in_valid && in_second) begin"]
 reason = "a frame is a header and its data word in consecutive cycles, so a request header is never followed by a free cycle"
 
 # POWER
-# Bumps of 16 um on the M9 straps, each rail's 40 um apart along the die, the two rails staggered. VDD
-# straps stand at 10.08 um + 10 um k and VSS straps at 6.08 um + 10 um k, so each bump covers two straps of
-# its rail and feeds each at three points. The rows stand beside the middle rows of the partitions (y 57.24
-# and 181.44 um), where sign-off takes each partition's current in: VDD at 45, 107, 169 and 224 um, VSS at
-# 14, 63, 131 and 187 um, at least 18 um apart.
+# Written by scripts/gen_bumps.py from the top's floorplan (make bumps). Bumps of 16 um stand on the
+# M9 straps, each over two straps of its rail, which it feeds at three points 6 um apart. A rail's bumps
+# are 40 um apart along a row, the rails staggered, and the rows alternate between the rails every
+# 25.25 um of the die's height: VSS at 12.6, 63.1, 113.6, 164.1 um, VDD at 37.9, 88.4, 138.8, 189.3 um.
 [power]
-sources.VDD = [["M9", 10.08, 39.0], ["M9", 10.08, 45.0], ["M9", 10.08, 51.0], ["M9", 10.08, 101.0], ["M9", 10.08, 107.0], ["M9", 10.08, 113.0], ["M9", 10.08, 163.0], ["M9", 10.08, 169.0], ["M9", 10.08, 175.0], ["M9", 10.08, 218.0], ["M9", 10.08, 224.0], ["M9", 10.08, 230.0], ["M9", 20.08, 39.0], ["M9", 20.08, 45.0], ["M9", 20.08, 51.0], ["M9", 20.08, 101.0], ["M9", 20.08, 107.0], ["M9", 20.08, 113.0], ["M9", 20.08, 163.0], ["M9", 20.08, 169.0], ["M9", 20.08, 175.0], ["M9", 20.08, 218.0], ["M9", 20.08, 224.0], ["M9", 20.08, 230.0], ["M9", 50.08, 39.0], ["M9", 50.08, 45.0], ["M9", 50.08, 51.0], ["M9", 50.08, 101.0], ["M9", 50.08, 107.0], ["M9", 50.08, 113.0], ["M9", 50.08, 163.0], ["M9", 50.08, 169.0], ["M9", 50.08, 175.0], ["M9", 50.08, 218.0], ["M9", 50.08, 224.0], ["M9", 50.08, 230.0], ["M9", 60.08, 39.0], ["M9", 60.08, 45.0], ["M9", 60.08, 51.0], ["M9", 60.08, 101.0], ["M9", 60.08, 107.0], ["M9", 60.08, 113.0], ["M9", 60.08, 163.0], ["M9", 60.08, 169.0], ["M9", 60.08, 175.0], ["M9", 60.08, 218.0], ["M9", 60.08, 224.0], ["M9", 60.08, 230.0], ["M9", 90.08, 39.0], ["M9", 90.08, 45.0], ["M9", 90.08, 51.0], ["M9", 90.08, 101.0], ["M9", 90.08, 107.0], ["M9", 90.08, 113.0], ["M9", 90.08, 163.0], ["M9", 90.08, 169.0], ["M9", 90.08, 175.0], ["M9", 90.08, 218.0], ["M9", 90.08, 224.0], ["M9", 90.08, 230.0], ["M9", 100.08, 39.0], ["M9", 100.08, 45.0], ["M9", 100.08, 51.0], ["M9", 100.08, 101.0], ["M9", 100.08, 107.0], ["M9", 100.08, 113.0], ["M9", 100.08, 163.0], ["M9", 100.08, 169.0], ["M9", 100.08, 175.0], ["M9", 100.08, 218.0], ["M9", 100.08, 224.0], ["M9", 100.08, 230.0], ["M9", 130.08, 39.0], ["M9", 130.08, 45.0], ["M9", 130.08, 51.0], ["M9", 130.08, 101.0], ["M9", 130.08, 107.0], ["M9", 130.08, 113.0], ["M9", 130.08, 163.0], ["M9", 130.08, 169.0], ["M9", 130.08, 175.0], ["M9", 130.08, 218.0], ["M9", 130.08, 224.0], ["M9", 130.08, 230.0], ["M9", 140.08, 39.0], ["M9", 140.08, 45.0], ["M9", 140.08, 51.0], ["M9", 140.08, 101.0], ["M9", 140.08, 107.0], ["M9", 140.08, 113.0], ["M9", 140.08, 163.0], ["M9", 140.08, 169.0], ["M9", 140.08, 175.0], ["M9", 140.08, 218.0], ["M9", 140.08, 224.0], ["M9", 140.08, 230.0], ["M9", 170.08, 39.0], ["M9", 170.08, 45.0], ["M9", 170.08, 51.0], ["M9", 170.08, 101.0], ["M9", 170.08, 107.0], ["M9", 170.08, 113.0], ["M9", 170.08, 163.0], ["M9", 170.08, 169.0], ["M9", 170.08, 175.0], ["M9", 170.08, 218.0], ["M9", 170.08, 224.0], ["M9", 170.08, 230.0], ["M9", 180.08, 39.0], ["M9", 180.08, 45.0], ["M9", 180.08, 51.0], ["M9", 180.08, 101.0], ["M9", 180.08, 107.0], ["M9", 180.08, 113.0], ["M9", 180.08, 163.0], ["M9", 180.08, 169.0], ["M9", 180.08, 175.0], ["M9", 180.08, 218.0], ["M9", 180.08, 224.0], ["M9", 180.08, 230.0], ["M9", 210.08, 39.0], ["M9", 210.08, 45.0], ["M9", 210.08, 51.0], ["M9", 210.08, 101.0], ["M9", 210.08, 107.0], ["M9", 210.08, 113.0], ["M9", 210.08, 163.0], ["M9", 210.08, 169.0], ["M9", 210.08, 175.0], ["M9", 210.08, 218.0], ["M9", 210.08, 224.0], ["M9", 210.08, 230.0], ["M9", 220.08, 39.0], ["M9", 220.08, 45.0], ["M9", 220.08, 51.0], ["M9", 220.08, 101.0], ["M9", 220.08, 107.0], ["M9", 220.08, 113.0], ["M9", 220.08, 163.0], ["M9", 220.08, 169.0], ["M9", 220.08, 175.0], ["M9", 220.08, 218.0], ["M9", 220.08, 224.0], ["M9", 220.08, 230.0], ["M9", 250.08, 39.0], ["M9", 250.08, 45.0], ["M9", 250.08, 51.0], ["M9", 250.08, 101.0], ["M9", 250.08, 107.0], ["M9", 250.08, 113.0], ["M9", 250.08, 163.0], ["M9", 250.08, 169.0], ["M9", 250.08, 175.0], ["M9", 250.08, 218.0], ["M9", 250.08, 224.0], ["M9", 250.08, 230.0], ["M9", 260.08, 39.0], ["M9", 260.08, 45.0], ["M9", 260.08, 51.0], ["M9", 260.08, 101.0], ["M9", 260.08, 107.0], ["M9", 260.08, 113.0], ["M9", 260.08, 163.0], ["M9", 260.08, 169.0], ["M9", 260.08, 175.0], ["M9", 260.08, 218.0], ["M9", 260.08, 224.0], ["M9", 260.08, 230.0], ["M9", 290.08, 39.0], ["M9", 290.08, 45.0], ["M9", 290.08, 51.0], ["M9", 290.08, 101.0], ["M9", 290.08, 107.0], ["M9", 290.08, 113.0], ["M9", 290.08, 163.0], ["M9", 290.08, 169.0], ["M9", 290.08, 175.0], ["M9", 290.08, 218.0], ["M9", 290.08, 224.0], ["M9", 290.08, 230.0], ["M9", 300.08, 39.0], ["M9", 300.08, 45.0], ["M9", 300.08, 51.0], ["M9", 300.08, 101.0], ["M9", 300.08, 107.0], ["M9", 300.08, 113.0], ["M9", 300.08, 163.0], ["M9", 300.08, 169.0], ["M9", 300.08, 175.0], ["M9", 300.08, 218.0], ["M9", 300.08, 224.0], ["M9", 300.08, 230.0], ["M9", 330.08, 39.0], ["M9", 330.08, 45.0], ["M9", 330.08, 51.0], ["M9", 330.08, 101.0], ["M9", 330.08, 107.0], ["M9", 330.08, 113.0], ["M9", 330.08, 163.0], ["M9", 330.08, 169.0], ["M9", 330.08, 175.0], ["M9", 330.08, 218.0], ["M9", 330.08, 224.0], ["M9", 330.08, 230.0], ["M9", 340.08, 39.0], ["M9", 340.08, 45.0], ["M9", 340.08, 51.0], ["M9", 340.08, 101.0], ["M9", 340.08, 107.0], ["M9", 340.08, 113.0], ["M9", 340.08, 163.0], ["M9", 340.08, 169.0], ["M9", 340.08, 175.0], ["M9", 340.08, 218.0], ["M9", 340.08, 224.0], ["M9", 340.08, 230.0], ["M9", 370.08, 39.0], ["M9", 370.08, 45.0], ["M9", 370.08, 51.0], ["M9", 370.08, 101.0], ["M9", 370.08, 107.0], ["M9", 370.08, 113.0], ["M9", 370.08, 163.0], ["M9", 370.08, 169.0], ["M9", 370.08, 175.0], ["M9", 370.08, 218.0], ["M9", 370.08, 224.0], ["M9", 370.08, 230.0], ["M9", 380.08, 39.0], ["M9", 380.08, 45.0], ["M9", 380.08, 51.0], ["M9", 380.08, 101.0], ["M9", 380.08, 107.0], ["M9", 380.08, 113.0], ["M9", 380.08, 163.0], ["M9", 380.08, 169.0], ["M9", 380.08, 175.0], ["M9", 380.08, 218.0], ["M9", 380.08, 224.0], ["M9", 380.08, 230.0], ["M9", 410.08, 39.0], ["M9", 410.08, 45.0], ["M9", 410.08, 51.0], ["M9", 410.08, 101.0], ["M9", 410.08, 107.0], ["M9", 410.08, 113.0], ["M9", 410.08, 163.0], ["M9", 410.08, 169.0], ["M9", 410.08, 175.0], ["M9", 410.08, 218.0], ["M9", 410.08, 224.0], ["M9", 410.08, 230.0], ["M9", 420.08, 39.0], ["M9", 420.08, 45.0], ["M9", 420.08, 51.0], ["M9", 420.08, 101.0], ["M9", 420.08, 107.0], ["M9", 420.08, 113.0], ["M9", 420.08, 163.0], ["M9", 420.08, 169.0], ["M9", 420.08, 175.0], ["M9", 420.08, 218.0], ["M9", 420.08, 224.0], ["M9", 420.08, 230.0], ["M9", 450.08, 39.0], ["M9", 450.08, 45.0], ["M9", 450.08, 51.0], ["M9", 450.08, 101.0], ["M9", 450.08, 107.0], ["M9", 450.08, 113.0], ["M9", 450.08, 163.0], ["M9", 450.08, 169.0], ["M9", 450.08, 175.0], ["M9", 450.08, 218.0], ["M9", 450.08, 224.0], ["M9", 450.08, 230.0], ["M9", 460.08, 39.0], ["M9", 460.08, 45.0], ["M9", 460.08, 51.0], ["M9", 460.08, 101.0], ["M9", 460.08, 107.0], ["M9", 460.08, 113.0], ["M9", 460.08, 163.0], ["M9", 460.08, 169.0], ["M9", 460.08, 175.0], ["M9", 460.08, 218.0], ["M9", 460.08, 224.0], ["M9", 460.08, 230.0], ["M9", 490.08, 39.0], ["M9", 490.08, 45.0], ["M9", 490.08, 51.0], ["M9", 490.08, 101.0], ["M9", 490.08, 107.0], ["M9", 490.08, 113.0], ["M9", 490.08, 163.0], ["M9", 490.08, 169.0], ["M9", 490.08, 175.0], ["M9", 490.08, 218.0], ["M9", 490.08, 224.0], ["M9", 490.08, 230.0], ["M9", 500.08, 39.0], ["M9", 500.08, 45.0], ["M9", 500.08, 51.0], ["M9", 500.08, 101.0], ["M9", 500.08, 107.0], ["M9", 500.08, 113.0], ["M9", 500.08, 163.0], ["M9", 500.08, 169.0], ["M9", 500.08, 175.0], ["M9", 500.08, 218.0], ["M9", 500.08, 224.0], ["M9", 500.08, 230.0]]
-sources.VSS = [["M9", 26.08, 8.0], ["M9", 26.08, 14.0], ["M9", 26.08, 20.0], ["M9", 26.08, 57.0], ["M9", 26.08, 63.0], ["M9", 26.08, 69.0], ["M9", 26.08, 125.0], ["M9", 26.08, 131.0], ["M9", 26.08, 137.0], ["M9", 26.08, 181.0], ["M9", 26.08, 187.0], ["M9", 26.08, 193.0], ["M9", 36.08, 8.0], ["M9", 36.08, 14.0], ["M9", 36.08, 20.0], ["M9", 36.08, 57.0], ["M9", 36.08, 63.0], ["M9", 36.08, 69.0], ["M9", 36.08, 125.0], ["M9", 36.08, 131.0], ["M9", 36.08, 137.0], ["M9", 36.08, 181.0], ["M9", 36.08, 187.0], ["M9", 36.08, 193.0], ["M9", 66.08, 8.0], ["M9", 66.08, 14.0], ["M9", 66.08, 20.0], ["M9", 66.08, 57.0], ["M9", 66.08, 63.0], ["M9", 66.08, 69.0], ["M9", 66.08, 125.0], ["M9", 66.08, 131.0], ["M9", 66.08, 137.0], ["M9", 66.08, 181.0], ["M9", 66.08, 187.0], ["M9", 66.08, 193.0], ["M9", 76.08, 8.0], ["M9", 76.08, 14.0], ["M9", 76.08, 20.0], ["M9", 76.08, 57.0], ["M9", 76.08, 63.0], ["M9", 76.08, 69.0], ["M9", 76.08, 125.0], ["M9", 76.08, 131.0], ["M9", 76.08, 137.0], ["M9", 76.08, 181.0], ["M9", 76.08, 187.0], ["M9", 76.08, 193.0], ["M9", 106.08, 8.0], ["M9", 106.08, 14.0], ["M9", 106.08, 20.0], ["M9", 106.08, 57.0], ["M9", 106.08, 63.0], ["M9", 106.08, 69.0], ["M9", 106.08, 125.0], ["M9", 106.08, 131.0], ["M9", 106.08, 137.0], ["M9", 106.08, 181.0], ["M9", 106.08, 187.0], ["M9", 106.08, 193.0], ["M9", 116.08, 8.0], ["M9", 116.08, 14.0], ["M9", 116.08, 20.0], ["M9", 116.08, 57.0], ["M9", 116.08, 63.0], ["M9", 116.08, 69.0], ["M9", 116.08, 125.0], ["M9", 116.08, 131.0], ["M9", 116.08, 137.0], ["M9", 116.08, 181.0], ["M9", 116.08, 187.0], ["M9", 116.08, 193.0], ["M9", 146.08, 8.0], ["M9", 146.08, 14.0], ["M9", 146.08, 20.0], ["M9", 146.08, 57.0], ["M9", 146.08, 63.0], ["M9", 146.08, 69.0], ["M9", 146.08, 125.0], ["M9", 146.08, 131.0], ["M9", 146.08, 137.0], ["M9", 146.08, 181.0], ["M9", 146.08, 187.0], ["M9", 146.08, 193.0], ["M9", 156.08, 8.0], ["M9", 156.08, 14.0], ["M9", 156.08, 20.0], ["M9", 156.08, 57.0], ["M9", 156.08, 63.0], ["M9", 156.08, 69.0], ["M9", 156.08, 125.0], ["M9", 156.08, 131.0], ["M9", 156.08, 137.0], ["M9", 156.08, 181.0], ["M9", 156.08, 187.0], ["M9", 156.08, 193.0], ["M9", 186.08, 8.0], ["M9", 186.08, 14.0], ["M9", 186.08, 20.0], ["M9", 186.08, 57.0], ["M9", 186.08, 63.0], ["M9", 186.08, 69.0], ["M9", 186.08, 125.0], ["M9", 186.08, 131.0], ["M9", 186.08, 137.0], ["M9", 186.08, 181.0], ["M9", 186.08, 187.0], ["M9", 186.08, 193.0], ["M9", 196.08, 8.0], ["M9", 196.08, 14.0], ["M9", 196.08, 20.0], ["M9", 196.08, 57.0], ["M9", 196.08, 63.0], ["M9", 196.08, 69.0], ["M9", 196.08, 125.0], ["M9", 196.08, 131.0], ["M9", 196.08, 137.0], ["M9", 196.08, 181.0], ["M9", 196.08, 187.0], ["M9", 196.08, 193.0], ["M9", 226.08, 8.0], ["M9", 226.08, 14.0], ["M9", 226.08, 20.0], ["M9", 226.08, 57.0], ["M9", 226.08, 63.0], ["M9", 226.08, 69.0], ["M9", 226.08, 125.0], ["M9", 226.08, 131.0], ["M9", 226.08, 137.0], ["M9", 226.08, 181.0], ["M9", 226.08, 187.0], ["M9", 226.08, 193.0], ["M9", 236.08, 8.0], ["M9", 236.08, 14.0], ["M9", 236.08, 20.0], ["M9", 236.08, 57.0], ["M9", 236.08, 63.0], ["M9", 236.08, 69.0], ["M9", 236.08, 125.0], ["M9", 236.08, 131.0], ["M9", 236.08, 137.0], ["M9", 236.08, 181.0], ["M9", 236.08, 187.0], ["M9", 236.08, 193.0], ["M9", 266.08, 8.0], ["M9", 266.08, 14.0], ["M9", 266.08, 20.0], ["M9", 266.08, 57.0], ["M9", 266.08, 63.0], ["M9", 266.08, 69.0], ["M9", 266.08, 125.0], ["M9", 266.08, 131.0], ["M9", 266.08, 137.0], ["M9", 266.08, 181.0], ["M9", 266.08, 187.0], ["M9", 266.08, 193.0], ["M9", 276.08, 8.0], ["M9", 276.08, 14.0], ["M9", 276.08, 20.0], ["M9", 276.08, 57.0], ["M9", 276.08, 63.0], ["M9", 276.08, 69.0], ["M9", 276.08, 125.0], ["M9", 276.08, 131.0], ["M9", 276.08, 137.0], ["M9", 276.08, 181.0], ["M9", 276.08, 187.0], ["M9", 276.08, 193.0], ["M9", 306.08, 8.0], ["M9", 306.08, 14.0], ["M9", 306.08, 20.0], ["M9", 306.08, 57.0], ["M9", 306.08, 63.0], ["M9", 306.08, 69.0], ["M9", 306.08, 125.0], ["M9", 306.08, 131.0], ["M9", 306.08, 137.0], ["M9", 306.08, 181.0], ["M9", 306.08, 187.0], ["M9", 306.08, 193.0], ["M9", 316.08, 8.0], ["M9", 316.08, 14.0], ["M9", 316.08, 20.0], ["M9", 316.08, 57.0], ["M9", 316.08, 63.0], ["M9", 316.08, 69.0], ["M9", 316.08, 125.0], ["M9", 316.08, 131.0], ["M9", 316.08, 137.0], ["M9", 316.08, 181.0], ["M9", 316.08, 187.0], ["M9", 316.08, 193.0], ["M9", 346.08, 8.0], ["M9", 346.08, 14.0], ["M9", 346.08, 20.0], ["M9", 346.08, 57.0], ["M9", 346.08, 63.0], ["M9", 346.08, 69.0], ["M9", 346.08, 125.0], ["M9", 346.08, 131.0], ["M9", 346.08, 137.0], ["M9", 346.08, 181.0], ["M9", 346.08, 187.0], ["M9", 346.08, 193.0], ["M9", 356.08, 8.0], ["M9", 356.08, 14.0], ["M9", 356.08, 20.0], ["M9", 356.08, 57.0], ["M9", 356.08, 63.0], ["M9", 356.08, 69.0], ["M9", 356.08, 125.0], ["M9", 356.08, 131.0], ["M9", 356.08, 137.0], ["M9", 356.08, 181.0], ["M9", 356.08, 187.0], ["M9", 356.08, 193.0], ["M9", 386.08, 8.0], ["M9", 386.08, 14.0], ["M9", 386.08, 20.0], ["M9", 386.08, 57.0], ["M9", 386.08, 63.0], ["M9", 386.08, 69.0], ["M9", 386.08, 125.0], ["M9", 386.08, 131.0], ["M9", 386.08, 137.0], ["M9", 386.08, 181.0], ["M9", 386.08, 187.0], ["M9", 386.08, 193.0], ["M9", 396.08, 8.0], ["M9", 396.08, 14.0], ["M9", 396.08, 20.0], ["M9", 396.08, 57.0], ["M9", 396.08, 63.0], ["M9", 396.08, 69.0], ["M9", 396.08, 125.0], ["M9", 396.08, 131.0], ["M9", 396.08, 137.0], ["M9", 396.08, 181.0], ["M9", 396.08, 187.0], ["M9", 396.08, 193.0], ["M9", 426.08, 8.0], ["M9", 426.08, 14.0], ["M9", 426.08, 20.0], ["M9", 426.08, 57.0], ["M9", 426.08, 63.0], ["M9", 426.08, 69.0], ["M9", 426.08, 125.0], ["M9", 426.08, 131.0], ["M9", 426.08, 137.0], ["M9", 426.08, 181.0], ["M9", 426.08, 187.0], ["M9", 426.08, 193.0], ["M9", 436.08, 8.0], ["M9", 436.08, 14.0], ["M9", 436.08, 20.0], ["M9", 436.08, 57.0], ["M9", 436.08, 63.0], ["M9", 436.08, 69.0], ["M9", 436.08, 125.0], ["M9", 436.08, 131.0], ["M9", 436.08, 137.0], ["M9", 436.08, 181.0], ["M9", 436.08, 187.0], ["M9", 436.08, 193.0], ["M9", 466.08, 8.0], ["M9", 466.08, 14.0], ["M9", 466.08, 20.0], ["M9", 466.08, 57.0], ["M9", 466.08, 63.0], ["M9", 466.08, 69.0], ["M9", 466.08, 125.0], ["M9", 466.08, 131.0], ["M9", 466.08, 137.0], ["M9", 466.08, 181.0], ["M9", 466.08, 187.0], ["M9", 466.08, 193.0], ["M9", 476.08, 8.0], ["M9", 476.08, 14.0], ["M9", 476.08, 20.0], ["M9", 476.08, 57.0], ["M9", 476.08, 63.0], ["M9", 476.08, 69.0], ["M9", 476.08, 125.0], ["M9", 476.08, 131.0], ["M9", 476.08, 137.0], ["M9", 476.08, 181.0], ["M9", 476.08, 187.0], ["M9", 476.08, 193.0], ["M9", 496.08, 8.0], ["M9", 496.08, 14.0], ["M9", 496.08, 20.0], ["M9", 496.08, 57.0], ["M9", 496.08, 63.0], ["M9", 496.08, 69.0], ["M9", 496.08, 125.0], ["M9", 496.08, 131.0], ["M9", 496.08, 137.0], ["M9", 496.08, 181.0], ["M9", 496.08, 187.0], ["M9", 496.08, 193.0], ["M9", 506.08, 8.0], ["M9", 506.08, 14.0], ["M9", 506.08, 20.0], ["M9", 506.08, 57.0], ["M9", 506.08, 63.0], ["M9", 506.08, 69.0], ["M9", 506.08, 125.0], ["M9", 506.08, 131.0], ["M9", 506.08, 137.0], ["M9", 506.08, 181.0], ["M9", 506.08, 187.0], ["M9", 506.08, 193.0]]
+sources.VDD = [["M9", 10.08, 31.87], ["M9", 10.08, 37.87], ["M9", 10.08, 43.87], ["M9", 20.08, 31.87], ["M9", 20.08, 37.87], ["M9", 20.08, 43.87], ["M9", 50.08, 31.87], ["M9", 50.08, 37.87], ["M9", 50.08, 43.87], ["M9", 60.08, 31.87], ["M9", 60.08, 37.87], ["M9", 60.08, 43.87], ["M9", 90.08, 31.87], ["M9", 90.08, 37.87], ["M9", 90.08, 43.87], ["M9", 100.08, 31.87], ["M9", 100.08, 37.87], ["M9", 100.08, 43.87], ["M9", 130.08, 31.87], ["M9", 130.08, 37.87], ["M9", 130.08, 43.87], ["M9", 140.08, 31.87], ["M9", 140.08, 37.87], ["M9", 140.08, 43.87], ["M9", 170.08, 31.87], ["M9", 170.08, 37.87], ["M9", 170.08, 43.87], ["M9", 180.08, 31.87], ["M9", 180.08, 37.87], ["M9", 180.08, 43.87], ["M9", 210.08, 31.87], ["M9", 210.08, 37.87], ["M9", 210.08, 43.87], ["M9", 220.08, 31.87], ["M9", 220.08, 37.87], ["M9", 220.08, 43.87], ["M9", 250.08, 31.87], ["M9", 250.08, 37.87], ["M9", 250.08, 43.87], ["M9", 260.08, 31.87], ["M9", 260.08, 37.87], ["M9", 260.08, 43.87], ["M9", 290.08, 31.87], ["M9", 290.08, 37.87], ["M9", 290.08, 43.87], ["M9", 300.08, 31.87], ["M9", 300.08, 37.87], ["M9", 300.08, 43.87], ["M9", 330.08, 31.87], ["M9", 330.08, 37.87], ["M9", 330.08, 43.87], ["M9", 340.08, 31.87], ["M9", 340.08, 37.87], ["M9", 340.08, 43.87], ["M9", 370.08, 31.87], ["M9", 370.08, 37.87], ["M9", 370.08, 43.87], ["M9", 380.08, 31.87], ["M9", 380.08, 37.87], ["M9", 380.08, 43.87], ["M9", 410.08, 31.87], ["M9", 410.08, 37.87], ["M9", 410.08, 43.87], ["M9", 420.08, 31.87], ["M9", 420.08, 37.87], ["M9", 420.08, 43.87], ["M9", 10.08, 82.36], ["M9", 10.08, 88.36], ["M9", 10.08, 94.36], ["M9", 20.08, 82.36], ["M9", 20.08, 88.36], ["M9", 20.08, 94.36], ["M9", 50.08, 82.36], ["M9", 50.08, 88.36], ["M9", 50.08, 94.36], ["M9", 60.08, 82.36], ["M9", 60.08, 88.36], ["M9", 60.08, 94.36], ["M9", 90.08, 82.36], ["M9", 90.08, 88.36], ["M9", 90.08, 94.36], ["M9", 100.08, 82.36], ["M9", 100.08, 88.36], ["M9", 100.08, 94.36], ["M9", 130.08, 82.36], ["M9", 130.08, 88.36], ["M9", 130.08, 94.36], ["M9", 140.08, 82.36], ["M9", 140.08, 88.36], ["M9", 140.08, 94.36], ["M9", 170.08, 82.36], ["M9", 170.08, 88.36], ["M9", 170.08, 94.36], ["M9", 180.08, 82.36], ["M9", 180.08, 88.36], ["M9", 180.08, 94.36], ["M9", 210.08, 82.36], ["M9", 210.08, 88.36], ["M9", 210.08, 94.36], ["M9", 220.08, 82.36], ["M9", 220.08, 88.36], ["M9", 220.08, 94.36], ["M9", 250.08, 82.36], ["M9", 250.08, 88.36], ["M9", 250.08, 94.36], ["M9", 260.08, 82.36], ["M9", 260.08, 88.36], ["M9", 260.08, 94.36], ["M9", 290.08, 82.36], ["M9", 290.08, 88.36], ["M9", 290.08, 94.36], ["M9", 300.08, 82.36], ["M9", 300.08, 88.36], ["M9", 300.08, 94.36], ["M9", 330.08, 82.36], ["M9", 330.08, 88.36], ["M9", 330.08, 94.36], ["M9", 340.08, 82.36], ["M9", 340.08, 88.36], ["M9", 340.08, 94.36], ["M9", 370.08, 82.36], ["M9", 370.08, 88.36], ["M9", 370.08, 94.36], ["M9", 380.08, 82.36], ["M9", 380.08, 88.36], ["M9", 380.08, 94.36], ["M9", 410.08, 82.36], ["M9", 410.08, 88.36], ["M9", 410.08, 94.36], ["M9", 420.08, 82.36], ["M9", 420.08, 88.36], ["M9", 420.08, 94.36], ["M9", 10.08, 132.85], ["M9", 10.08, 138.85], ["M9", 10.08, 144.85], ["M9", 20.08, 132.85], ["M9", 20.08, 138.85], ["M9", 20.08, 144.85], ["M9", 50.08, 132.85], ["M9", 50.08, 138.85], ["M9", 50.08, 144.85], ["M9", 60.08, 132.85], ["M9", 60.08, 138.85], ["M9", 60.08, 144.85], ["M9", 90.08, 132.85], ["M9", 90.08, 138.85], ["M9", 90.08, 144.85], ["M9", 100.08, 132.85], ["M9", 100.08, 138.85], ["M9", 100.08, 144.85], ["M9", 130.08, 132.85], ["M9", 130.08, 138.85], ["M9", 130.08, 144.85], ["M9", 140.08, 132.85], ["M9", 140.08, 138.85], ["M9", 140.08, 144.85], ["M9", 170.08, 132.85], ["M9", 170.08, 138.85], ["M9", 170.08, 144.85], ["M9", 180.08, 132.85], ["M9", 180.08, 138.85], ["M9", 180.08, 144.85], ["M9", 210.08, 132.85], ["M9", 210.08, 138.85], ["M9", 210.08, 144.85], ["M9", 220.08, 132.85], ["M9", 220.08, 138.85], ["M9", 220.08, 144.85], ["M9", 250.08, 132.85], ["M9", 250.08, 138.85], ["M9", 250.08, 144.85], ["M9", 260.08, 132.85], ["M9", 260.08, 138.85], ["M9", 260.08, 144.85], ["M9", 290.08, 132.85], ["M9", 290.08, 138.85], ["M9", 290.08, 144.85], ["M9", 300.08, 132.85], ["M9", 300.08, 138.85], ["M9", 300.08, 144.85], ["M9", 330.08, 132.85], ["M9", 330.08, 138.85], ["M9", 330.08, 144.85], ["M9", 340.08, 132.85], ["M9", 340.08, 138.85], ["M9", 340.08, 144.85], ["M9", 370.08, 132.85], ["M9", 370.08, 138.85], ["M9", 370.08, 144.85], ["M9", 380.08, 132.85], ["M9", 380.08, 138.85], ["M9", 380.08, 144.85], ["M9", 410.08, 132.85], ["M9", 410.08, 138.85], ["M9", 410.08, 144.85], ["M9", 420.08, 132.85], ["M9", 420.08, 138.85], ["M9", 420.08, 144.85], ["M9", 10.08, 183.34], ["M9", 10.08, 189.34], ["M9", 10.08, 195.34], ["M9", 20.08, 183.34], ["M9", 20.08, 189.34], ["M9", 20.08, 195.34], ["M9", 50.08, 183.34], ["M9", 50.08, 189.34], ["M9", 50.08, 195.34], ["M9", 60.08, 183.34], ["M9", 60.08, 189.34], ["M9", 60.08, 195.34], ["M9", 90.08, 183.34], ["M9", 90.08, 189.34], ["M9", 90.08, 195.34], ["M9", 100.08, 183.34], ["M9", 100.08, 189.34], ["M9", 100.08, 195.34], ["M9", 130.08, 183.34], ["M9", 130.08, 189.34], ["M9", 130.08, 195.34], ["M9", 140.08, 183.34], ["M9", 140.08, 189.34], ["M9", 140.08, 195.34], ["M9", 170.08, 183.34], ["M9", 170.08, 189.34], ["M9", 170.08, 195.34], ["M9", 180.08, 183.34], ["M9", 180.08, 189.34], ["M9", 180.08, 195.34], ["M9", 210.08, 183.34], ["M9", 210.08, 189.34], ["M9", 210.08, 195.34], ["M9", 220.08, 183.34], ["M9", 220.08, 189.34], ["M9", 220.08, 195.34], ["M9", 250.08, 183.34], ["M9", 250.08, 189.34], ["M9", 250.08, 195.34], ["M9", 260.08, 183.34], ["M9", 260.08, 189.34], ["M9", 260.08, 195.34], ["M9", 290.08, 183.34], ["M9", 290.08, 189.34], ["M9", 290.08, 195.34], ["M9", 300.08, 183.34], ["M9", 300.08, 189.34], ["M9", 300.08, 195.34], ["M9", 330.08, 183.34], ["M9", 330.08, 189.34], ["M9", 330.08, 195.34], ["M9", 340.08, 183.34], ["M9", 340.08, 189.34], ["M9", 340.08, 195.34], ["M9", 370.08, 183.34], ["M9", 370.08, 189.34], ["M9", 370.08, 195.34], ["M9", 380.08, 183.34], ["M9", 380.08, 189.34], ["M9", 380.08, 195.34], ["M9", 410.08, 183.34], ["M9", 410.08, 189.34], ["M9", 410.08, 195.34], ["M9", 420.08, 183.34], ["M9", 420.08, 189.34], ["M9", 420.08, 195.34]]
+sources.VSS = [["M9", 26.08, 6.62], ["M9", 26.08, 12.62], ["M9", 26.08, 18.62], ["M9", 36.08, 6.62], ["M9", 36.08, 12.62], ["M9", 36.08, 18.62], ["M9", 66.08, 6.62], ["M9", 66.08, 12.62], ["M9", 66.08, 18.62], ["M9", 76.08, 6.62], ["M9", 76.08, 12.62], ["M9", 76.08, 18.62], ["M9", 106.08, 6.62], ["M9", 106.08, 12.62], ["M9", 106.08, 18.62], ["M9", 116.08, 6.62], ["M9", 116.08, 12.62], ["M9", 116.08, 18.62], ["M9", 146.08, 6.62], ["M9", 146.08, 12.62], ["M9", 146.08, 18.62], ["M9", 156.08, 6.62], ["M9", 156.08, 12.62], ["M9", 156.08, 18.62], ["M9", 186.08, 6.62], ["M9", 186.08, 12.62], ["M9", 186.08, 18.62], ["M9", 196.08, 6.62], ["M9", 196.08, 12.62], ["M9", 196.08, 18.62], ["M9", 226.08, 6.62], ["M9", 226.08, 12.62], ["M9", 226.08, 18.62], ["M9", 236.08, 6.62], ["M9", 236.08, 12.62], ["M9", 236.08, 18.62], ["M9", 266.08, 6.62], ["M9", 266.08, 12.62], ["M9", 266.08, 18.62], ["M9", 276.08, 6.62], ["M9", 276.08, 12.62], ["M9", 276.08, 18.62], ["M9", 306.08, 6.62], ["M9", 306.08, 12.62], ["M9", 306.08, 18.62], ["M9", 316.08, 6.62], ["M9", 316.08, 12.62], ["M9", 316.08, 18.62], ["M9", 346.08, 6.62], ["M9", 346.08, 12.62], ["M9", 346.08, 18.62], ["M9", 356.08, 6.62], ["M9", 356.08, 12.62], ["M9", 356.08, 18.62], ["M9", 386.08, 6.62], ["M9", 386.08, 12.62], ["M9", 386.08, 18.62], ["M9", 396.08, 6.62], ["M9", 396.08, 12.62], ["M9", 396.08, 18.62], ["M9", 26.08, 57.11], ["M9", 26.08, 63.11], ["M9", 26.08, 69.11], ["M9", 36.08, 57.11], ["M9", 36.08, 63.11], ["M9", 36.08, 69.11], ["M9", 66.08, 57.11], ["M9", 66.08, 63.11], ["M9", 66.08, 69.11], ["M9", 76.08, 57.11], ["M9", 76.08, 63.11], ["M9", 76.08, 69.11], ["M9", 106.08, 57.11], ["M9", 106.08, 63.11], ["M9", 106.08, 69.11], ["M9", 116.08, 57.11], ["M9", 116.08, 63.11], ["M9", 116.08, 69.11], ["M9", 146.08, 57.11], ["M9", 146.08, 63.11], ["M9", 146.08, 69.11], ["M9", 156.08, 57.11], ["M9", 156.08, 63.11], ["M9", 156.08, 69.11], ["M9", 186.08, 57.11], ["M9", 186.08, 63.11], ["M9", 186.08, 69.11], ["M9", 196.08, 57.11], ["M9", 196.08, 63.11], ["M9", 196.08, 69.11], ["M9", 226.08, 57.11], ["M9", 226.08, 63.11], ["M9", 226.08, 69.11], ["M9", 236.08, 57.11], ["M9", 236.08, 63.11], ["M9", 236.08, 69.11], ["M9", 266.08, 57.11], ["M9", 266.08, 63.11], ["M9", 266.08, 69.11], ["M9", 276.08, 57.11], ["M9", 276.08, 63.11], ["M9", 276.08, 69.11], ["M9", 306.08, 57.11], ["M9", 306.08, 63.11], ["M9", 306.08, 69.11], ["M9", 316.08, 57.11], ["M9", 316.08, 63.11], ["M9", 316.08, 69.11], ["M9", 346.08, 57.11], ["M9", 346.08, 63.11], ["M9", 346.08, 69.11], ["M9", 356.08, 57.11], ["M9", 356.08, 63.11], ["M9", 356.08, 69.11], ["M9", 386.08, 57.11], ["M9", 386.08, 63.11], ["M9", 386.08, 69.11], ["M9", 396.08, 57.11], ["M9", 396.08, 63.11], ["M9", 396.08, 69.11], ["M9", 26.08, 107.60], ["M9", 26.08, 113.60], ["M9", 26.08, 119.60], ["M9", 36.08, 107.60], ["M9", 36.08, 113.60], ["M9", 36.08, 119.60], ["M9", 66.08, 107.60], ["M9", 66.08, 113.60], ["M9", 66.08, 119.60], ["M9", 76.08, 107.60], ["M9", 76.08, 113.60], ["M9", 76.08, 119.60], ["M9", 106.08, 107.60], ["M9", 106.08, 113.60], ["M9", 106.08, 119.60], ["M9", 116.08, 107.60], ["M9", 116.08, 113.60], ["M9", 116.08, 119.60], ["M9", 146.08, 107.60], ["M9", 146.08, 113.60], ["M9", 146.08, 119.60], ["M9", 156.08, 107.60], ["M9", 156.08, 113.60], ["M9", 156.08, 119.60], ["M9", 186.08, 107.60], ["M9", 186.08, 113.60], ["M9", 186.08, 119.60], ["M9", 196.08, 107.60], ["M9", 196.08, 113.60], ["M9", 196.08, 119.60], ["M9", 226.08, 107.60], ["M9", 226.08, 113.60], ["M9", 226.08, 119.60], ["M9", 236.08, 107.60], ["M9", 236.08, 113.60], ["M9", 236.08, 119.60], ["M9", 266.08, 107.60], ["M9", 266.08, 113.60], ["M9", 266.08, 119.60], ["M9", 276.08, 107.60], ["M9", 276.08, 113.60], ["M9", 276.08, 119.60], ["M9", 306.08, 107.60], ["M9", 306.08, 113.60], ["M9", 306.08, 119.60], ["M9", 316.08, 107.60], ["M9", 316.08, 113.60], ["M9", 316.08, 119.60], ["M9", 346.08, 107.60], ["M9", 346.08, 113.60], ["M9", 346.08, 119.60], ["M9", 356.08, 107.60], ["M9", 356.08, 113.60], ["M9", 356.08, 119.60], ["M9", 386.08, 107.60], ["M9", 386.08, 113.60], ["M9", 386.08, 119.60], ["M9", 396.08, 107.60], ["M9", 396.08, 113.60], ["M9", 396.08, 119.60], ["M9", 26.08, 158.09], ["M9", 26.08, 164.09], ["M9", 26.08, 170.09], ["M9", 36.08, 158.09], ["M9", 36.08, 164.09], ["M9", 36.08, 170.09], ["M9", 66.08, 158.09], ["M9", 66.08, 164.09], ["M9", 66.08, 170.09], ["M9", 76.08, 158.09], ["M9", 76.08, 164.09], ["M9", 76.08, 170.09], ["M9", 106.08, 158.09], ["M9", 106.08, 164.09], ["M9", 106.08, 170.09], ["M9", 116.08, 158.09], ["M9", 116.08, 164.09], ["M9", 116.08, 170.09], ["M9", 146.08, 158.09], ["M9", 146.08, 164.09], ["M9", 146.08, 170.09], ["M9", 156.08, 158.09], ["M9", 156.08, 164.09], ["M9", 156.08, 170.09], ["M9", 186.08, 158.09], ["M9", 186.08, 164.09], ["M9", 186.08, 170.09], ["M9", 196.08, 158.09], ["M9", 196.08, 164.09], ["M9", 196.08, 170.09], ["M9", 226.08, 158.09], ["M9", 226.08, 164.09], ["M9", 226.08, 170.09], ["M9", 236.08, 158.09], ["M9", 236.08, 164.09], ["M9", 236.08, 170.09], ["M9", 266.08, 158.09], ["M9", 266.08, 164.09], ["M9", 266.08, 170.09], ["M9", 276.08, 158.09], ["M9", 276.08, 164.09], ["M9", 276.08, 170.09], ["M9", 306.08, 158.09], ["M9", 306.08, 164.09], ["M9", 306.08, 170.09], ["M9", 316.08, 158.09], ["M9", 316.08, 164.09], ["M9", 316.08, 170.09], ["M9", 346.08, 158.09], ["M9", 346.08, 164.09], ["M9", 346.08, 170.09], ["M9", 356.08, 158.09], ["M9", 356.08, 164.09], ["M9", 356.08, 170.09], ["M9", 386.08, 158.09], ["M9", 386.08, 164.09], ["M9", 386.08, 170.09], ["M9", 396.08, 158.09], ["M9", 396.08, 164.09], ["M9", 396.08, 170.09]]

@@ -24,7 +24,9 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $::env(PDN_ME
 add_pdn_stripe -grid core -layer M9 -width 3.0 -spacing 1.0 -pitch $::env(PDN_MESH_PITCH) -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M6}
+# The stack's M4 pads take the height of the via arrays, and M4 may be at most 0.48 um wide across its
+# direction (M4.W.2): nine rows of cuts under a 0.544 um M6 strap made them 0.51 um, seven make 0.39 um.
+add_pdn_connect -grid core -layers {M3 M6} -max_rows 7
 # Cuts above M6 get a wider pitch than pdngen's default arrays, which break the via spacing rules.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
