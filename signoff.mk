@@ -1,6 +1,7 @@
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each, then the project's own
-# checks across the levels. The partition goes first, because the top's run reads its verdict.
+# checks across the levels. The partition goes first, because the top's run reads its verdict. Each
+# level's handoff comes ahead of its run, which holds the committed views to the handoff's.
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 
@@ -12,8 +13,10 @@ signoff:
 
 signoff_top: signoff_partition
 	$(MAKE) LEVEL=mac_array gds
+	$(MAKE) handoff_level LEVEL=mac_array HANDOFF_VARIANT=frozen
 	signoff run signoff/mac_array.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/mac_array/signoff
 
 signoff_partition:
 	$(MAKE) LEVEL=lane_partition gds views_routed
+	$(MAKE) handoff_level LEVEL=lane_partition HANDOFF_VARIANT=frozen
 	signoff run signoff/lane_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/lane_partition/signoff

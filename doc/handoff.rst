@@ -1,0 +1,466 @@
+Cuxhaven-MAC integration notes
+==============================
+
+Cuxhaven-MAC is built on ASAP7 at 1.067 GHz (0.937 ns) as eight copies of the
+hardened partition ``lane_partition`` under the top level ``mac_array``. The
+RTL now sets ``LANE_PAIRS`` to 2 in ``mac_pkg``, so each partition holds two
+checked lane pairs and a spare, and the array computes 16 channels with 128
+checked MACs a cycle.
+
+These notes are for the team that places the array in the SoC. The behaviour
+at the ports is specified in the Cuxhaven-MAC interface specification, and
+the sizes and margins are derived in the Cuxhaven-MAC plan. We cite both by
+section rather than repeat them.
+
+Every figure measured so far comes from a three-pair layout. The two-pair
+layout has no run record yet, so each table below has a column for it, in
+which every figure reads "not yet measured" until the final runs fill it.
+
+Handoff
+-------
+
+We hand over each level twice: the frozen layout, and the layout after the
+late kit update, which is applied as an ECO (Late kit update ECO). Both sets
+are written by ``make handoff`` into ``build/handoff/LEVEL/frozen/`` and
+``build/handoff/LEVEL/eco/``, with these files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout with the kit's cells merged in. The top's GDS holds the partitions' own GDS
+   * - ``LEVEL_routed.lef``
+     - abstract of the routed level. Every layer that the level uses is blocked over the whole die
+   * - ``LEVEL_routed_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model at each corner, functional mode, with the level's clock tree latency in its arcs
+   * - ``LEVEL.v``
+     - netlist without fill, decap and tap cells
+   * - ``LEVEL_physical.v``
+     - netlist with every cell and the supply connections
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the routed level
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as read on the routed layout, in plain SDC
+   * - ``LEVEL_scan_chains.txt``
+     - every chain with its flops in shift order
+   * - ``manifest.txt``
+     - file, size and SHA-256 of every file above
+
+Note the following about these files:
+
+- ASAP7 has one set of extraction rules, so the three SPEF files of a level
+  are the same extraction. The ECO's SPEF is extracted with the updated
+  kit's rules, which add 10% to the capacitance of M1 to M7.
+- The kit has no layout of either memory, so ``fakeram_256x64`` and
+  ``fakeregfile_128x64`` stand in the GDS as empty cells. The memories have a
+  typical Liberty view only, so every timing figure through them is an
+  estimate (Tools, section Memory views).
+- Each Liberty corner is written in a session of its own, from the
+  constraints without ``set_driving_cell``. With several corners loaded the
+  fast model took the slow clock-to-output, and the driving cell on the clock
+  port was counted into every arc (about 25 ps), which hides hold at the
+  next level.
+- The SDC files name the reference registers of the port budgets by pin
+  (``-reference_pin``), as chosen on the routed tree, and carry
+  ``set_propagated_clock``. They must not be read before the clock tree
+  exists.
+- The top's netlist instantiates ``lane_partition`` as a block. Link it with
+  the partition's netlist from the same handoff. The top's scan list is traced
+  through the partitions and names their flops as ``u_partN/...``.
+- A top is handed over only with the partition layout that its GDS holds.
+  ``make handoff`` stops when the partition's handoff of the same variant is
+  another layout.
+
+Pins and layers
+---------------
+
+Partition
+~~~~~~~~~
+
+Every partition pin is on M5 on the south edge, which faces the spine.
+Inputs lie between 5% and 47% of the die width from the west end, outputs
+between 53% and 95%, and ``clk`` sits at the middle of the edge. Every port is
+registered inside the partition next to its pin. The ports are listed in the
+Cuxhaven-MAC plan, section Ports.
+
+The partition routes signals on M2 to M5 and its clock on M4 and M5. M1 and
+M2 carry the rails. Its abstract blocks M1 to M5 over the die, so the top
+crosses a partition on M6 and M7 only.
+
+Top
+~~~
+
+The north row of partitions stands in R0 and the south row mirrored (MX), so
+that both rows face the spine with their pin edge. Channels between the
+partitions and the spine are 12 um wide, and each partition keeps a 1 um halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 63 25
+
+   * - Edge
+     - Pins
+     - Layers
+   * - west
+     - ``act_*`` above the spine, ``wgt_*`` below
+     - M4, M6
+   * - east
+     - ``res_*``, beside the output strip
+     - M4, M6
+   * - south
+     - ``ring_*`` and ``fault_irq``, under the west strip
+     - M5, M7
+   * - north
+     - ``clk`` in the middle, in the trunk channel, with ``rst_n``, ``scan_en`` and chains 32 to 39 beside it. Chains 0 to 31 above the partition that owns them
+     - M7 for ``clk`` and the scan ports, M5 or M7 for the others
+
+Pins on the north and south edges stay off the partitions on M5, which the
+partitions block. The scan ports over the partitions can only be on M7, and
+each keeps clear of the M7 straps and two tracks from its neighbours. The top
+routes signals on M2 to M7 and keeps M8 and M9 for power.
+
+Clocks
+------
+
+``clk`` enters mid-north on M7 and runs down the channel between the second
+and third partition of the north row to the middle of the spine. There an
+H-tree splits west and east, and again to four taps on the spine. Trunk and
+H-tree are built by hand on M6 and M7 with ``BUFx16f`` LVT buffers, and each
+branch is as long as its mirror. Each tap drives the clock pins of the
+partition above it and the one below it directly.
+
+The top's own registers hang on a register root beside the nearest tap, under
+a tree that the tree builder makes. The partitions' registers lie their own
+tree's latency behind their pins, so each register root gets a chain of delay
+buffers (``BUFx4`` LVT, taken at 28 ps a stage) that brings the mean arrival
+of its registers to that latency. The latency is taken from the partition's
+slow view. A second round tops up what the first left short, and each stage
+is fixed beside its tap.
+
+Inside the partition the tree routes on M4 and M5, with LVT buffers
+(``BUFx4`` to ``BUFx12``, a ``BUFx12`` root) and a skew target of 30 ps. The
+memories' clock pins are balanced with the registers behind their clock
+gates.
+
+``ring_clk`` reaches only the ring node and the two reset synchronizers of
+its domain, one for each reset pin. A root buffer stands fixed beside its
+pin, because the pin is driven by a weak cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 30
+
+   * - Figure
+     - Budget
+     - Two pairs
+     - Three pairs (run)
+   * - insertion, top pin to any flop or SRAM, at SS
+     - 595 ps
+     - not yet measured
+     - 523.3 ps (top-route-2)
+   * - insertion before the derate
+     - 540 ps
+     - not yet measured
+     - 498.4 ps (top-route-2)
+   * - top pin to partition pin
+     - 210 ps
+     - not yet measured
+     - not yet measured
+   * - partition pin to flops, at SS
+     - 330 ps
+     - not yet measured
+     - 251 to 281 ps (partition-signoff-1)
+   * - partition pin to memories, at SS
+     - 330 ps
+     - not yet measured
+     - 267 to 270 ps (partition-signoff-1)
+   * - skew, flat
+     - 100 ps
+     - not yet measured
+     - 41.3 ps (top-route-2)
+   * - skew, inside a partition
+     - 50 ps
+     - not yet measured
+     - 21.4 ps (top-route-2)
+
+The insertion budget is derived in the Cuxhaven-MAC plan, section Clocks.
+The flat figures come from our own checks on both levels linked, since
+sign-off times the top with the partition's Liberty and counts only the top's
+own registers.
+
+Constraints
+-----------
+
+Modes
+~~~~~
+
+Each level has two modes, each with its own constraint file. The sign-off
+derates apply in both: 5% early and late on cells and nets, and 10% on the
+memories, which have a typical view only. Ports are driven by ``BUFx2`` RVT
+and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+   * - func
+     - ``clk`` 937 ps, ``ring_clk`` 10 ns (top only), uncertainty 30 ps for setup and 8 ps for hold
+     - 0
+   * - shift
+     - every clock 10 ns, the same uncertainty
+     - 1
+
+The flow itself reads the files in a third mode, ``flow``, which leaves
+``scan_en`` free, so that the shift paths get hold repair too. The handoff's
+SDC files are the func and shift modes only.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Exception
+     - Level
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en``, 0 in func and 1 in shift
+     - both
+     - ``scan_en`` selects the scan input of every flop and opens every clock gate, so each mode holds its own value
+   * - ``set_clock_gating_check`` of 20 ps setup and 0 ps hold on ``clk``
+     - both
+     - the ICG cells carry their own checks, and a gate that synthesis or repair builds from plain cells gets 20 ps
+   * - ``set_max_delay`` of one ``clk`` period with ``-ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``, and ``set_false_path -hold``
+     - top
+     - the pins reach only the clear pins of the reset synchronizers' capture registers, and both edges are synchronized
+   * - ``set_max_delay`` of one ``clk`` period between ``clk`` and ``ring_clk`` both ways, with ``-ignore_clock_latency``, and ``set_false_path -hold``
+     - top
+     - the ring node's handshake crosses through two-flop synchronizers, and the words that it qualifies are held while it is up. The clocks are unrelated
+   * - ``set_false_path -setup`` from ``scan_en``
+     - top, flow mode only
+     - ``scan_en`` is constant in func and changes at the shift period in shift
+
+At the last whole runs, sign-off counted 7 exceptions over 328 endpoints at
+the top (top-route-2) and one exception at the partition
+(partition-signoff-2).
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget counts from the mean clock arrival at the level's registers, and
+every minimum is 0. In shift mode every port has 4 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Level
+     - Input (max)
+     - Output (max)
+   * - every port
+     - partition
+     - 450 ps
+     - 450 ps
+   * - ``act_*``, ``wgt_*``
+     - top
+     - 470 ps
+     - 470 ps
+   * - ``res_*``
+     - top
+     - 375 ps
+     - 375 ps
+   * - ``fault_irq``
+     - top
+     - \-
+     - 330 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - top
+     - 375 ps
+     - 375 ps
+   * - ``ring_*``
+     - top
+     - 4 ns
+     - 4 ns
+
+Chain 39 and the ring ports are timed against ``ring_clk``, every other port
+against ``clk``. The partition's budget is derived in the Cuxhaven-MAC plan,
+section Port budgets.
+
+Power
+-----
+
+Both levels have one supply, on the nets ``VDD`` and ``VSS``. The
+partition's rails run on M1 and M2, and its grid ends on M5 straps (0.12 um at
+a 5.4 um pitch), which are its supply pins. The top draws no M5, since M5
+would touch the partitions' pins at the spine edge. Its rails reach M6
+through M3 straps, M6 and M7 straps of 0.544 um at 5.4 um cross the
+partitions and join their M5 straps, and M8 (2 um) and M9 (3 um) straps at a
+10 um pitch form the mesh that the supply enters.
+
+The supply enters through bumps of 16 um on the M9 straps. Each bump stands
+over two straps of its rail and feeds each at three points 6 um apart. A
+rail's bumps are 40 um apart along a row, the two rails are staggered, and the
+rows alternate between the rails every eighth of the die's height.
+``make bumps`` writes them into the top's sign-off configurations from the
+floorplan, and ``make check_bumps`` fails when they no longer follow it. On
+the present floorplan they stand as follows:
+
+======== ======================== ========================================
+Rail     M9 straps (x, um)        Bump rows (y, um)
+======== ======================== ========================================
+VDD      10.08 + 10 k             37.9, 88.4, 138.8, 189.3
+VSS      6.08 + 10 k              12.6, 63.1, 113.6, 164.1
+======== ======================== ========================================
+
+Sign-off judges power and drop at the typical corner, with the bench's
+workload. The drop limit of 3% a rail is split as 1% in the partition and 2%
+at the top (Cuxhaven-MAC plan, section Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 20 34
+
+   * - Figure
+     - Limit
+     - Two pairs
+     - Three pairs (run)
+   * - power of one partition
+     - \-
+     - not yet measured
+     - 41.07 mW (partition-signoff-2)
+   * - power of the top with its partitions
+     - \-
+     - not yet measured
+     - 345.7 mW (top-route-2)
+   * - current per rail
+     - \-
+     - not yet measured
+     - not yet measured
+   * - static drop, partition
+     - 1%
+     - not yet measured
+     - 0.51% (partition-signoff-2)
+   * - static drop, top, VDD
+     - 2%
+     - not yet measured
+     - 1.31% (top-route-2)
+   * - static drop, top, VSS
+     - 2%
+     - not yet measured
+     - 2.02% (top-route-2), open
+   * - summed drop, VDD and VSS
+     - 3%
+     - not yet measured
+     - 1.83% and 2.40% (top-route-2)
+
+Scan
+----
+
+Each partition has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``) of at
+most 1,000 flops. The top has 40: chains 0 to 31 run through the partitions,
+partition ``p`` owning chains ``4p`` to ``4p+3``, chains 32 to 38 through the
+top's ``clk`` registers and chain 39 through its ``ring_clk`` registers. The
+top's own chains hold at most 1,050 flops.
+
+The flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after the first global placement. In the RTL
+``scan_out`` is tied low and ``scan_in`` is unread. Sign-off therefore lists
+the scan ports as inserted at layout and holds ``scan_en`` and the
+partitions' ``scan_in`` at 0 for its equivalence checks.
+
+Shift mode is ``scan_en`` high with both clocks at 10 ns. ``scan_en`` drives
+the scan enable of every flop and the test enable of every clock gate. The
+handoff's scan list gives each chain's length, whether it inverts, and its
+flops from ``scan_in`` to ``scan_out``. The list is traced through the
+netlist and fails if any scan flop is on no chain or on two.
+
+Resets and crossings
+--------------------
+
+``rst_n`` resets the main domain and ``ring_rst_n`` the ring domain. Each
+reset is captured by a register that the pin clears and reaches the logic of
+each clock that it resets through two more plain registers, when it falls as
+when it rises. The synchronizers are the only asynchronous-clear flops in the
+design. The partition's ``rst_n`` comes from the top's synchronizer and is an
+ordinary synchronous input to it. Pulse widths and the order of events are
+given in the Cuxhaven-MAC interface specification, section Resets.
+
+The only clock crossing is in the ring node, between ``ring_clk`` and
+``clk``. Its request and acknowledge pass four-phase through two-flop
+synchronizers and qualify the access words and the read data, which are held
+while the handshake is up (Cuxhaven-MAC interface specification, section
+Register ring). ``make reset_reach`` checks that the reset pins reach only
+the synchronizers.
+
+Registers and ring
+------------------
+
+The register map, the ring frame and the ring protocol are specified in the
+Cuxhaven-MAC interface specification, section Register ring. The node address
+is 1. The stream protocols and the order of events between them are in the
+sections Operation and Requests that meet.
+
+Known limits and open items
+---------------------------
+
+The design is not signed off. The open items are:
+
+- The two-pair layouts of both levels have no run record, and every figure
+  marked "not yet measured" above waits for their whole sign-off runs.
+- Top, static drop: VSS dropped 2.02% against 2% at the three-pair top.
+- Top, DRC: the three-pair top had 649 markers of M4.W.2, where the grid's
+  M3-to-M6 via stacks landed on M4 pads 0.51 um tall under the 0.544 um M6
+  straps. The stacks now take at most seven rows of cuts (pads of 0.39 um),
+  which no sign-off run has checked yet.
+- Flat hold at FF was -4.4 ps from ``act_data`` and ``wgt_valid`` into the
+  loaders' input registers, where the top's own sign-off reads +1.2 ps.
+- The top's ECO ran only on an earlier top (commit 7cdd154), with five port
+  buffers over the slew limit and a drop of 5.0% and 5.7%. It has not run on
+  the final top.
+- Sign-off's ``rebuilt`` check compares ``views/`` with ``build/handoff/``.
+  ``make handoff`` must therefore run before sign-off, and ``views/`` must
+  hold the views of the layouts being signed off.
+
+Other limits to keep in mind:
+
+- Sign-off times the top with the partition's Liberty, so it leaves out the
+  paths inside the partitions. Hold inside a partition reads 4 to 6 ps worse
+  flat than alone, which the partition's 10 ps hold margin covers.
+- The figures through the memories rest on their typical views and the 10%
+  derate.
+
+Rebuilding the views
+--------------------
+
+================================= ============================================
+Command                           Result
+================================= ============================================
+``make gds LEVEL=NAME``           the level's routed layout and GDS
+                                  (``build/LEVEL/6_final.*``)
+``make views_routed``             the partition's LEF and Liberty for the top
+                                  (``build/lane_partition/abstract/``)
+``make eco LEVEL=NAME``           the layout after the late kit update
+                                  (``build/eco/LEVEL/``)
+``make handoff``                  every file above, for both levels, frozen and
+                                  after the ECO where it exists
+``make handoff_frozen``           the frozen sets only
+``make handoff_eco``              the ECO sets only, and fails where the ECO
+                                  has not run
+``make handoff_level``            one level's set, as ``LEVEL`` and
+                                  ``HANDOFF_VARIANT`` (frozen or eco) name it
+``make views_commit``             copies each level's frozen LEF and Liberty
+                                  into ``views/``
+================================= ============================================
+
+``make handoff`` reads only the built layouts and never runs a flow stage.
+It takes the partition first, since the top is timed with the partition's
+views from the same handoff. A frozen set stops on any missing input. Where a
+level has no ECO database, its ``eco`` folder is removed and the target says
+so. Each set is rewritten only when a hash of its inputs changes.
