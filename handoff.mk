@@ -44,7 +44,7 @@ HANDOFF_PART_ENV = $(if $(PARTITIONS),ADDITIONAL_LEFS="$(call handoff_part,_rout
 # INPUTS
 # The database, SPEF and GDS come first, in this order, since their copies are checked against the stamp.
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE),.odb .spef .gds .def) constraints/$(LEVEL).sdc constraints/$(LEVEL)_shift.sdc \
-	$(FLOW_COMMON) flow/common/handoff_scan.py $(FLOW_LEVEL)/setup.tcl $(wildcard $(FLOW_LEVEL)/views_routed.tcl) $(PNR_HOOKS) \
+	$(FLOW_COMMON) flow/handoff/scan.py $(FLOW_LEVEL)/setup.tcl $(wildcard $(FLOW_LEVEL)/views_routed.tcl) $(PNR_HOOKS) \
 	scripts/scan_chains.py scripts/netlist.py $(SCAN_MODELS) flow/$(LEVEL)/config.mk tools/tools.mk handoff.mk $(HANDOFF_PART_FILES)
 HANDOFF_STAMP = $(HANDOFF)/work/$(LEVEL)/$(HANDOFF_VARIANT).stamp
 
@@ -92,7 +92,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_COPIES)
 	for corner in ss tt ff; do \
 	  BUILD=$(HANDOFF_WORK) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF_OUT) ABSTRACT_CORNER=$$(echo $$corner | tr a-z A-Z) \
 	  $(call HANDOFF_PART_ENV,$$corner) \
-	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/views_$$corner.log flow/common/handoff_views.tcl > /dev/null \
+	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/views_$$corner.log flow/handoff/views.tcl > /dev/null \
 	    || { tail -30 $(HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
 	done
 endif
@@ -106,10 +106,10 @@ $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) &: $(HANDOFF_COPIES)
 	for mode in func:$(LEVEL) shift:$(LEVEL)_shift; do \
 	  BUILD=$(HANDOFF_WORK) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODE=$${mode%%:*} \
 	  HANDOFF_SDC=constraints/$${mode#*:}.sdc $(call HANDOFF_PART_ENV,ss) \
-	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/constraints_$${mode%%:*}.log flow/common/handoff_constraints.tcl > /dev/null \
+	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/constraints_$${mode%%:*}.log flow/handoff/constraints.tcl > /dev/null \
 	    || { tail -30 $(HANDOFF_WORK)/logs/constraints_$${mode%%:*}.log; exit 1; }; \
 	done
-	tclsh flow/common/handoff_sdc_check.tcl $(HANDOFF_SDCS)
+	tclsh flow/handoff/sdc_check.tcl $(HANDOFF_SDCS)
 
 # SPEF
 # ASAP7 has one set of extraction rules, so each corner gets the level's own extraction.
@@ -123,7 +123,7 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_COPIES)
 HANDOFF_SCAN = $(HANDOFF_OUT)/$(DESIGN_NAME)_scan_chains.txt
 
 $(HANDOFF_SCAN): $(HANDOFF_OUT)/$(DESIGN_NAME).v
-	python3 flow/common/handoff_scan.py --top $(DESIGN_NAME) --netlist $< $(foreach netlist,$(call handoff_part,.v),--netlist $(netlist)) \
+	python3 flow/handoff/scan.py --top $(DESIGN_NAME) --netlist $< $(foreach netlist,$(call handoff_part,.v),--netlist $(netlist)) \
 	  --kit-models $(PLATFORM_DIR)/verilog/stdcell $(foreach model,$(SCAN_MODELS),--model $(model)) --out $@
 
 # MANIFEST
