@@ -77,6 +77,14 @@ extract_for_timing $rules $build/eco_1_swapped.spef
 report_stage eco_1_swapped
 
 # REPAIR
+# The flow keeps port buffers out of its repairs, so that they stay at their pins. With the added wire
+# capacitance five of them broke the slew limit on an earlier top, so the ECO may size them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Fillers and decaps are taken out so that repair can place and size cells, and laid again after.
 remove_fillers
 set rounds [expr {[info exists ::env(ROUTED_REPAIR_ROUNDS)] ? $::env(ROUTED_REPAIR_ROUNDS) : 0}]
