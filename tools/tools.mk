@@ -21,6 +21,8 @@ GDS_MERGE_CMD = $(PYTHON_EXE) flow/mac_array/gds.py
 # SIMULATION AND EQUIVALENCE
 SIM_CMD = poppy sim
 EQUIV_CMD = eqcheck
+# The top's bench in Verilator at other lane pair counts (make pairs)
+include tools/pairs.mk
 
 # SCAN SWAP EQUIVALENCE
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real build folder
