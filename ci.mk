@@ -9,7 +9,8 @@ CI_PART_CORES = 3
 
 .PHONY: ci ci_top_function ci_part_function ci_flow xprop
 
-ci:
+# pairs (about 75 s on 4 cores) runs first.
+ci: pairs
 	$(MAKE) -j 3 ci_top_function ci_part_function ci_flow
 
 ci_top_function:
@@ -25,6 +26,28 @@ ci_flow:
 
 xprop:
 	$(XPROP_CMD)
+
+# LANE PAIRS
+# The requirements accept 1 to 3 lane pairs a partition; the design is built with 2. For 1 and 3, rtl/,
+# model/, the bench (tb/, sim/ and designs/) are copied to build/pairs/N and LANE_PAIRS is set in the copy's
+# package, so no committed file changes. The copy's generator, which reads its sizes from that package,
+# writes the copy's cases, and Verilator elaborates and builds the top with its bench there and runs
+# test=basic once (PAIRS_BENCH_CMD in tools/pairs.mk). The target fails if either size fails at any step.
+PAIRS_SIZES = 1 3
+PAIRS_RUN = +test=basic
+PAIRS_OUT = build/pairs
+
+.PHONY: pairs $(addprefix pairs_,$(PAIRS_SIZES))
+
+pairs: $(addprefix pairs_,$(PAIRS_SIZES))
+
+$(addprefix pairs_,$(PAIRS_SIZES)): pairs_%:
+	rm -rf $(PAIRS_OUT)/$* && mkdir -p $(PAIRS_OUT)/$*
+	cp -r rtl model tb sim designs $(PAIRS_OUT)/$*/
+	sed -i -E 's/^( *localparam int LANE_PAIRS = )[0-9]+;/\1$*;/' $(PAIRS_OUT)/$*/rtl/mac_pkg.sv
+	grep -Eq '^ *localparam int LANE_PAIRS = $*;' $(PAIRS_OUT)/$*/rtl/mac_pkg.sv
+	python3 $(PAIRS_OUT)/$*/model/gen_cases.py > $(PAIRS_OUT)/$*/cases.log 2>&1 || { tail -20 $(PAIRS_OUT)/$*/cases.log; exit 1; }
+	$(call PAIRS_BENCH_CMD,$(PAIRS_OUT)/$*,$(PAIRS_RUN))
 
 # A layout script of one's own in a level's settings, e.g. make script LEVEL=mac_array SCRIPT=FILE
 .PHONY: script

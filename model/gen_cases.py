@@ -54,6 +54,11 @@ QUIET_LIMIT = 20000
 # RESETS
 RESET_PHASE = 300                     # rst_n falls this many thousandths of a period after a clk edge
 RING_RESET_OFFSET = 3000              # ring_rst_n falls this many ps after a ring_clk edge
+READY_PHASE = 250                     # well clear of both edges: the ready outputs fall right after edge 2
+RESET_RING_AFTER = 1                  # main reset flags, as the bench reads them
+RESET_RING_DURING = 2
+RESET_ACT_HIGH = 4                    # act_ready high and steady when rst_n falls
+RESET_WGT_HIGH = 8                    # wgt_ready high and steady when rst_n falls
 
 # RATE FIGURES
 FIGURE_NONE = 0
@@ -293,6 +298,7 @@ class Case:
     def main_reset(self, low_cycles=30, flags=0, phase=RESET_PHASE):
         self.model.reset_main()
         self.waiting_weights = []
+        self.held_back = None
         self.words_since_reset = 0
         self.emit(OP_RESET, low_cycles, len(self.res), flags, phase)
 
@@ -347,6 +353,8 @@ def sweep_round(partition, round_index):
 PAUSE_WORD = 100
 OVERFLOW_PARTITION = 5
 OVERFLOW_LENGTH = 128
+QUEUE_PARTITION = 2
+QUEUE_STEPS = 9
 BEHIND_SYNC_WORD = 8
 BEHIND_FAULT_WORD = 40
 BEHIND_WRITE_WORD = 62
@@ -766,25 +774,40 @@ def case_permanent():
     case.mark()
 
     # Lanes of pairs 0 and 1 are outvoted once each, then at one word together. Pair 0's lane retires, pair 1's
-    # is logged PERMANENT and keeps its slot, and its next fault is re-executed on the pair.
-    slots = case.model.partitions[6].map
-    retiring, staying = slots[1], slots[2]
-    case.inject(0, 6, retiring, 21, INJECT_ONCE, 2)
-    case.inject(1, 6, staying, 22, INJECT_ONCE, 5)
-    case.vectors(1)
-    case.check_log()
-    case.inject(0, 6, retiring, 23, INJECT_ONCE, 4)
-    case.inject(1, 6, staying, 24, INJECT_ONCE, 4)
-    case.first_latency(REPLAY_SLACK)
-    case.vectors(1)
-    case.check_log()
-    case.read(REG_LANE_MAP + 6)
-    case.inject(0, 6, staying, 26, INJECT_ONCE, 6)
-    case.vectors(2)
-    case.check_log()
-    case.read(REG_LANE_MAP + 6)
+    # is logged PERMANENT and keeps its slot, and its next fault is re-executed on the pair. One pair a
+    # partition has no second pair.
+    if LANE_PAIRS >= 2:
+        slots = case.model.partitions[6].map
+        retiring, staying = slots[1], slots[2]
+        case.inject(0, 6, retiring, 21, INJECT_ONCE, 2)
+        case.inject(1, 6, staying, 22, INJECT_ONCE, 5)
+        case.vectors(1)
+        case.check_log()
+        case.inject(0, 6, retiring, 23, INJECT_ONCE, 4)
+        case.inject(1, 6, staying, 24, INJECT_ONCE, 4)
+        case.first_latency(REPLAY_SLACK)
+        case.vectors(1)
+        case.check_log()
+        case.read(REG_LANE_MAP + 6)
+        case.inject(0, 6, staying, 26, INJECT_ONCE, 6)
+        case.vectors(2)
+        case.check_log()
+        case.read(REG_LANE_MAP + 6)
     for partition in range(PARTITIONS):
         case.read(REG_LANE_MAP + partition)
+    case.mark()
+
+    # Partition 3's spare is retired, so its pairs re-execute. A fault in each lane of the pair that holds
+    # lane 0, at words with later steps right behind them in the lanes: both lanes must hold their
+    # accumulators while the history is redispatched, so that the pair agrees again (TRANSIENT, lane 7)
+    # and the results stay right.
+    part = case.model.partitions[3]
+    if 0 in part.map and part.voter() is None:
+        pair = part.map.index(0) // 2
+        case.inject(0, 3, part.map[2 * pair + 1], 12, INJECT_ONCE, 2)
+        case.inject(1, 3, part.map[2 * pair], 27, INJECT_ONCE, 5)
+        case.vectors(2)
+        case.check_log()
     return case
 
 
@@ -901,6 +924,35 @@ def case_log():
     case.write(REG_IRQ_STATUS, 0x6)
     case.check_irq()
     case.read(REG_UNCORRECTABLE)
+    case.mark()
+
+    # The depth of a partition's queue. With the spare in a slot and lane 0 retired, the upper lane of the
+    # first two pairs is stuck for the nine steps of one vector, so both pairs re-execute and log in the
+    # same cycle at every step, faster than the top takes one event of the partition in eight cycles. The
+    # queue holds six: the expected log entries and FAULT_LOST follow from that depth (model: end_burst),
+    # and differ for any other. The log starts empty and has room for every event taken.
+    case.write(REG_UNCORRECTABLE, CHANNEL_MASK)
+    case.write(REG_FAULT_STICKY, 0xFF)
+    case.write(REG_CTRL, QUEUE_STEPS - 1)
+    case.vectors(1)
+    part = case.model.partitions[QUEUE_PARTITION]
+    upper = [part.map[2 * pair + 1] for pair in range(min(2, LANE_PAIRS))]
+    case.inject(0, QUEUE_PARTITION, upper[0], 8, INJECT_STUCK)
+    case.inject(1, QUEUE_PARTITION, upper[-1], 21, INJECT_STUCK)
+    case.model.start_burst()
+    case.vectors(1)
+    case.model.end_burst()
+    case.inject(0, QUEUE_PARTITION, upper[0], 8, INJECT_OFF)
+    case.inject(1, QUEUE_PARTITION, upper[-1], 21, INJECT_OFF)
+    case.vectors(1)
+    case.quiet(200)
+    case.read(REG_FAULT_LOST)
+    case.read(REG_FAULT_LOST)
+    case.check_log()
+    case.read(REG_IRQ_STATUS)
+    case.read(REG_FAULT_STICKY)
+    case.read(REG_UNCORRECTABLE)
+    case.check_irq()
     return case
 
 
@@ -1023,7 +1075,7 @@ def case_resets():
     case.emit(OP_FOREIGN, 20, 40)
     case.emit(OP_RING | (3 << 8) | RING_NOWAIT, header(1, REG_IRQ_ENABLE), 0x6, 0x6, MASK32)
     case.emit(OP_WAIT, 40)
-    case.main_reset(120, flags=1)
+    case.main_reset(120, flags=RESET_RING_AFTER)
     case.read(REG_IRQ_ENABLE, quiet=False, flags=RING_NOWAIT)
     case.emit(OP_RING_WAIT, 2000)
     case.res_mode(0)
@@ -1036,7 +1088,7 @@ def case_resets():
     # accesses during a long main reset
     case.quiet()
     case.emit(OP_FOREIGN, 20, 20)
-    case.main_reset(200, flags=2)
+    case.main_reset(200, flags=RESET_RING_DURING)
     case.emit(OP_RING_WAIT, 2000)
     case.read(REG_IRQ_ENABLE)
     case.read(REG_CTRL)
@@ -1120,6 +1172,20 @@ def case_resets():
         case.emit(OP_RING_WAIT, 2000)
         case.quiet()
     case.read(REG_CTRL)
+    case.vectors(2)
+    case.mark()
+
+    # rst_n falling a quarter period after a clk edge: each ready output that is high stays high right after
+    # the first edge and both are low right after the second, once with the stream open and idle, once with
+    # an armed weight load waiting for its words
+    case.quiet()
+    case.main_reset(30, flags=RESET_ACT_HIGH, phase=READY_PHASE)
+    case.write(REG_CTRL, 7)
+    case.vectors(2)
+    case.load(0, 16, early=False)
+    case.emit(OP_WAIT, 40)
+    case.main_reset(30, flags=RESET_WGT_HIGH, phase=READY_PHASE)
+    case.write(REG_CTRL, 7)
     case.vectors(2)
     return case
 

@@ -39,6 +39,18 @@ LOG_DEPTH = PACKAGE_SIZES["FAULT_LOG_DEPTH"]
 SPARE = LANES - 1
 LANE_NONE = 7
 
+# EVENT QUEUES
+# Each partition queues six events at most, and the top takes at most one event of a partition in eight
+# cycles (interface, Fault events and the log). Both figures come from the interface, not from the
+# package, so that a queue of another depth in the RTL is caught.
+EVENT_QUEUE_DEPTH = 6
+TAKE_SPACING = 8
+# Cycles between the events of successive steps of a partition whose every pair disagrees at every step
+# and re-executes on the pairs, with the next steps already in the lanes. This one is a figure of the
+# design, not of the interface: the rewind and redispatch of the history (t+1 to t+4), the compare of
+# the recomputed state, and the next step's arrival in the accumulator once the stall has fallen.
+REEXEC_PERIOD = 7
+
 # FAULT CLASSES
 TRANSIENT = 0
 PERMANENT = 1
@@ -124,6 +136,7 @@ class Event:
         self.cls = cls
         self.vector = vector
         self.idle = idle
+        self.loose = 0                     # fields that the timing of a queue leaves open
 
     def value(self):
         return log_entry(self.partition, self.pair, self.lane, self.cls, self.vector)
@@ -136,7 +149,37 @@ class Event:
             mask &= ~(7 << 23)
         if self.idle:
             mask &= ~0xFFFF
-        return mask
+        return mask & ~self.loose
+
+
+def queue_outcome(arrivals, depth=EVENT_QUEUE_DEPTH, latency=1, spacing=TAKE_SPACING):
+    """Events of one partition through its queue.
+
+    arrivals lists (cycle, event) in the order in which the events occur, events of one cycle in pair
+    order. The top takes the head of the queue latency cycles after it could first see it, and then one
+    event every spacing cycles while the queue holds any; a take and an arrival in one cycle free a place
+    first. Returns the events taken, in order, and the events that found the queue full."""
+    queue = []
+    taken = []
+    lost = []
+    next_take = None
+    index = 0
+    cycle = arrivals[0][0] if arrivals else 0
+    while index < len(arrivals) or queue:
+        if queue and next_take is not None and cycle >= next_take:
+            taken.append(queue.pop(0))
+            next_take = cycle + spacing
+        while index < len(arrivals) and arrivals[index][0] == cycle:
+            event = arrivals[index][1]
+            index += 1
+            if len(queue) < depth:
+                if not queue and (next_take is None or next_take < cycle + latency):
+                    next_take = cycle + latency
+                queue.append(event)
+            else:
+                lost.append(event)
+        cycle += 1
+    return taken, lost
 
 
 class Partition:
@@ -304,6 +347,7 @@ class MacArray:
         self.held_words = []
         self.results = []
         self.events = []
+        self.burst = None
 
     # STREAMS
 
@@ -403,19 +447,66 @@ class MacArray:
 
     def take_events(self, events):
         # Events go straight to the log. A partition's queue that overflows would lose some of them instead,
-        # which only happens when faults persist in several pairs, so such runs compare totals alone.
+        # which only happens when faults persist in several pairs, so such runs compare totals alone, unless
+        # a burst is timed (start_burst).
         self.events += events
+        if self.burst is not None:
+            self.burst.append(events)
+            return
         for event in events:
-            channel = event.partition * LANE_PAIRS + event.pair
-            self.sticky |= 1 << event.partition
-            self.irq_status |= 0x2
-            if event.cls == UNCORRECTABLE:
-                self.uncorrectable |= 1 << channel
+            self.sticky_bits(event)
             if len(self.log) < LOG_DEPTH:
                 self.log.append(event)
             else:
-                self.lost = min(self.lost + 1, 0xFFFF)
-                self.irq_status |= 0x4
+                self.count_lost()
+
+    def sticky_bits(self, event):
+        channel = event.partition * LANE_PAIRS + event.pair
+        self.sticky |= 1 << event.partition
+        self.irq_status |= 0x2
+        if event.cls == UNCORRECTABLE:
+            self.uncorrectable |= 1 << channel
+
+    def count_lost(self):
+        self.lost = min(self.lost + 1, 0xFFFF)
+        self.irq_status |= 0x4
+
+    def start_burst(self):
+        """Hold the events of the next steps, which end_burst passes through the partition's queue."""
+        self.burst = []
+
+    def end_burst(self, period=REEXEC_PERIOD, depth=EVENT_QUEUE_DEPTH):
+        """Pass the held events through their partition's queue, each step's events period cycles after the
+        last step's, and return the events logged, each with the mask of the fields that do not depend on
+        when the top first sees the queue (any latency up to a take spacing).
+
+        Only the steps that logged count: the burst must be one partition's run of steps that each log."""
+        steps = [events for events in self.burst if events]
+        self.burst = None
+        arrivals = [(period * index, event) for index, events in enumerate(steps) for event in events]
+        if len({event.partition for _, event in arrivals}) > 1:
+            raise ModelError("a timed burst of events from several partitions")
+        outcomes = [queue_outcome(arrivals, depth, latency) for latency in range(1, TAKE_SPACING)]
+        if len({len(lost) for _, lost in outcomes}) != 1:
+            raise ModelError("the events lost in the burst depend on the latency of the top's take")
+        taken, lost = outcomes[0]
+        logged = []
+        for position, event in enumerate(taken):
+            mask = event.mask()
+            for other, _ in outcomes[1:]:
+                mask &= ~(event.value() ^ other[position].value())
+            logged.append((event, mask))
+        for event in lost:
+            self.sticky_bits(event)
+            self.count_lost()
+        for event, mask in logged:
+            self.sticky_bits(event)
+            if len(self.log) < LOG_DEPTH:
+                event.loose = ~mask & MASK32
+                self.log.append(event)
+            else:
+                self.count_lost()
+        return [event for event, _ in logged], lost
 
     def fault_irq(self):
         status = self.irq_status | (1 if self.uncorrectable else 0)

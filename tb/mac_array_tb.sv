@@ -46,6 +46,15 @@ module mac_array_tb;
   localparam int RING_RESET_EDGES = 4;             // node quiet from this ring_clk edge after ring_rst_n falls
   localparam int RING_RELEASE_EDGES = 5;           // first ring_clk edge that must take a frame after the release
   localparam real EDGE_DELTA_NS = 0.01;            // output change allowed after a clock edge
+  // rst_n falling at least this far (in thousandths of a period) from both clk edges is well clear of an edge:
+  // the ready outputs then fall right after the second rising edge, neither the first nor the third.
+  localparam int READY_CLEAR_PHASE = 100;
+
+  // MAIN RESET FLAGS
+  localparam int RESET_RING_AFTER = 1;             // a ring access raised right after the release
+  localparam int RESET_RING_DURING = 2;            // ring accesses while rst_n is low
+  localparam int RESET_ACT_HIGH = 4;               // act_ready is high when rst_n falls and stays so at edge 1
+  localparam int RESET_WGT_HIGH = 8;               // wgt_ready is high when rst_n falls and stays so at edge 1
 
   // CLOCKS AND RESETS
   real period_ns;
@@ -626,15 +635,40 @@ module mac_array_tb;
       fail($sformatf("%0d entries read and %0d lost, expected %0d events in all", entries, lost, total));
   endtask
 
+  // The ready outputs after rst_n falls, from the interface (Resets, rst_n): they fall right after the second
+  // rising edge of clk, or the third when rst_n falls close to an edge. When it falls well clear of an edge,
+  // each ready that was high is still high right after the first edge, and both are low right after the
+  // second. flags say which ready the case holds high and steady up to the reset.
+  task automatic check_ready_fall(input int flags, input int phase);
+    bit clear;
+    clear = phase >= READY_CLEAR_PHASE && phase <= 1000 - READY_CLEAR_PHASE;
+    @(posedge clk);
+    #(EDGE_DELTA_NS);
+    if (clear && (flags & RESET_ACT_HIGH) && act_ready !== 1'b1)
+      fail("act_ready low right after the first clk edge after rst_n fell, expected it high until the second");
+    if (clear && (flags & RESET_WGT_HIGH) && wgt_ready !== 1'b1)
+      fail("wgt_ready low right after the first clk edge after rst_n fell, expected it high until the second");
+    @(posedge clk);
+    #(EDGE_DELTA_NS);
+    if (clear && (act_ready !== 1'b0 || wgt_ready !== 1'b0))
+      fail($sformatf("act_ready %b, wgt_ready %b right after the second clk edge after rst_n fell %0d/1000 of a period after an edge, expected both low",
+                     act_ready, wgt_ready, phase));
+  endtask
+
   // phase is the fall's delay after a clk edge, in thousandths of a period.
   task automatic main_reset(input int low_cycles, input int next_result, input int flags, input int phase);
     @(posedge clk);
     #(period_ns * phase / 1000.0);
+    if ((flags & RESET_ACT_HIGH) && act_ready !== 1'b1) fail("act_ready not high when rst_n falls");
+    if ((flags & RESET_WGT_HIGH) && wgt_ready !== 1'b1) fail("wgt_ready not high when rst_n falls");
     rst_n = 1'b0;
+    fork
+      check_ready_fall(flags, phase);
+    join_none
     load_remaining = 0;
     act_fence = -1;
     rate_on = 1'b0;
-    if (flags & 2) begin
+    if (flags & RESET_RING_DURING) begin
       ring_access(own_request(1'b1, REG_IRQ_ENABLE), 32'h6, 32'h0, 32'h0, 32'h0000_0200, 32'h0);
       ring_access(own_request(1'b0, REG_CTRL), 32'h0, 32'h0, 32'h0, 32'h0000_0200, 32'h0);
     end
@@ -647,7 +681,7 @@ module mac_array_tb;
     act_count = 0;
     #(period_ns * 0.2);
     rst_n = 1'b1;
-    if (flags & 1) begin
+    if (flags & RESET_RING_AFTER) begin
       // An access raised right after the release may still meet the reset.
       ring_access(own_request(1'b0, REG_CTRL), 32'h0, 32'h0, 32'hFFFF_FFFF, 32'h0000_0300 | RING_NOWAIT, 32'h0);
     end
