@@ -1,9 +1,18 @@
 # PICTURES
-# The small pictures in doc/images are made from the flow's own reports by this rule.
+# The small pictures in doc/images are made from the flow's own reports by this rule. The top's floorplan
+# is drawn from its merged GDS, partitions' cells included, and its congestion from the first global route.
 .PHONY: images
-images:
+TOP_PICTURES = build/mac_array/reports/6_final_floorplan.png build/mac_array/reports/5_1_congestion.png
+MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(TOP_PICTURES) &: build/mac_array/6_final.gds build/mac_array/reports/5_1_congestion.rpt flow/common/top_images.py
+	$(PYTHON_EXE) flow/common/top_images.py build/mac_array/6_final.gds build/mac_array/reports/5_1_congestion.rpt $(TOP_PICTURES) $(MEMORY_LEFS)
+
+images: $(TOP_PICTURES)
 	mkdir -p doc/images
 	convert build/lane_partition/reports/3_place.png -resize 360x360 -colors 64 doc/images/lane_partition_placed.png
 	convert build/lane_partition/reports/6_final.png -resize 360x360 -colors 64 doc/images/lane_partition_routed.png
 	convert build/mac_array/reports/3_place.png -resize 500x -colors 32 doc/images/mac_array_placed.png
 	convert build/mac_array/reports/6_final.png -trim -resize 560x -colors 48 doc/images/mac_array_routed.png
+	convert build/mac_array/reports/6_final_floorplan.png -trim -resize 600x -colors 16 doc/images/mac_array_floorplan.png
+	convert build/mac_array/reports/5_1_congestion.png -trim -resize 600x -colors 16 doc/images/mac_array_congestion.png

@@ -1,7 +1,7 @@
 Cuxhaven-MAC interface
 ======================
 
-Cuxhaven-MAC computes 24 checked INT8 dot products at once. An activation
+Cuxhaven-MAC computes 16 checked INT8 dot products at once. An activation
 vector of ``K`` words (eight signed INT8 values each) is streamed in, and for
 every output channel ``c`` the array returns
 
@@ -10,10 +10,10 @@ every output channel ``c`` the array returns
 where ``dot8(w, a)`` is the sum of the eight signed 8 x 8 products of the
 bytes of ``w`` and ``a`` (byte ``i`` is bits ``8i+7:8i``). Channel ``c`` is
 pair ``c mod LANE_PAIRS`` of partition ``c div LANE_PAIRS``. With
-``LANE_PAIRS`` = 3 there are 24 channels and the result word has 768 bits.
+``LANE_PAIRS`` = 2 there are 16 channels and the result word has 512 bits.
 
-Every figure below is for ``LANE_PAIRS`` = 3, the value that the first
-synthesis chose (see the plan). The widths that follow it are written with the
+Every figure below is for ``LANE_PAIRS`` = 2, the value that the
+requirements plan (see the plan's sizing). The widths that follow it are written with the
 parameter ``LP``.
 
 Ports of ``mac_array``
@@ -83,7 +83,7 @@ array then:
    arrives between vectors),
 2. waits until every partition has dispatched every activation word it holds,
    every replay has ended and every result has left the partition,
-3. raises ``wgt_ready`` and accepts exactly ``24 x L`` weight words,
+3. raises ``wgt_ready`` and accepts exactly ``16 x L`` weight words,
 4. lowers ``wgt_ready`` after the last one, waits until the last word is
    written into its bank, and raises ``act_ready`` again.
 
@@ -121,7 +121,7 @@ Throughput
 ~~~~~~~~~~
 
 With no fault and ``res_ready`` held high, the array accepts one activation
-word per cycle (192 checked MACs per cycle) for ``K`` of 8 or more. Each
+word per cycle (128 checked MACs per cycle) for ``K`` of 8 or more. Each
 partition holds at most two unsent results, and a result credit returns 11
 cycles after the fetch of the vector's last word that took it. Once the
 activation buffers have filled, shorter vectors therefore run at ``2K / 11``
@@ -137,9 +137,9 @@ Faults
 Lanes and pairs
 ~~~~~~~~~~~~~~~
 
-Each partition has seven physical lanes (0 to 6) and six logical slots. Slots
+Each partition has five physical lanes (0 to 4) and four logical slots. Slots
 ``2p`` and ``2p+1`` form pair ``p``. The live map gives the physical lane of
-each slot. At reset slot ``i`` is lane ``i`` and lane 6 is the spare. The
+each slot. At reset slot ``i`` is lane ``i`` and lane 4 is the spare. The
 spare is, at any time, the one lane that the map leaves out.
 
 Both lanes of a pair compute the same channel, and their accumulators are
@@ -202,7 +202,10 @@ with the step, modulo 65536). Each partition queues its events in the order in
 which they occurred, six at most; events of several pairs in one cycle enter
 in pair order. The top takes at most one event per cycle, the lowest partition
 first among those waiting, and at most one from the same partition in eight
-cycles, and appends it to the 16-entry fault log.
+cycles, and appends it to the 16-entry fault log. While a partition's queue
+holds events and no other partition's event is waiting, the top takes one of
+them every eight cycles, the first within eight cycles of its entering an
+empty queue.
 
 An event is lost in two cases: it finds its partition's queue full, or it is
 taken while the log is full. A lost event is counted in ``FAULT_LOST``, sets
@@ -244,7 +247,7 @@ partition holds it until it is idle: no activation word buffered, no step in
 flight, no replay running, and between vectors (every word of the vector it
 started has been fetched, so no partial sum is open). A pause of the stream
 in mid-vector therefore never applies a map. It is then applied if it names
-six distinct lanes of which none is retired. Otherwise it is dropped and the
+four distinct lanes of which none is retired. Otherwise it is dropped and the
 map is unchanged. A retirement while the request waits, or in the cycle in which
 it would apply, wins: the request is dropped. A newer request replaces a
 waiting one. An applied map clears every accumulator and checkpoint of the
@@ -312,7 +315,7 @@ Addr    Name           Access Reset    Fields
 0x002   IRQ_ENABLE     RW     0x1      0 uncorrectable, 1 any event, 2 lost event
 0x003   IRQ_STATUS     RW1C   0        0 uncorrectable (OR of UNCORRECTABLE, read
                                        only here), 1 any event, 2 lost event
-0x004   UNCORRECTABLE  RW1C   0        23:0 one bit per channel
+0x004   UNCORRECTABLE  RW1C   0        15:0 one bit per channel
 0x005   FAULT_STICKY   RW1C   0        7:0 one bit per partition, set by any event
 0x006   FAULT_LOST     RC     0        15:0 events lost to a full queue or a full
                                        log, saturating. A read or any write
@@ -326,8 +329,8 @@ Addr    Name           Access Reset    Fields
 0x009   INJECT0        RW     0        2:0 partition, 5:3 lane, 10:6 bit,
                                        12:11 mode, 20:13 word
 0x00A   INJECT1        RW     0        as INJECT0, for the second injector
-0x010+p LANE_MAP[p]    RW     0x2C688  17:0 live map, three bits per slot, slot 0
-                                       in 2:0. 30:24 retired lanes (read only)
+0x010+p LANE_MAP[p]    RW     0x688    11:0 live map, three bits per slot, slot 0
+                                       in 2:0. 28:24 retired lanes (read only)
 ======= ============== ====== ======== =============================================
 
 ``fault_irq`` is ``IRQ_STATUS AND IRQ_ENABLE`` reduced by OR, registered. The
@@ -403,7 +406,7 @@ low pulse of any width is captured.
 ``rst_n`` (main domain)
    Asserted: ``act_ready`` and ``wgt_ready`` fall right after the second rising
    edge of ``clk`` after ``rst_n`` falls, or the third when ``rst_n`` falls
-   close to an edge. A word accepted before then is dropped by the reset. In
+   less than a tenth of a ``clk`` period before a rising edge. A word accepted before then is dropped by the reset. In
    the next edge every register of the top's main domain takes its reset value,
    and in the edge after that every partition's: streams, words in flight,
    results not yet sent, replays, the live maps (back to identity),

@@ -145,7 +145,7 @@ Stall
 ``stall`` is the OR of every pair's mismatch, computed in the same cycle from
 the accumulator registers, and of registered terms (replay, re-execution or
 retirement running). It reaches every pipeline
-register of all seven lanes, the history, the fetch registers and every memory
+register of all five lanes, the history, the fetch registers and every memory
 clock gates through clock-gate enables. The path is: accumulator flops, the
 map's 5:1 select, 32-bit compare, OR reduction, the OR with the registered
 terms, and the enable tree. We allow it the whole cycle less the gate's setup.
@@ -184,7 +184,7 @@ When several pairs mismatch in cycle ``t``, their replays enter the spare one
 cycle apart in pair order and vote in ``t+4``, ``t+5`` and ``t+6``. The checkpoint is added at the
 spare's A stage, selected by the tag, so the two replays do not wait for each
 other. No replay waits for the fault events: the partition queues six events
-(two a pair), and an event that finds the queue full is dropped and reported
+(three a pair), and an event that finds the queue full is dropped and reported
 on ``flt_drop``, so that the top counts it as lost and still sets its sticky
 bits.
 
@@ -218,7 +218,10 @@ history entries A (as a bubble when not fresh), R, M and D in cycles ``t+1`` to
 ``t+4``, with all their stages moving while the rest of the partition holds. In
 ``t+4`` the pair holds exactly the state it had, recomputed. Agreement logs
 TRANSIENT with lane 7. Disagreement logs UNCORRECTABLE and writes the lower
-slot's value into both. Several pairs may rewind at once.
+slot's value into both. Several pairs may rewind at once. With every pair
+of a partition rewinding and the next steps in the lanes, the partition logs
+once every 7 cycles: the compare of the recomputed state in ``t+5`` and the
+next step's in ``t+7``. The queue's depth test (test=log) counts on this rate.
 
 Results and credits
 ~~~~~~~~~~~~~~~~~~~
@@ -270,26 +273,32 @@ events, live maps) into a local stage before using it.
 Sizing
 ------
 
-The requirements plan about 25,000 cells for the partition and accept 1 to 3
-lane pairs. We synthesized the partition at every value, at 0.937 ns with the
-slow corner's libraries (runs/synth-lane-pairs.rst):
+The requirements plan about 212,000 placed cells: eight partitions of about
+25,000 and a top of about 12,000, with two lane pairs a partition and 1 to 3
+accepted. We synthesized the partition at every value, at 0.937 ns with the
+slow corner's libraries, and placed and routed it at three and two pairs
+(runs/synth-lane-pairs.rst):
 
-============ ======== ========= =============
-LANE_PAIRS   Cells    Flops     Area (um2)
-============ ======== ========= =============
-1            10,327   1,951     2,449
-2            17,900   3,019     4,217
-3            27,194   4,087     6,151
-============ ======== ========= =============
+============ ============= ========= ============= =========================
+LANE_PAIRS   Synthesized   Flops     Area (um2)    Placed, routed (no fill)
+============ ============= ========= ============= =========================
+1            10,327        1,951     2,449         not run
+2            18,465        3,119     4,294         22,695
+3            27,194        4,087     6,151         32,916
+============ ============= ========= ============= =========================
 
-Three pairs come nearest 25,000, so ``LANE_PAIRS`` is 3: 24 channels, 192
-checked MACs per cycle and a 768-bit result word. The partition then holds
-three banks and seven lanes. The synthesized area (6,151 um2) already counts
-the macros (2,388 um2: three 16.72 x 42 um banks and one 8.36 x 33.6 um
-buffer), so at 54% the core is about 6,151 / 0.54 = 11,400 um2, about 110 um
-square. Four partitions in a row with three 12 um channels and strips of about
-15 um for the loaders and the collector give a top of about 510 x 245 um
-(2.1:1).
+The first choice, three pairs, compared the synthesized count with the placed
+25,000 and came out 40% over the requirements' total. ``LANE_PAIRS`` is 2:
+16 channels, 128 checked MACs per cycle, a 512-bit result word and 24 SRAM
+macros. The partition holds two banks and five lanes. The synthesized area
+(4,294 um2) counts the macros (1,685 um2: two 16.72 x 42 um banks and one
+8.36 x 33.6 um buffer), and with the flops at their scan twins' size the
+floorplan sizes the core at 54% to 91.8 um square (die 93.96 um). Four
+partitions in a row with three 12 um channels and strips of 12 um for the
+loaders and the collector give a top of 438.0 x 202.0 um (2.17:1), core
+435.8 x 199.8 um.
+
+TOP_OWN_CELLS_PLACEHOLDER
 
 Floorplan
 ---------
@@ -301,14 +310,15 @@ The partition is near square, sized at 54% utilization of cells and macros
 over the core. The first synthesis sets the cell area (see Sizing). The macros
 stand unrotated on the north edge, away from the spine, with their long side
 perpendicular to it, so that their pins (M4, on the left edge of each macro)
-face into the partition. Bank 0 stands mirrored (MY) in the west corner, bank 2
-in the east corner (R0), and bank 1 and the activation buffer (R0) between
-them, about 59 um of the edge in all. Each pair's lanes lie under its bank, and
-the spare, the checkers and the replay control lie in the middle, where the
-spare can reach every pair. Pins are on M5 along the south (spine) edge:
-inputs toward the west end, results toward the east end, clock in the centre.
-The partition routes on M1 to M5. Its grid ends on M5 straps, which are its
-supply pins.
+face into the partition. Bank 0 stands mirrored (MY) in the west corner over
+pair 0, bank 1 in the east corner (R0) over pair 1, and the activation buffer
+(R0) between them, its centre at 48% of the core's width, since at the middle
+the router left a short on one of its pins. Each pair's lanes lie under its
+bank, and the spare, the checkers and the replay control lie in the middle,
+where the spare can reach both pairs. Pins are on M5 along the south (spine)
+edge: inputs toward the west end, results toward the east end, clock in the
+centre. The partition routes on M1 to M5. Its grid ends on M5 straps, which
+are its supply pins.
 
 Top
 ~~~
@@ -372,6 +382,11 @@ reason from a report, a review or a failing test, and each is listed here.
 
 Changes after the freeze:
 
+- ``mac_pkg``: ``LANE_PAIRS`` from 3 to 2. The first choice compared the
+  synthesized partition (27,194 cells) with the requirements' 25,000, which
+  is a placed count. Placed, three pairs made 32,916 cells a partition and
+  296,373 in all against about 212,000, and 32 SRAM macros against 24 (see
+  Sizing). No unit changed: every width follows the parameter.
 - ``replay_control``, ``lane_partition``, ``register_file``, ``mac_array``:
   the partition's single event register per pair became a queue of six events
   with a lost-event report (``flt_drop``). Before, a replay waited while its
