@@ -15,8 +15,6 @@ ROUTED_IMAGE_CMD = $(PYTHON_EXE) flow/common/routed_image.py
 # GDS
 # KLayout merges the final DEF with the kit's cell layouts.
 GDS_CMD = $(PYTHON_EXE) flow/common/gds.py
-# A top's GDS also takes each partition's own GDS into its cell.
-GDS_MERGE_CMD = $(PYTHON_EXE) flow/mac_array/gds.py
 
 # SIMULATION AND EQUIVALENCE
 SIM_CMD = poppy sim
