@@ -101,7 +101,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	@cat $(BUILD)/reports/1_synth_results.rpt
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl $(FLOW_LEVEL)/pdn.tcl $(wildcard $(FLOW_LEVEL)/scan_swap.tcl) flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl $(FLOW_LEVEL)/pdn.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -112,7 +112,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_CMD) -log $(BUILD)/logs/2_floorplan.log $(FLOW_LEVEL)/floorplan.tcl > /dev/null || { tail -30 $(BUILD)/logs/2_floorplan.log; exit 1; }
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/place.tcl $(wildcard $(FLOW_LEVEL)/scan_stitch.tcl) flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
+PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/place.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
 
 place: $(BUILD)/3_place.odb
 
@@ -205,10 +205,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 finish: $(BUILD)/6_final.odb
 
 $(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb $(FLOW_LEVEL)/finish.tcl $(BACK_END_COMMON),$(PLATFORM_DIR))
+	$(call stamp,$(BUILD)/5_2_route.odb $(BACK_END_COMMON),$(PLATFORM_DIR))
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
-	$(PNR_CMD) -log $(BUILD)/logs/6_final.log $(FLOW_LEVEL)/finish.tcl > /dev/null || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
+	$(PNR_CMD) -log $(BUILD)/logs/6_final.log flow/common/finish.tcl > /dev/null || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
 	$(ROUTED_IMAGE_CMD) $(BUILD)/6_final.def $(BUILD)/reports/6_final.png > $(BUILD)/logs/6_final_image.log 2>&1 || { tail -30 $(BUILD)/logs/6_final_image.log; exit 1; }
 	@cat $(BUILD)/reports/6_final_summary.rpt
 
@@ -275,10 +275,10 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 finish: $(BUILD)/6_final.odb
 
 $(BUILD)/finish.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb $(FLOW_LEVEL)/finish.tcl $(TOP_BACK_END),$(PLATFORM_DIR))
+	$(call stamp,$(BUILD)/5_2_route.odb $(TOP_BACK_END),$(PLATFORM_DIR))
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
-	$(PNR_CMD) -log $(BUILD)/logs/6_final.log $(FLOW_LEVEL)/finish.tcl > /dev/null || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
+	$(PNR_CMD) -log $(BUILD)/logs/6_final.log flow/common/finish.tcl > /dev/null || { tail -30 $(BUILD)/logs/6_final.log; exit 1; }
 	$(ROUTED_IMAGE_CMD) $(BUILD)/6_final.def $(BUILD)/reports/6_final.png > $(BUILD)/logs/6_final_image.log 2>&1 || { tail -30 $(BUILD)/logs/6_final_image.log; exit 1; }
 	@cat $(BUILD)/reports/6_final_summary.rpt $(BUILD)/reports/6_final_clock.rpt
 
@@ -288,10 +288,10 @@ PARTITION_GDS = $(foreach block,$(PARTITIONS),build/$(block)/6_final.gds)
 gds: $(BUILD)/6_final.gds
 
 $(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(BUILD)/6_final.def $(PARTITION_GDS) flow/mac_array/gds.py tools/tools.mk flow/$(LEVEL)/config.mk,$(KIT_GDS))
+	$(call stamp,$(BUILD)/6_final.def $(PARTITION_GDS) flow/common/gds.py tools/tools.mk flow/$(LEVEL)/config.mk,$(KIT_GDS))
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
-	$(GDS_MERGE_CMD) $(BUILD)/6_final.def $@ $(DESIGN_NAME) $(foreach block,$(PARTITIONS),$(block)=build/$(block)/6_final.gds) $(KIT_GDS) \
+	$(GDS_CMD) $(BUILD)/6_final.def $@ $(DESIGN_NAME) $(foreach block,$(PARTITIONS),$(block)=build/$(block)/6_final.gds) $(KIT_GDS) \
 	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
 endif
 

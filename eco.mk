@@ -90,11 +90,11 @@ eco_banned: $(ECO)/6_eco.def $(ECO_KIT)/banned_cells.txt
 eco_gds: $(ECO)/6_eco.gds
 
 $(ECO)/gds.stamp: $(ECO)/6_eco.odb FORCE
-	$(call stamp,$(ECO)/6_eco.def $(ECO_PARTITION_GDS) flow/common/gds.py flow/mac_array/gds.py tools/tools.mk flow/$(LEVEL)/config.mk,$(KIT_GDS))
+	$(call stamp,$(ECO)/6_eco.def $(ECO_PARTITION_GDS) flow/common/gds.py tools/tools.mk flow/$(LEVEL)/config.mk,$(KIT_GDS))
 
 $(ECO)/6_eco.gds: $(ECO)/gds.stamp
 ifneq ($(PARTITIONS),)
-	$(ECO_VIEW_ENV) $(GDS_MERGE_CMD) $(ECO)/6_eco.def $@ $(DESIGN_NAME) $(foreach block,$(PARTITIONS),$(block)=build/eco/$(block)/6_eco.gds) $(KIT_GDS) \
+	$(ECO_VIEW_ENV) $(GDS_CMD) $(ECO)/6_eco.def $@ $(DESIGN_NAME) $(foreach block,$(PARTITIONS),$(block)=build/eco/$(block)/6_eco.gds) $(KIT_GDS) \
 	  > $(ECO)/logs/6_eco_gds.log 2>&1 || { tail -30 $(ECO)/logs/6_eco_gds.log; exit 1; }
 else
 	$(GDS_CMD) $(ECO)/6_eco.def $@ $(DESIGN_NAME) $(KIT_GDS) > $(ECO)/logs/6_eco_gds.log 2>&1 || { tail -30 $(ECO)/logs/6_eco_gds.log; exit 1; }

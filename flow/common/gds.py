@@ -5,7 +5,8 @@ import sys
 import klayout.db as db
 
 definition, stream, top_name = sys.argv[1:4]
-cell_libraries = sys.argv[4:]
+partition_streams = dict(item.split("=", 1) for item in sys.argv[4:] if "=" in item)
+cell_libraries = [item for item in sys.argv[4:] if "=" not in item]
 
 # LAYER MAP
 # The kit's technology file gives the DEF layer map. Its LEF paths count from the DEF's folder, so the
@@ -30,6 +31,43 @@ for cell in layout.each_cell():
         cell.clear()
 for library in cell_libraries:
     layout.read(library)
+
+# PARTITIONS
+# A top gives each partition's own GDS as NAME=PATH, and that GDS fills the partition's cell. Kit cells
+# map by name onto those already read. Its other cells are copied, its vias under new names, since the
+# top's DEF may hold vias of the same name and another shape.
+for name, path in partition_streams.items():
+    target = layout.cell(name)
+    if target is None:
+        sys.exit(f"gds: no instance of {name} in {definition}")
+    partition = db.Layout()
+    partition.read(path)
+    if partition.cell(name) is None:
+        sys.exit(f"gds: no cell {name} in {path}")
+    if abs(partition.dbu - layout.dbu) > 1e-12:
+        sys.exit(f"gds: {path} has a database unit of {partition.dbu}, the top {layout.dbu}")
+    layers = {index: layout.layer(partition.get_info(index)) for index in partition.layer_indexes()}
+    mapping = {}
+    copied = []
+    for cell in partition.each_cell():
+        if cell.name == name:
+            mapping[cell.cell_index()] = target.cell_index()
+        elif not cell.name.startswith("VIA") and layout.cell(cell.name) is not None:
+            mapping[cell.cell_index()] = layout.cell(cell.name).cell_index()
+            continue
+        else:
+            new_name = f"{name}_{cell.name}" if cell.name.startswith("VIA") else cell.name
+            mapping[cell.cell_index()] = layout.add_cell(new_name)
+        copied.append(cell)
+    for cell in copied:
+        copy = layout.cell(mapping[cell.cell_index()])
+        for index, layer in layers.items():
+            copy.shapes(layer).insert(cell.shapes(index))
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = mapping[instance.cell_index]
+            copy.insert(array)
+    print(f"gds: {name} from {path}, {len(copied)} cells copied")
 
 merged = db.Layout()
 merged.dbu = layout.dbu

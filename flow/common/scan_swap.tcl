@@ -34,9 +34,14 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Set-reset flops have no twin. Those that match SCAN_EXCLUDED_FLOPS stay out of the chains, and any
+# other plain flop left here fails the swap.
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match DFFASRHQN* $master] && [string match $::env(SCAN_EXCLUDED_FLOPS) [$inst getName]]} {
+        continue
+    }
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend plain "[$inst getName] ($master)"
     }

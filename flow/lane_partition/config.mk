@@ -33,6 +33,13 @@ export ROUTING_ADJUSTMENT = 0.25
 export SCAN_CHAINS = 4
 # The plan asks for about 1,000 flops a chain and four chains a partition.
 export SCAN_CHAIN_MAX_FLOPS = 1000
+# The flops stand behind clock gates, so they are chained by location alone. The chains start and end
+# near the ports on the pin edge, and the ports stay where the floorplan put them.
+export SCAN_CLOCKS =
+export SCAN_PORT_EDGE = $(PIN_EDGE)
+export SCAN_PORT_PLACEMENT = fixed
+export SCAN_EXCLUDED_FLOPS =
+export PARTITION_SCAN_CHAINS = 0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -50,3 +57,10 @@ export SETUP_MARGIN = 30
 export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 # The kit has no layout of either memory.
 export GDS_ALLOW_EMPTY = fake.*
+export FINAL_REPORTS = min_period
+
+# PICTURES
+export IMAGE_COLOURING = lanes
+export IMAGE_STRAP_LAYER = M5
+export IMAGE_SIZE = 900x900
+export IMAGE_GRID = 1

@@ -88,13 +88,25 @@ export ROUTED_REPAIR_ROUNDS = 2
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAX_FLOPS = 1050
 export PARTITION_SCAN_CHAINS = 4
+export SCAN_CLOCKS = clk ring_clk
+# The own chains start and end near the north edge, and their ports then move above the chain ends.
+export SCAN_PORT_EDGE = top
+export SCAN_PORT_PLACEMENT = chain_ends
+# The reset synchronizers' set-reset flops have no scan twin and stay out of the chains.
+export SCAN_EXCLUDED_FLOPS = u_reset_*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-IMAGE_SCRIPT = flow/mac_array/image.py
 
 # FINISH
 export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 # The kit has no layout of either memory inside the partitions.
 export GDS_ALLOW_EMPTY = fake.*
+export FINAL_REPORTS = functional
+
+# PICTURES
+export IMAGE_COLOURING = regions
+export IMAGE_STRAP_LAYER =
+export IMAGE_SIZE = 1000x500
+export IMAGE_GRID = 0
 

@@ -328,7 +328,7 @@ set_io_pin_constraint -pin_names [concat [get_ports {rst_n scan_en}] [get_ports 
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL)
 
 # SCAN
-source flow/mac_array/scan_swap.tcl
+source flow/common/scan_swap.tcl
 global_connect
 
 # REGIONS

@@ -1,5 +1,5 @@
-source flow/lane_partition/setup.tcl
-source flow/lane_partition/clock_report.tcl
+source flow/$::env(LEVEL)/setup.tcl
+source flow/$::env(LEVEL)/clock_report.tcl
 
 read_db $build/5_2_route.odb
 set mode flow
@@ -26,4 +26,15 @@ read_spef $build/6_final.spef
 
 report_stage 6_final
 report_clock_insertion 6_final
-report_clock_min_period > $build/reports/6_final_period.rpt
+
+# LEVEL REPORTS
+if {"min_period" in $::env(FINAL_REPORTS)} {
+    report_clock_min_period > $build/reports/6_final_period.rpt
+}
+
+# The flow's mode leaves scan_en free, so the top's figures for sign-off are taken again in functional mode.
+if {"functional" in $::env(FINAL_REPORTS)} {
+    set mode func
+    read_sdc $::env(SDC_FILE)
+    report_stage 6_final_func
+}
