@@ -298,7 +298,30 @@ partitions in a row with three 12 um channels and strips of 12 um for the
 loaders and the collector give a top of 438.0 x 202.0 um (2.17:1), core
 435.8 x 199.8 um.
 
-TOP_OWN_CELLS_PLACEHOLDER
+The requirements' 12,000 for the top was written before the top had one
+broadcast stage per column, a registered assembly decision, port buffers and
+the delay chains that hold its registers back to the partitions' registers.
+Its placed and routed cells (``scripts/top_cells.tcl`` on the routed top of
+runs/close-setup.rst) are the corrected planned size of the top: 32,353, and
+about 214,000 with the eight partitions. Gates are counted with the unit of
+the first register that they drive.
+
+================================ ========= =========================================
+Unit                             Cells     Note
+================================ ========= =========================================
+loaders                          1,380     458 registers
+broadcast and return stages      2,738     1,648 registers, 752 gates into the partitions
+collector                        5,942     2,070 registers
+register file and log            3,270     1,092 registers
+ring node                        652       220 registers
+reset synchronizers              19
+port buffers and output logic    1,340     749 buffers
+clock tree                       218       trunk, H-tree, delay chains and leaves
+hold repair                      2,995
+setup and slew repair            6,364     mostly the spine's long wires
+taps and end caps                7,435     two end caps a row in each strip, channel and the spine
+total                            32,353
+================================ ========= =========================================
 
 Floorplan
 ---------

@@ -20,7 +20,7 @@ foreach region [$block getRegions] {
 }
 
 # SCAN CHAINS
-source flow/mac_array/scan_stitch.tcl
+source flow/common/scan_stitch.tcl
 source flow/common/port_buffers.tcl
 
 # Output ports stand at the die's edge, up to 15 um from their registers, so their buffers are x4: two of
@@ -33,6 +33,27 @@ foreach inst [$block getInsts] {
                 $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
                 $inst setDoNotTouch 1
             }
+        }
+    }
+}
+
+# An output that the top also reads inside (act_ready, wgt_ready) left its buffer driving those loads as
+# well, and the placer set the buffer 108 um from its pin, between the two. Loads inside stay on the
+# driver's net, so the buffer drives the port alone.
+foreach inst [$block getInsts] {
+    if {![string match port_buffer* [$inst getName]]} {
+        continue
+    }
+    set driven [[$inst findITerm Y] getNet]
+    set source [[$inst findITerm A] getNet]
+    if {![llength [$driven getBTerms]] || $source eq "NULL"} {
+        continue
+    }
+    foreach iterm [$driven getITerms] {
+        if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $source
+            puts "place: [[$iterm getInst] getName] reads [$source getName] ahead of the port buffer of [[lindex [$driven getBTerms] 0] getName]"
         }
     }
 }
@@ -55,6 +76,7 @@ foreach bterm [$block getBTerms] {
         set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $flops -buffer_name port_buffer]
     }
 }
+
 estimate_parasitics -placement
 report_stage 3_1_global
 
