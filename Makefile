@@ -157,11 +157,12 @@ equiv_rtl: $(BUILD)/3_place.odb
 # The top's supply bumps in its sign-off configurations follow its floorplan.
 TOP_CONFIGS = signoff/mac_array.toml signoff/mac_array_eco.toml
 .PHONY: bumps check_bumps
+TOP_PARTITION_LEF = build/lane_partition/abstract/lane_partition_routed.lef
 bumps: build/mac_array/2_floorplan.odb
-	python3 scripts/gen_bumps.py build/mac_array/2_floorplan.def $(TOP_CONFIGS)
+	python3 scripts/gen_bumps.py build/mac_array/2_floorplan.def $(TOP_PARTITION_LEF) $(TOP_CONFIGS)
 
 check_bumps: build/mac_array/2_floorplan.odb
-	python3 scripts/gen_bumps.py --check build/mac_array/2_floorplan.def $(TOP_CONFIGS)
+	python3 scripts/gen_bumps.py --check build/mac_array/2_floorplan.def $(TOP_PARTITION_LEF) $(TOP_CONFIGS)
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_place.def --out $(BUILD)/early

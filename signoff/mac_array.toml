@@ -87,8 +87,9 @@ reason = "a frame is a header and its data word in consecutive cycles, so a requ
 # POWER
 # Written by scripts/gen_bumps.py from the top's floorplan (make bumps). Bumps of 16 um stand on the
 # M9 straps, each over two straps of its rail, which it feeds at three points 6 um apart. A rail's bumps
-# are 40 um apart along a row, the rails staggered, and the rows alternate between the rails every
-# 25.25 um of the die's height: VSS at 12.6, 63.1, 113.6, 164.1 um, VDD at 37.9, 88.4, 138.8, 189.3 um.
+# are 40 um apart along a row, the rails staggered. The rows alternate between the rails every
+# 17.64 um, a VSS row just below and a VDD row just above each partition row's middle
+# (y 48.06 and 153.9 um): VSS at 39.2, 74.5, 109.8, 145.1, 180.4 um, VDD at 21.6, 56.9, 92.2, 127.4, 162.7 um.
 [power]
-sources.VDD = [["M9", 10.08, 31.87], ["M9", 10.08, 37.87], ["M9", 10.08, 43.87], ["M9", 20.08, 31.87], ["M9", 20.08, 37.87], ["M9", 20.08, 43.87], ["M9", 50.08, 31.87], ["M9", 50.08, 37.87], ["M9", 50.08, 43.87], ["M9", 60.08, 31.87], ["M9", 60.08, 37.87], ["M9", 60.08, 43.87], ["M9", 90.08, 31.87], ["M9", 90.08, 37.87], ["M9", 90.08, 43.87], ["M9", 100.08, 31.87], ["M9", 100.08, 37.87], ["M9", 100.08, 43.87], ["M9", 130.08, 31.87], ["M9", 130.08, 37.87], ["M9", 130.08, 43.87], ["M9", 140.08, 31.87], ["M9", 140.08, 37.87], ["M9", 140.08, 43.87], ["M9", 170.08, 31.87], ["M9", 170.08, 37.87], ["M9", 170.08, 43.87], ["M9", 180.08, 31.87], ["M9", 180.08, 37.87], ["M9", 180.08, 43.87], ["M9", 210.08, 31.87], ["M9", 210.08, 37.87], ["M9", 210.08, 43.87], ["M9", 220.08, 31.87], ["M9", 220.08, 37.87], ["M9", 220.08, 43.87], ["M9", 250.08, 31.87], ["M9", 250.08, 37.87], ["M9", 250.08, 43.87], ["M9", 260.08, 31.87], ["M9", 260.08, 37.87], ["M9", 260.08, 43.87], ["M9", 290.08, 31.87], ["M9", 290.08, 37.87], ["M9", 290.08, 43.87], ["M9", 300.08, 31.87], ["M9", 300.08, 37.87], ["M9", 300.08, 43.87], ["M9", 330.08, 31.87], ["M9", 330.08, 37.87], ["M9", 330.08, 43.87], ["M9", 340.08, 31.87], ["M9", 340.08, 37.87], ["M9", 340.08, 43.87], ["M9", 370.08, 31.87], ["M9", 370.08, 37.87], ["M9", 370.08, 43.87], ["M9", 380.08, 31.87], ["M9", 380.08, 37.87], ["M9", 380.08, 43.87], ["M9", 410.08, 31.87], ["M9", 410.08, 37.87], ["M9", 410.08, 43.87], ["M9", 420.08, 31.87], ["M9", 420.08, 37.87], ["M9", 420.08, 43.87], ["M9", 10.08, 82.36], ["M9", 10.08, 88.36], ["M9", 10.08, 94.36], ["M9", 20.08, 82.36], ["M9", 20.08, 88.36], ["M9", 20.08, 94.36], ["M9", 50.08, 82.36], ["M9", 50.08, 88.36], ["M9", 50.08, 94.36], ["M9", 60.08, 82.36], ["M9", 60.08, 88.36], ["M9", 60.08, 94.36], ["M9", 90.08, 82.36], ["M9", 90.08, 88.36], ["M9", 90.08, 94.36], ["M9", 100.08, 82.36], ["M9", 100.08, 88.36], ["M9", 100.08, 94.36], ["M9", 130.08, 82.36], ["M9", 130.08, 88.36], ["M9", 130.08, 94.36], ["M9", 140.08, 82.36], ["M9", 140.08, 88.36], ["M9", 140.08, 94.36], ["M9", 170.08, 82.36], ["M9", 170.08, 88.36], ["M9", 170.08, 94.36], ["M9", 180.08, 82.36], ["M9", 180.08, 88.36], ["M9", 180.08, 94.36], ["M9", 210.08, 82.36], ["M9", 210.08, 88.36], ["M9", 210.08, 94.36], ["M9", 220.08, 82.36], ["M9", 220.08, 88.36], ["M9", 220.08, 94.36], ["M9", 250.08, 82.36], ["M9", 250.08, 88.36], ["M9", 250.08, 94.36], ["M9", 260.08, 82.36], ["M9", 260.08, 88.36], ["M9", 260.08, 94.36], ["M9", 290.08, 82.36], ["M9", 290.08, 88.36], ["M9", 290.08, 94.36], ["M9", 300.08, 82.36], ["M9", 300.08, 88.36], ["M9", 300.08, 94.36], ["M9", 330.08, 82.36], ["M9", 330.08, 88.36], ["M9", 330.08, 94.36], ["M9", 340.08, 82.36], ["M9", 340.08, 88.36], ["M9", 340.08, 94.36], ["M9", 370.08, 82.36], ["M9", 370.08, 88.36], ["M9", 370.08, 94.36], ["M9", 380.08, 82.36], ["M9", 380.08, 88.36], ["M9", 380.08, 94.36], ["M9", 410.08, 82.36], ["M9", 410.08, 88.36], ["M9", 410.08, 94.36], ["M9", 420.08, 82.36], ["M9", 420.08, 88.36], ["M9", 420.08, 94.36], ["M9", 10.08, 132.85], ["M9", 10.08, 138.85], ["M9", 10.08, 144.85], ["M9", 20.08, 132.85], ["M9", 20.08, 138.85], ["M9", 20.08, 144.85], ["M9", 50.08, 132.85], ["M9", 50.08, 138.85], ["M9", 50.08, 144.85], ["M9", 60.08, 132.85], ["M9", 60.08, 138.85], ["M9", 60.08, 144.85], ["M9", 90.08, 132.85], ["M9", 90.08, 138.85], ["M9", 90.08, 144.85], ["M9", 100.08, 132.85], ["M9", 100.08, 138.85], ["M9", 100.08, 144.85], ["M9", 130.08, 132.85], ["M9", 130.08, 138.85], ["M9", 130.08, 144.85], ["M9", 140.08, 132.85], ["M9", 140.08, 138.85], ["M9", 140.08, 144.85], ["M9", 170.08, 132.85], ["M9", 170.08, 138.85], ["M9", 170.08, 144.85], ["M9", 180.08, 132.85], ["M9", 180.08, 138.85], ["M9", 180.08, 144.85], ["M9", 210.08, 132.85], ["M9", 210.08, 138.85], ["M9", 210.08, 144.85], ["M9", 220.08, 132.85], ["M9", 220.08, 138.85], ["M9", 220.08, 144.85], ["M9", 250.08, 132.85], ["M9", 250.08, 138.85], ["M9", 250.08, 144.85], ["M9", 260.08, 132.85], ["M9", 260.08, 138.85], ["M9", 260.08, 144.85], ["M9", 290.08, 132.85], ["M9", 290.08, 138.85], ["M9", 290.08, 144.85], ["M9", 300.08, 132.85], ["M9", 300.08, 138.85], ["M9", 300.08, 144.85], ["M9", 330.08, 132.85], ["M9", 330.08, 138.85], ["M9", 330.08, 144.85], ["M9", 340.08, 132.85], ["M9", 340.08, 138.85], ["M9", 340.08, 144.85], ["M9", 370.08, 132.85], ["M9", 370.08, 138.85], ["M9", 370.08, 144.85], ["M9", 380.08, 132.85], ["M9", 380.08, 138.85], ["M9", 380.08, 144.85], ["M9", 410.08, 132.85], ["M9", 410.08, 138.85], ["M9", 410.08, 144.85], ["M9", 420.08, 132.85], ["M9", 420.08, 138.85], ["M9", 420.08, 144.85], ["M9", 10.08, 183.34], ["M9", 10.08, 189.34], ["M9", 10.08, 195.34], ["M9", 20.08, 183.34], ["M9", 20.08, 189.34], ["M9", 20.08, 195.34], ["M9", 50.08, 183.34], ["M9", 50.08, 189.34], ["M9", 50.08, 195.34], ["M9", 60.08, 183.34], ["M9", 60.08, 189.34], ["M9", 60.08, 195.34], ["M9", 90.08, 183.34], ["M9", 90.08, 189.34], ["M9", 90.08, 195.34], ["M9", 100.08, 183.34], ["M9", 100.08, 189.34], ["M9", 100.08, 195.34], ["M9", 130.08, 183.34], ["M9", 130.08, 189.34], ["M9", 130.08, 195.34], ["M9", 140.08, 183.34], ["M9", 140.08, 189.34], ["M9", 140.08, 195.34], ["M9", 170.08, 183.34], ["M9", 170.08, 189.34], ["M9", 170.08, 195.34], ["M9", 180.08, 183.34], ["M9", 180.08, 189.34], ["M9", 180.08, 195.34], ["M9", 210.08, 183.34], ["M9", 210.08, 189.34], ["M9", 210.08, 195.34], ["M9", 220.08, 183.34], ["M9", 220.08, 189.34], ["M9", 220.08, 195.34], ["M9", 250.08, 183.34], ["M9", 250.08, 189.34], ["M9", 250.08, 195.34], ["M9", 260.08, 183.34], ["M9", 260.08, 189.34], ["M9", 260.08, 195.34], ["M9", 290.08, 183.34], ["M9", 290.08, 189.34], ["M9", 290.08, 195.34], ["M9", 300.08, 183.34], ["M9", 300.08, 189.34], ["M9", 300.08, 195.34], ["M9", 330.08, 183.34], ["M9", 330.08, 189.34], ["M9", 330.08, 195.34], ["M9", 340.08, 183.34], ["M9", 340.08, 189.34], ["M9", 340.08, 195.34], ["M9", 370.08, 183.34], ["M9", 370.08, 189.34], ["M9", 370.08, 195.34], ["M9", 380.08, 183.34], ["M9", 380.08, 189.34], ["M9", 380.08, 195.34], ["M9", 410.08, 183.34], ["M9", 410.08, 189.34], ["M9", 410.08, 195.34], ["M9", 420.08, 183.34], ["M9", 420.08, 189.34], ["M9", 420.08, 195.34]]
-sources.VSS = [["M9", 26.08, 6.62], ["M9", 26.08, 12.62], ["M9", 26.08, 18.62], ["M9", 36.08, 6.62], ["M9", 36.08, 12.62], ["M9", 36.08, 18.62], ["M9", 66.08, 6.62], ["M9", 66.08, 12.62], ["M9", 66.08, 18.62], ["M9", 76.08, 6.62], ["M9", 76.08, 12.62], ["M9", 76.08, 18.62], ["M9", 106.08, 6.62], ["M9", 106.08, 12.62], ["M9", 106.08, 18.62], ["M9", 116.08, 6.62], ["M9", 116.08, 12.62], ["M9", 116.08, 18.62], ["M9", 146.08, 6.62], ["M9", 146.08, 12.62], ["M9", 146.08, 18.62], ["M9", 156.08, 6.62], ["M9", 156.08, 12.62], ["M9", 156.08, 18.62], ["M9", 186.08, 6.62], ["M9", 186.08, 12.62], ["M9", 186.08, 18.62], ["M9", 196.08, 6.62], ["M9", 196.08, 12.62], ["M9", 196.08, 18.62], ["M9", 226.08, 6.62], ["M9", 226.08, 12.62], ["M9", 226.08, 18.62], ["M9", 236.08, 6.62], ["M9", 236.08, 12.62], ["M9", 236.08, 18.62], ["M9", 266.08, 6.62], ["M9", 266.08, 12.62], ["M9", 266.08, 18.62], ["M9", 276.08, 6.62], ["M9", 276.08, 12.62], ["M9", 276.08, 18.62], ["M9", 306.08, 6.62], ["M9", 306.08, 12.62], ["M9", 306.08, 18.62], ["M9", 316.08, 6.62], ["M9", 316.08, 12.62], ["M9", 316.08, 18.62], ["M9", 346.08, 6.62], ["M9", 346.08, 12.62], ["M9", 346.08, 18.62], ["M9", 356.08, 6.62], ["M9", 356.08, 12.62], ["M9", 356.08, 18.62], ["M9", 386.08, 6.62], ["M9", 386.08, 12.62], ["M9", 386.08, 18.62], ["M9", 396.08, 6.62], ["M9", 396.08, 12.62], ["M9", 396.08, 18.62], ["M9", 26.08, 57.11], ["M9", 26.08, 63.11], ["M9", 26.08, 69.11], ["M9", 36.08, 57.11], ["M9", 36.08, 63.11], ["M9", 36.08, 69.11], ["M9", 66.08, 57.11], ["M9", 66.08, 63.11], ["M9", 66.08, 69.11], ["M9", 76.08, 57.11], ["M9", 76.08, 63.11], ["M9", 76.08, 69.11], ["M9", 106.08, 57.11], ["M9", 106.08, 63.11], ["M9", 106.08, 69.11], ["M9", 116.08, 57.11], ["M9", 116.08, 63.11], ["M9", 116.08, 69.11], ["M9", 146.08, 57.11], ["M9", 146.08, 63.11], ["M9", 146.08, 69.11], ["M9", 156.08, 57.11], ["M9", 156.08, 63.11], ["M9", 156.08, 69.11], ["M9", 186.08, 57.11], ["M9", 186.08, 63.11], ["M9", 186.08, 69.11], ["M9", 196.08, 57.11], ["M9", 196.08, 63.11], ["M9", 196.08, 69.11], ["M9", 226.08, 57.11], ["M9", 226.08, 63.11], ["M9", 226.08, 69.11], ["M9", 236.08, 57.11], ["M9", 236.08, 63.11], ["M9", 236.08, 69.11], ["M9", 266.08, 57.11], ["M9", 266.08, 63.11], ["M9", 266.08, 69.11], ["M9", 276.08, 57.11], ["M9", 276.08, 63.11], ["M9", 276.08, 69.11], ["M9", 306.08, 57.11], ["M9", 306.08, 63.11], ["M9", 306.08, 69.11], ["M9", 316.08, 57.11], ["M9", 316.08, 63.11], ["M9", 316.08, 69.11], ["M9", 346.08, 57.11], ["M9", 346.08, 63.11], ["M9", 346.08, 69.11], ["M9", 356.08, 57.11], ["M9", 356.08, 63.11], ["M9", 356.08, 69.11], ["M9", 386.08, 57.11], ["M9", 386.08, 63.11], ["M9", 386.08, 69.11], ["M9", 396.08, 57.11], ["M9", 396.08, 63.11], ["M9", 396.08, 69.11], ["M9", 26.08, 107.60], ["M9", 26.08, 113.60], ["M9", 26.08, 119.60], ["M9", 36.08, 107.60], ["M9", 36.08, 113.60], ["M9", 36.08, 119.60], ["M9", 66.08, 107.60], ["M9", 66.08, 113.60], ["M9", 66.08, 119.60], ["M9", 76.08, 107.60], ["M9", 76.08, 113.60], ["M9", 76.08, 119.60], ["M9", 106.08, 107.60], ["M9", 106.08, 113.60], ["M9", 106.08, 119.60], ["M9", 116.08, 107.60], ["M9", 116.08, 113.60], ["M9", 116.08, 119.60], ["M9", 146.08, 107.60], ["M9", 146.08, 113.60], ["M9", 146.08, 119.60], ["M9", 156.08, 107.60], ["M9", 156.08, 113.60], ["M9", 156.08, 119.60], ["M9", 186.08, 107.60], ["M9", 186.08, 113.60], ["M9", 186.08, 119.60], ["M9", 196.08, 107.60], ["M9", 196.08, 113.60], ["M9", 196.08, 119.60], ["M9", 226.08, 107.60], ["M9", 226.08, 113.60], ["M9", 226.08, 119.60], ["M9", 236.08, 107.60], ["M9", 236.08, 113.60], ["M9", 236.08, 119.60], ["M9", 266.08, 107.60], ["M9", 266.08, 113.60], ["M9", 266.08, 119.60], ["M9", 276.08, 107.60], ["M9", 276.08, 113.60], ["M9", 276.08, 119.60], ["M9", 306.08, 107.60], ["M9", 306.08, 113.60], ["M9", 306.08, 119.60], ["M9", 316.08, 107.60], ["M9", 316.08, 113.60], ["M9", 316.08, 119.60], ["M9", 346.08, 107.60], ["M9", 346.08, 113.60], ["M9", 346.08, 119.60], ["M9", 356.08, 107.60], ["M9", 356.08, 113.60], ["M9", 356.08, 119.60], ["M9", 386.08, 107.60], ["M9", 386.08, 113.60], ["M9", 386.08, 119.60], ["M9", 396.08, 107.60], ["M9", 396.08, 113.60], ["M9", 396.08, 119.60], ["M9", 26.08, 158.09], ["M9", 26.08, 164.09], ["M9", 26.08, 170.09], ["M9", 36.08, 158.09], ["M9", 36.08, 164.09], ["M9", 36.08, 170.09], ["M9", 66.08, 158.09], ["M9", 66.08, 164.09], ["M9", 66.08, 170.09], ["M9", 76.08, 158.09], ["M9", 76.08, 164.09], ["M9", 76.08, 170.09], ["M9", 106.08, 158.09], ["M9", 106.08, 164.09], ["M9", 106.08, 170.09], ["M9", 116.08, 158.09], ["M9", 116.08, 164.09], ["M9", 116.08, 170.09], ["M9", 146.08, 158.09], ["M9", 146.08, 164.09], ["M9", 146.08, 170.09], ["M9", 156.08, 158.09], ["M9", 156.08, 164.09], ["M9", 156.08, 170.09], ["M9", 186.08, 158.09], ["M9", 186.08, 164.09], ["M9", 186.08, 170.09], ["M9", 196.08, 158.09], ["M9", 196.08, 164.09], ["M9", 196.08, 170.09], ["M9", 226.08, 158.09], ["M9", 226.08, 164.09], ["M9", 226.08, 170.09], ["M9", 236.08, 158.09], ["M9", 236.08, 164.09], ["M9", 236.08, 170.09], ["M9", 266.08, 158.09], ["M9", 266.08, 164.09], ["M9", 266.08, 170.09], ["M9", 276.08, 158.09], ["M9", 276.08, 164.09], ["M9", 276.08, 170.09], ["M9", 306.08, 158.09], ["M9", 306.08, 164.09], ["M9", 306.08, 170.09], ["M9", 316.08, 158.09], ["M9", 316.08, 164.09], ["M9", 316.08, 170.09], ["M9", 346.08, 158.09], ["M9", 346.08, 164.09], ["M9", 346.08, 170.09], ["M9", 356.08, 158.09], ["M9", 356.08, 164.09], ["M9", 356.08, 170.09], ["M9", 386.08, 158.09], ["M9", 386.08, 164.09], ["M9", 386.08, 170.09], ["M9", 396.08, 158.09], ["M9", 396.08, 164.09], ["M9", 396.08, 170.09]]
+sources.VDD = [["M9", 10.08, 15.60], ["M9", 10.08, 21.60], ["M9", 10.08, 27.60], ["M9", 20.08, 15.60], ["M9", 20.08, 21.60], ["M9", 20.08, 27.60], ["M9", 50.08, 15.60], ["M9", 50.08, 21.60], ["M9", 50.08, 27.60], ["M9", 60.08, 15.60], ["M9", 60.08, 21.60], ["M9", 60.08, 27.60], ["M9", 90.08, 15.60], ["M9", 90.08, 21.60], ["M9", 90.08, 27.60], ["M9", 100.08, 15.60], ["M9", 100.08, 21.60], ["M9", 100.08, 27.60], ["M9", 130.08, 15.60], ["M9", 130.08, 21.60], ["M9", 130.08, 27.60], ["M9", 140.08, 15.60], ["M9", 140.08, 21.60], ["M9", 140.08, 27.60], ["M9", 170.08, 15.60], ["M9", 170.08, 21.60], ["M9", 170.08, 27.60], ["M9", 180.08, 15.60], ["M9", 180.08, 21.60], ["M9", 180.08, 27.60], ["M9", 210.08, 15.60], ["M9", 210.08, 21.60], ["M9", 210.08, 27.60], ["M9", 220.08, 15.60], ["M9", 220.08, 21.60], ["M9", 220.08, 27.60], ["M9", 250.08, 15.60], ["M9", 250.08, 21.60], ["M9", 250.08, 27.60], ["M9", 260.08, 15.60], ["M9", 260.08, 21.60], ["M9", 260.08, 27.60], ["M9", 290.08, 15.60], ["M9", 290.08, 21.60], ["M9", 290.08, 27.60], ["M9", 300.08, 15.60], ["M9", 300.08, 21.60], ["M9", 300.08, 27.60], ["M9", 330.08, 15.60], ["M9", 330.08, 21.60], ["M9", 330.08, 27.60], ["M9", 340.08, 15.60], ["M9", 340.08, 21.60], ["M9", 340.08, 27.60], ["M9", 370.08, 15.60], ["M9", 370.08, 21.60], ["M9", 370.08, 27.60], ["M9", 380.08, 15.60], ["M9", 380.08, 21.60], ["M9", 380.08, 27.60], ["M9", 410.08, 15.60], ["M9", 410.08, 21.60], ["M9", 410.08, 27.60], ["M9", 420.08, 15.60], ["M9", 420.08, 21.60], ["M9", 420.08, 27.60], ["M9", 10.08, 50.88], ["M9", 10.08, 56.88], ["M9", 10.08, 62.88], ["M9", 20.08, 50.88], ["M9", 20.08, 56.88], ["M9", 20.08, 62.88], ["M9", 50.08, 50.88], ["M9", 50.08, 56.88], ["M9", 50.08, 62.88], ["M9", 60.08, 50.88], ["M9", 60.08, 56.88], ["M9", 60.08, 62.88], ["M9", 90.08, 50.88], ["M9", 90.08, 56.88], ["M9", 90.08, 62.88], ["M9", 100.08, 50.88], ["M9", 100.08, 56.88], ["M9", 100.08, 62.88], ["M9", 130.08, 50.88], ["M9", 130.08, 56.88], ["M9", 130.08, 62.88], ["M9", 140.08, 50.88], ["M9", 140.08, 56.88], ["M9", 140.08, 62.88], ["M9", 170.08, 50.88], ["M9", 170.08, 56.88], ["M9", 170.08, 62.88], ["M9", 180.08, 50.88], ["M9", 180.08, 56.88], ["M9", 180.08, 62.88], ["M9", 210.08, 50.88], ["M9", 210.08, 56.88], ["M9", 210.08, 62.88], ["M9", 220.08, 50.88], ["M9", 220.08, 56.88], ["M9", 220.08, 62.88], ["M9", 250.08, 50.88], ["M9", 250.08, 56.88], ["M9", 250.08, 62.88], ["M9", 260.08, 50.88], ["M9", 260.08, 56.88], ["M9", 260.08, 62.88], ["M9", 290.08, 50.88], ["M9", 290.08, 56.88], ["M9", 290.08, 62.88], ["M9", 300.08, 50.88], ["M9", 300.08, 56.88], ["M9", 300.08, 62.88], ["M9", 330.08, 50.88], ["M9", 330.08, 56.88], ["M9", 330.08, 62.88], ["M9", 340.08, 50.88], ["M9", 340.08, 56.88], ["M9", 340.08, 62.88], ["M9", 370.08, 50.88], ["M9", 370.08, 56.88], ["M9", 370.08, 62.88], ["M9", 380.08, 50.88], ["M9", 380.08, 56.88], ["M9", 380.08, 62.88], ["M9", 410.08, 50.88], ["M9", 410.08, 56.88], ["M9", 410.08, 62.88], ["M9", 420.08, 50.88], ["M9", 420.08, 56.88], ["M9", 420.08, 62.88], ["M9", 10.08, 86.16], ["M9", 10.08, 92.16], ["M9", 10.08, 98.16], ["M9", 20.08, 86.16], ["M9", 20.08, 92.16], ["M9", 20.08, 98.16], ["M9", 50.08, 86.16], ["M9", 50.08, 92.16], ["M9", 50.08, 98.16], ["M9", 60.08, 86.16], ["M9", 60.08, 92.16], ["M9", 60.08, 98.16], ["M9", 90.08, 86.16], ["M9", 90.08, 92.16], ["M9", 90.08, 98.16], ["M9", 100.08, 86.16], ["M9", 100.08, 92.16], ["M9", 100.08, 98.16], ["M9", 130.08, 86.16], ["M9", 130.08, 92.16], ["M9", 130.08, 98.16], ["M9", 140.08, 86.16], ["M9", 140.08, 92.16], ["M9", 140.08, 98.16], ["M9", 170.08, 86.16], ["M9", 170.08, 92.16], ["M9", 170.08, 98.16], ["M9", 180.08, 86.16], ["M9", 180.08, 92.16], ["M9", 180.08, 98.16], ["M9", 210.08, 86.16], ["M9", 210.08, 92.16], ["M9", 210.08, 98.16], ["M9", 220.08, 86.16], ["M9", 220.08, 92.16], ["M9", 220.08, 98.16], ["M9", 250.08, 86.16], ["M9", 250.08, 92.16], ["M9", 250.08, 98.16], ["M9", 260.08, 86.16], ["M9", 260.08, 92.16], ["M9", 260.08, 98.16], ["M9", 290.08, 86.16], ["M9", 290.08, 92.16], ["M9", 290.08, 98.16], ["M9", 300.08, 86.16], ["M9", 300.08, 92.16], ["M9", 300.08, 98.16], ["M9", 330.08, 86.16], ["M9", 330.08, 92.16], ["M9", 330.08, 98.16], ["M9", 340.08, 86.16], ["M9", 340.08, 92.16], ["M9", 340.08, 98.16], ["M9", 370.08, 86.16], ["M9", 370.08, 92.16], ["M9", 370.08, 98.16], ["M9", 380.08, 86.16], ["M9", 380.08, 92.16], ["M9", 380.08, 98.16], ["M9", 410.08, 86.16], ["M9", 410.08, 92.16], ["M9", 410.08, 98.16], ["M9", 420.08, 86.16], ["M9", 420.08, 92.16], ["M9", 420.08, 98.16], ["M9", 10.08, 121.44], ["M9", 10.08, 127.44], ["M9", 10.08, 133.44], ["M9", 20.08, 121.44], ["M9", 20.08, 127.44], ["M9", 20.08, 133.44], ["M9", 50.08, 121.44], ["M9", 50.08, 127.44], ["M9", 50.08, 133.44], ["M9", 60.08, 121.44], ["M9", 60.08, 127.44], ["M9", 60.08, 133.44], ["M9", 90.08, 121.44], ["M9", 90.08, 127.44], ["M9", 90.08, 133.44], ["M9", 100.08, 121.44], ["M9", 100.08, 127.44], ["M9", 100.08, 133.44], ["M9", 130.08, 121.44], ["M9", 130.08, 127.44], ["M9", 130.08, 133.44], ["M9", 140.08, 121.44], ["M9", 140.08, 127.44], ["M9", 140.08, 133.44], ["M9", 170.08, 121.44], ["M9", 170.08, 127.44], ["M9", 170.08, 133.44], ["M9", 180.08, 121.44], ["M9", 180.08, 127.44], ["M9", 180.08, 133.44], ["M9", 210.08, 121.44], ["M9", 210.08, 127.44], ["M9", 210.08, 133.44], ["M9", 220.08, 121.44], ["M9", 220.08, 127.44], ["M9", 220.08, 133.44], ["M9", 250.08, 121.44], ["M9", 250.08, 127.44], ["M9", 250.08, 133.44], ["M9", 260.08, 121.44], ["M9", 260.08, 127.44], ["M9", 260.08, 133.44], ["M9", 290.08, 121.44], ["M9", 290.08, 127.44], ["M9", 290.08, 133.44], ["M9", 300.08, 121.44], ["M9", 300.08, 127.44], ["M9", 300.08, 133.44], ["M9", 330.08, 121.44], ["M9", 330.08, 127.44], ["M9", 330.08, 133.44], ["M9", 340.08, 121.44], ["M9", 340.08, 127.44], ["M9", 340.08, 133.44], ["M9", 370.08, 121.44], ["M9", 370.08, 127.44], ["M9", 370.08, 133.44], ["M9", 380.08, 121.44], ["M9", 380.08, 127.44], ["M9", 380.08, 133.44], ["M9", 410.08, 121.44], ["M9", 410.08, 127.44], ["M9", 410.08, 133.44], ["M9", 420.08, 121.44], ["M9", 420.08, 127.44], ["M9", 420.08, 133.44], ["M9", 10.08, 156.72], ["M9", 10.08, 162.72], ["M9", 10.08, 168.72], ["M9", 20.08, 156.72], ["M9", 20.08, 162.72], ["M9", 20.08, 168.72], ["M9", 50.08, 156.72], ["M9", 50.08, 162.72], ["M9", 50.08, 168.72], ["M9", 60.08, 156.72], ["M9", 60.08, 162.72], ["M9", 60.08, 168.72], ["M9", 90.08, 156.72], ["M9", 90.08, 162.72], ["M9", 90.08, 168.72], ["M9", 100.08, 156.72], ["M9", 100.08, 162.72], ["M9", 100.08, 168.72], ["M9", 130.08, 156.72], ["M9", 130.08, 162.72], ["M9", 130.08, 168.72], ["M9", 140.08, 156.72], ["M9", 140.08, 162.72], ["M9", 140.08, 168.72], ["M9", 170.08, 156.72], ["M9", 170.08, 162.72], ["M9", 170.08, 168.72], ["M9", 180.08, 156.72], ["M9", 180.08, 162.72], ["M9", 180.08, 168.72], ["M9", 210.08, 156.72], ["M9", 210.08, 162.72], ["M9", 210.08, 168.72], ["M9", 220.08, 156.72], ["M9", 220.08, 162.72], ["M9", 220.08, 168.72], ["M9", 250.08, 156.72], ["M9", 250.08, 162.72], ["M9", 250.08, 168.72], ["M9", 260.08, 156.72], ["M9", 260.08, 162.72], ["M9", 260.08, 168.72], ["M9", 290.08, 156.72], ["M9", 290.08, 162.72], ["M9", 290.08, 168.72], ["M9", 300.08, 156.72], ["M9", 300.08, 162.72], ["M9", 300.08, 168.72], ["M9", 330.08, 156.72], ["M9", 330.08, 162.72], ["M9", 330.08, 168.72], ["M9", 340.08, 156.72], ["M9", 340.08, 162.72], ["M9", 340.08, 168.72], ["M9", 370.08, 156.72], ["M9", 370.08, 162.72], ["M9", 370.08, 168.72], ["M9", 380.08, 156.72], ["M9", 380.08, 162.72], ["M9", 380.08, 168.72], ["M9", 410.08, 156.72], ["M9", 410.08, 162.72], ["M9", 410.08, 168.72], ["M9", 420.08, 156.72], ["M9", 420.08, 162.72], ["M9", 420.08, 168.72]]
+sources.VSS = [["M9", 26.08, 33.24], ["M9", 26.08, 39.24], ["M9", 26.08, 45.24], ["M9", 36.08, 33.24], ["M9", 36.08, 39.24], ["M9", 36.08, 45.24], ["M9", 66.08, 33.24], ["M9", 66.08, 39.24], ["M9", 66.08, 45.24], ["M9", 76.08, 33.24], ["M9", 76.08, 39.24], ["M9", 76.08, 45.24], ["M9", 106.08, 33.24], ["M9", 106.08, 39.24], ["M9", 106.08, 45.24], ["M9", 116.08, 33.24], ["M9", 116.08, 39.24], ["M9", 116.08, 45.24], ["M9", 146.08, 33.24], ["M9", 146.08, 39.24], ["M9", 146.08, 45.24], ["M9", 156.08, 33.24], ["M9", 156.08, 39.24], ["M9", 156.08, 45.24], ["M9", 186.08, 33.24], ["M9", 186.08, 39.24], ["M9", 186.08, 45.24], ["M9", 196.08, 33.24], ["M9", 196.08, 39.24], ["M9", 196.08, 45.24], ["M9", 226.08, 33.24], ["M9", 226.08, 39.24], ["M9", 226.08, 45.24], ["M9", 236.08, 33.24], ["M9", 236.08, 39.24], ["M9", 236.08, 45.24], ["M9", 266.08, 33.24], ["M9", 266.08, 39.24], ["M9", 266.08, 45.24], ["M9", 276.08, 33.24], ["M9", 276.08, 39.24], ["M9", 276.08, 45.24], ["M9", 306.08, 33.24], ["M9", 306.08, 39.24], ["M9", 306.08, 45.24], ["M9", 316.08, 33.24], ["M9", 316.08, 39.24], ["M9", 316.08, 45.24], ["M9", 346.08, 33.24], ["M9", 346.08, 39.24], ["M9", 346.08, 45.24], ["M9", 356.08, 33.24], ["M9", 356.08, 39.24], ["M9", 356.08, 45.24], ["M9", 386.08, 33.24], ["M9", 386.08, 39.24], ["M9", 386.08, 45.24], ["M9", 396.08, 33.24], ["M9", 396.08, 39.24], ["M9", 396.08, 45.24], ["M9", 426.08, 33.24], ["M9", 426.08, 39.24], ["M9", 426.08, 45.24], ["M9", 436.08, 33.24], ["M9", 436.08, 39.24], ["M9", 436.08, 45.24], ["M9", 26.08, 68.52], ["M9", 26.08, 74.52], ["M9", 26.08, 80.52], ["M9", 36.08, 68.52], ["M9", 36.08, 74.52], ["M9", 36.08, 80.52], ["M9", 66.08, 68.52], ["M9", 66.08, 74.52], ["M9", 66.08, 80.52], ["M9", 76.08, 68.52], ["M9", 76.08, 74.52], ["M9", 76.08, 80.52], ["M9", 106.08, 68.52], ["M9", 106.08, 74.52], ["M9", 106.08, 80.52], ["M9", 116.08, 68.52], ["M9", 116.08, 74.52], ["M9", 116.08, 80.52], ["M9", 146.08, 68.52], ["M9", 146.08, 74.52], ["M9", 146.08, 80.52], ["M9", 156.08, 68.52], ["M9", 156.08, 74.52], ["M9", 156.08, 80.52], ["M9", 186.08, 68.52], ["M9", 186.08, 74.52], ["M9", 186.08, 80.52], ["M9", 196.08, 68.52], ["M9", 196.08, 74.52], ["M9", 196.08, 80.52], ["M9", 226.08, 68.52], ["M9", 226.08, 74.52], ["M9", 226.08, 80.52], ["M9", 236.08, 68.52], ["M9", 236.08, 74.52], ["M9", 236.08, 80.52], ["M9", 266.08, 68.52], ["M9", 266.08, 74.52], ["M9", 266.08, 80.52], ["M9", 276.08, 68.52], ["M9", 276.08, 74.52], ["M9", 276.08, 80.52], ["M9", 306.08, 68.52], ["M9", 306.08, 74.52], ["M9", 306.08, 80.52], ["M9", 316.08, 68.52], ["M9", 316.08, 74.52], ["M9", 316.08, 80.52], ["M9", 346.08, 68.52], ["M9", 346.08, 74.52], ["M9", 346.08, 80.52], ["M9", 356.08, 68.52], ["M9", 356.08, 74.52], ["M9", 356.08, 80.52], ["M9", 386.08, 68.52], ["M9", 386.08, 74.52], ["M9", 386.08, 80.52], ["M9", 396.08, 68.52], ["M9", 396.08, 74.52], ["M9", 396.08, 80.52], ["M9", 426.08, 68.52], ["M9", 426.08, 74.52], ["M9", 426.08, 80.52], ["M9", 436.08, 68.52], ["M9", 436.08, 74.52], ["M9", 436.08, 80.52], ["M9", 26.08, 103.80], ["M9", 26.08, 109.80], ["M9", 26.08, 115.80], ["M9", 36.08, 103.80], ["M9", 36.08, 109.80], ["M9", 36.08, 115.80], ["M9", 66.08, 103.80], ["M9", 66.08, 109.80], ["M9", 66.08, 115.80], ["M9", 76.08, 103.80], ["M9", 76.08, 109.80], ["M9", 76.08, 115.80], ["M9", 106.08, 103.80], ["M9", 106.08, 109.80], ["M9", 106.08, 115.80], ["M9", 116.08, 103.80], ["M9", 116.08, 109.80], ["M9", 116.08, 115.80], ["M9", 146.08, 103.80], ["M9", 146.08, 109.80], ["M9", 146.08, 115.80], ["M9", 156.08, 103.80], ["M9", 156.08, 109.80], ["M9", 156.08, 115.80], ["M9", 186.08, 103.80], ["M9", 186.08, 109.80], ["M9", 186.08, 115.80], ["M9", 196.08, 103.80], ["M9", 196.08, 109.80], ["M9", 196.08, 115.80], ["M9", 226.08, 103.80], ["M9", 226.08, 109.80], ["M9", 226.08, 115.80], ["M9", 236.08, 103.80], ["M9", 236.08, 109.80], ["M9", 236.08, 115.80], ["M9", 266.08, 103.80], ["M9", 266.08, 109.80], ["M9", 266.08, 115.80], ["M9", 276.08, 103.80], ["M9", 276.08, 109.80], ["M9", 276.08, 115.80], ["M9", 306.08, 103.80], ["M9", 306.08, 109.80], ["M9", 306.08, 115.80], ["M9", 316.08, 103.80], ["M9", 316.08, 109.80], ["M9", 316.08, 115.80], ["M9", 346.08, 103.80], ["M9", 346.08, 109.80], ["M9", 346.08, 115.80], ["M9", 356.08, 103.80], ["M9", 356.08, 109.80], ["M9", 356.08, 115.80], ["M9", 386.08, 103.80], ["M9", 386.08, 109.80], ["M9", 386.08, 115.80], ["M9", 396.08, 103.80], ["M9", 396.08, 109.80], ["M9", 396.08, 115.80], ["M9", 426.08, 103.80], ["M9", 426.08, 109.80], ["M9", 426.08, 115.80], ["M9", 436.08, 103.80], ["M9", 436.08, 109.80], ["M9", 436.08, 115.80], ["M9", 26.08, 139.08], ["M9", 26.08, 145.08], ["M9", 26.08, 151.08], ["M9", 36.08, 139.08], ["M9", 36.08, 145.08], ["M9", 36.08, 151.08], ["M9", 66.08, 139.08], ["M9", 66.08, 145.08], ["M9", 66.08, 151.08], ["M9", 76.08, 139.08], ["M9", 76.08, 145.08], ["M9", 76.08, 151.08], ["M9", 106.08, 139.08], ["M9", 106.08, 145.08], ["M9", 106.08, 151.08], ["M9", 116.08, 139.08], ["M9", 116.08, 145.08], ["M9", 116.08, 151.08], ["M9", 146.08, 139.08], ["M9", 146.08, 145.08], ["M9", 146.08, 151.08], ["M9", 156.08, 139.08], ["M9", 156.08, 145.08], ["M9", 156.08, 151.08], ["M9", 186.08, 139.08], ["M9", 186.08, 145.08], ["M9", 186.08, 151.08], ["M9", 196.08, 139.08], ["M9", 196.08, 145.08], ["M9", 196.08, 151.08], ["M9", 226.08, 139.08], ["M9", 226.08, 145.08], ["M9", 226.08, 151.08], ["M9", 236.08, 139.08], ["M9", 236.08, 145.08], ["M9", 236.08, 151.08], ["M9", 266.08, 139.08], ["M9", 266.08, 145.08], ["M9", 266.08, 151.08], ["M9", 276.08, 139.08], ["M9", 276.08, 145.08], ["M9", 276.08, 151.08], ["M9", 306.08, 139.08], ["M9", 306.08, 145.08], ["M9", 306.08, 151.08], ["M9", 316.08, 139.08], ["M9", 316.08, 145.08], ["M9", 316.08, 151.08], ["M9", 346.08, 139.08], ["M9", 346.08, 145.08], ["M9", 346.08, 151.08], ["M9", 356.08, 139.08], ["M9", 356.08, 145.08], ["M9", 356.08, 151.08], ["M9", 386.08, 139.08], ["M9", 386.08, 145.08], ["M9", 386.08, 151.08], ["M9", 396.08, 139.08], ["M9", 396.08, 145.08], ["M9", 396.08, 151.08], ["M9", 426.08, 139.08], ["M9", 426.08, 145.08], ["M9", 426.08, 151.08], ["M9", 436.08, 139.08], ["M9", 436.08, 145.08], ["M9", 436.08, 151.08], ["M9", 26.08, 174.36], ["M9", 26.08, 180.36], ["M9", 26.08, 186.36], ["M9", 36.08, 174.36], ["M9", 36.08, 180.36], ["M9", 36.08, 186.36], ["M9", 66.08, 174.36], ["M9", 66.08, 180.36], ["M9", 66.08, 186.36], ["M9", 76.08, 174.36], ["M9", 76.08, 180.36], ["M9", 76.08, 186.36], ["M9", 106.08, 174.36], ["M9", 106.08, 180.36], ["M9", 106.08, 186.36], ["M9", 116.08, 174.36], ["M9", 116.08, 180.36], ["M9", 116.08, 186.36], ["M9", 146.08, 174.36], ["M9", 146.08, 180.36], ["M9", 146.08, 186.36], ["M9", 156.08, 174.36], ["M9", 156.08, 180.36], ["M9", 156.08, 186.36], ["M9", 186.08, 174.36], ["M9", 186.08, 180.36], ["M9", 186.08, 186.36], ["M9", 196.08, 174.36], ["M9", 196.08, 180.36], ["M9", 196.08, 186.36], ["M9", 226.08, 174.36], ["M9", 226.08, 180.36], ["M9", 226.08, 186.36], ["M9", 236.08, 174.36], ["M9", 236.08, 180.36], ["M9", 236.08, 186.36], ["M9", 266.08, 174.36], ["M9", 266.08, 180.36], ["M9", 266.08, 186.36], ["M9", 276.08, 174.36], ["M9", 276.08, 180.36], ["M9", 276.08, 186.36], ["M9", 306.08, 174.36], ["M9", 306.08, 180.36], ["M9", 306.08, 186.36], ["M9", 316.08, 174.36], ["M9", 316.08, 180.36], ["M9", 316.08, 186.36], ["M9", 346.08, 174.36], ["M9", 346.08, 180.36], ["M9", 346.08, 186.36], ["M9", 356.08, 174.36], ["M9", 356.08, 180.36], ["M9", 356.08, 186.36], ["M9", 386.08, 174.36], ["M9", 386.08, 180.36], ["M9", 386.08, 186.36], ["M9", 396.08, 174.36], ["M9", 396.08, 180.36], ["M9", 396.08, 186.36], ["M9", 426.08, 174.36], ["M9", 426.08, 180.36], ["M9", 426.08, 186.36], ["M9", 436.08, 174.36], ["M9", 436.08, 180.36], ["M9", 436.08, 186.36]]

@@ -40,6 +40,9 @@ export SPINE_UTILIZATION = 45
 export CHANNEL_REACH = 30
 # A strip is never narrower than a channel, which leaves room for the pin buffers beside the cells.
 export STRIP_MIN_WIDTH = 12
+# The west units take a band centred on the spine. At 12 um wide it was 148 um tall, and the loaders' length
+# compare and the register file's reads crossed it through four buffers (-22 ps at global route).
+export WEST_STRIP_MIN_WIDTH = 24
 export TAP_DISTANCE = 25
 
 # PINS

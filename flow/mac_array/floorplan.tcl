@@ -206,9 +206,9 @@ set core_height [expr {2 * $part_height + $spine}]
 
 # The strips take the west cells and the output stage at the strip utilization, over the full height.
 set strip {}
-foreach {side group} {west west east output} {
+foreach {side group minimum} {west west WEST_STRIP_MIN_WIDTH east output STRIP_MIN_WIDTH} {
     set width [expr {[dict get $area $group] / ($core_height * $::env(STRIP_UTILIZATION) / 100.0)}]
-    dict set strip $side [expr {max($width, $::env(STRIP_MIN_WIDTH))}]
+    dict set strip $side [expr {max($width, $::env($minimum))}]
 }
 set first_x [expr {ceil(($margin + [dict get $strip west]) / $m5_pitch) * $m5_pitch}]
 set last_x [expr {$first_x + 3 * $step + $part_width}]

@@ -11,12 +11,20 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 0.198 -pitch $::env(PDN_STRAP_PITCH) -offset 0.3
-# M6 and M7 straps are as wide as their layers allow (0.544 um), and M7 runs at the M6 pitch: sign-off feeds
-# each partition's 41 mW in through these straps and their vias, which held 3.4% of drop at 0.288 um and
-# twice the M7 pitch. Sign-off takes each partition's current in at the middle of its M5 straps, so a pair of
-# M6 straps is centred on the middle row of both partition rows (124.2 um apart, 23 pitches), which spares
-# the current a run along the thin M5 strap.
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH) -offset 1.456
+# M6 and M7 straps are as wide as their layers allow (0.544 um), and M7 runs at the strap pitch: sign-off
+# feeds each partition's own current (30 mW) in through these straps and their vias. It takes that current
+# in at the middle of the partition's M5 straps, and 2.3 um of the thin M5 strap to the nearest M6 strap of
+# its rail held 12 of 18 mV of drop. So the M6 pitch is the one nearest the strap pitch that fits a whole
+# number of times between the middles of the two partition rows, and a VDD and VSS pair is centred on each.
+set strap_width 0.544
+set strap_spacing 0.096
+set south_middle [expr {$south_y + $part_height / 2}]
+set rows_apart [expr {$north_y - $south_y}]
+set m6_pitch [expr {round($rows_apart / round($rows_apart / $::env(PDN_STRAP_PITCH)) / 0.004) * 0.004}]
+set pair_bottom [expr {$south_middle - $strap_width - $strap_spacing / 2}]
+set m6_offset [expr {round(fmod($pair_bottom - $margin, $m6_pitch) / 0.004) * 0.004}]
+puts "pdn: M6 pitch [format %.3f $m6_pitch] um, pairs centred on y [format %.3f $south_middle] and [format %.3f [expr {$south_middle + $rows_apart}]] um"
+add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $::env(PDN_STRAP_PITCH) -offset 1.0
 # M8 and M9 carry power alone, so they are drawn dense: M8 at its widest (2 um) and M9 wider still. With
 # each partition's 41 mW counted at the top, 1.6 um straps at twice this pitch dropped 5% of the supply.
