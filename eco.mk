@@ -5,7 +5,7 @@ ECO = build/eco/$(LEVEL)
 ECO_FROZEN = $(ECO)/frozen
 ECO_SIGNOFF_CORES = 4
 
-.PHONY: eco_kit eco_frozen eco eco_gds eco_views eco_partitions eco_banned eco_vt_mix eco_signoff
+.PHONY: eco_kit eco_frozen eco eco_gds eco_views eco_partitions eco_banned eco_vt_mix eco_signoff eco_own_checks
 
 # KIT
 ECO_KIT_FILES = $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/layer_rc.tcl
@@ -134,3 +134,11 @@ eco_vt_mix: build/eco/lane_partition/6_eco.v build/eco/mac_array/6_eco.v
 # SIGN-OFF
 eco_signoff: eco
 	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO)/signoff
+
+# OWN CHECKS
+# The project's own checks on the ECO's layouts, through the netlists and parasitics of their sign-off runs.
+ECO_CHECK_VARS = CHECKS=build/eco/checks PART_SIGNOFF=build/eco/lane_partition/signoff TOP_SIGNOFF=build/eco/mac_array/signoff \
+	PART_STAGE=6_final TOP_STAGE=6_final PART_PARASITICS=signoff TOP_PARASITICS=signoff PART_TREE=1 TOP_TREE=1
+
+eco_own_checks:
+	$(MAKE) -k own_checks $(ECO_CHECK_VARS)

@@ -5,11 +5,18 @@
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 
-.PHONY: signoff signoff_partition signoff_top
+.PHONY: signoff signoff_partition signoff_top signoff_eco
 
-# The own checks run even when a level's sign-off fails, and the target fails if anything did.
+# The own checks run even when a level's sign-off fails, and the target fails if anything did. The late
+# kit update follows on the frozen layouts, with its own sign-off and the same own checks. A release run
+# is make signoff SIGNOFF_FLAGS="--release --record".
 signoff:
-	status=0; $(MAKE) signoff_top || status=1; $(MAKE) -k own_checks || status=1; exit $$status
+	status=0; $(MAKE) signoff_top || status=1; $(MAKE) -k own_checks || status=1; \
+	  $(MAKE) signoff_eco || status=1; $(MAKE) -k eco_own_checks || status=1; exit $$status
+
+signoff_eco:
+	$(MAKE) eco_signoff LEVEL=lane_partition ECO_SIGNOFF_CORES=$(SIGNOFF_CORES)
+	$(MAKE) eco_signoff LEVEL=mac_array ECO_SIGNOFF_CORES=$(SIGNOFF_CORES)
 
 signoff_top: signoff_partition
 	$(MAKE) LEVEL=mac_array gds
