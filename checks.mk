@@ -1,15 +1,21 @@
 # OWN CHECKS
-# Flat timing, clock insertion, Vt mix, IR drop over both levels and scan shift. Each runs on the latest
-# stage of each level that has a netlist, unless PART_STAGE or TOP_STAGE names one (3_place, 4_cts, 6_final).
+# Flat timing, clock insertion, Vt mix, IR drop over both levels, scan shift, reset reach, the four-state
+# check and the floorplan checks. Each runs on the latest stage of each level that has a netlist, unless
+# PART_STAGE or TOP_STAGE names one (3_place, 4_cts, 6_final).
 include tools/own_checks.mk
 
 CHECKS = build/checks
 PART_DESIGN = lane_partition
 TOP_DESIGN = mac_array
 
-.PHONY: own_checks flat_timing clock_insertion vt_mix ir_sum scan_shift
+.PHONY: own_checks flat_timing clock_insertion vt_mix ir_sum scan_shift floorplans
 
-own_checks: flat_timing clock_insertion vt_mix ir_sum scan_shift scan_shift_top
+own_checks: flat_timing clock_insertion vt_mix ir_sum scan_shift scan_shift_top reset_reach xprop floorplans
+
+# The floorplan and scan targets of both levels.
+floorplans:
+	$(MAKE) check_floorplan LEVEL=$(PART_DESIGN)
+	$(MAKE) check_floorplan LEVEL=$(TOP_DESIGN)
 
 # Prints the check's failure and stops when a named file is missing.
 define need_files
@@ -132,6 +138,7 @@ scan_shift_top:
 .PHONY: reset_reach
 RESET_REACH_NETLIST ?= build/$(TOP_DESIGN)/1_synth.v
 reset_reach:
+	$(MAKE) LEVEL=$(PART_DESIGN) abstract
 	$(call need_files,RESET REACH,$(RESET_REACH_NETLIST) $(PART_ABSTRACT_LIB))
 	@mkdir -p $(CHECKS)
 	@CHECK_NETLIST=$(RESET_REACH_NETLIST) CHECK_DESIGN=$(TOP_DESIGN) CHECK_RESET_PINS="rst_n ring_rst_n" CHECK_CLOCKS="clk ring_clk" \
