@@ -89,7 +89,7 @@ export ROUTED_REPAIR_ROUNDS = 2
 # The partitions' chains come first, four each in instance order, then the top's own, the last of them
 # in ring_clk.
 export SCAN_CHAINS = 8
-export SCAN_CHAIN_MAX_FLOPS = 1050
+export SCAN_CHAIN_MAX_FLOPS = 1000
 export PARTITION_SCAN_CHAINS = 4
 export SCAN_CLOCKS = clk ring_clk
 # The own chains start and end near the north edge, and their ports then move above the chain ends.
