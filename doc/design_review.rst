@@ -6,7 +6,8 @@ by working concrete cases through it. Rows R1 to R15 are that review's
 findings. Rows R16 to R22 are faults we found while writing the specification
 and the RTL. Rows R23 to R27 come from a second review of the plan, made the
 same way after the first full sign-off; for each we added a directed test or
-check and ran it on the frozen design before deciding. Each row names the failing case, its severity, the fix, and the
+check and ran it on the frozen design before deciding. Rows R28 to R31 are
+faults of the first full pass that the closure at two lane pairs found. Each row names the failing case, its severity, the fix, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
 
@@ -89,16 +90,16 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - serious
      - The closed design keeps 25 ps at SS on every path, and the ECO repairs
        timing by sizing and buffering.
-     - Sign-off of each level before the ECO: the partition keeps +51.7 ps
-       (met), the top misses setup by 244 ps (open). After the ECO: not done
-       yet.
+     - Sign-off of each level before the ECO at two lane pairs: the partition
+       keeps +57.8 ps and the top TOP_SETUP (runs/close-setup.rst). After
+       the ECO: the partition +37.4 ps, the top TOP_ECO_SETUP (eco/README.rst).
    * - R10
      - The clock reserve ignores the 5% late derate (603 ps after the ECO).
      - serious
      - LVT trunk and H-tree on M6 and M7, 540 ps insertion before the derate.
-     - Own flat insertion check on the routed levels: 485.8 ps before the
-       derate, 510.1 ps with it (runs/top-route-1.rst). After the ECO: not
-       done yet.
+     - Own flat insertion check on the routed levels at two lane pairs:
+       428.2 ps before the derate, 449.6 ps with it (runs/close-clock.rst).
+       After the ECO: ECO_INSERTION (eco/README.rst).
    * - R11
      - Both pairs mismatch in one cycle and a serial replay takes about 14
        cycles.
@@ -112,9 +113,9 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - minor
      - Result word of 256 x ``LANE_PAIRS`` bits and a two-bit bank select.
      - Synthesis at ``LANE_PAIRS`` = 1, 2 and 3 (runs/synth-lane-pairs.rst).
-       The bench runs at 3 in CI, and all twelve runs passed once at 1 and at
-       2 in scratch copies of the tree with the package edited. At 1 some
-       runs lose their intent (several pairs in one cycle).
+       The bench runs at 2 in CI, and ``make pairs``, also in CI, builds 1
+       and 3 and runs ``test=basic`` at each. At 1 some runs lose their
+       intent (several pairs in one cycle).
    * - R13
      - Fault events from several partitions in one cycle are lost.
      - minor
@@ -217,9 +218,11 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
        each clock follow, so assertion and release reach the logic at clock
        edges, and the ready outputs fall after a clock edge.
      - ``test=resets`` (ready changes only at ``clk`` edges, rst_n falling at
-       four phases; fails on the frozen RTL) and ``make reset_reach`` (the
-       reset pins reach only the synchronizers; 460 other endpoints on the
-       frozen netlist)
+       four phases; fails on the frozen RTL; with rst_n falling a quarter
+       period after an edge, ready is still high after the first edge and
+       low after the second, which fails with a stage added or removed) and
+       ``make reset_reach`` (the reset pins reach only the synchronizers; 460
+       other endpoints on the frozen netlist)
    * - R26
      - Two lanes of different pairs outvoted a second time in one replay
        window. Both retirements would give the one spare to two slots.
@@ -239,8 +242,51 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - Fixed: a queue of six events per partition, no wait, and an event that
        finds the queue full is counted in ``FAULT_LOST`` and still sets its
        sticky bits.
-     - ``test=log`` (256 and 16 events against the log and the queue) and the
+     - ``test=log`` (256 and 16 events against the log and the queue; nine
+       steps of two rewinding pairs in partition 2 give ``FAULT_LOST`` 5 and
+       13 entries with a queue of six, and fail with a queue of five) and the
        assertion ``replay_within_nine`` with no exception in every run (on
        the frozen RTL, with its old exception removed, it fires in
        ``test=log`` and ``test=permanent``)
-
+   * - R28
+     - The partition size was chosen by comparing a synthesized count with
+       the requirements' 25,000, which is a placed count. Placed, three pairs
+       made 32,916 cells a partition and 296,373 in all against about
+       212,000, and 32 SRAM macros against 24.
+     - serious
+     - ``LANE_PAIRS`` = 2, the requirements' planned value, and the plan's
+       sizing table gives placed beside synthesized counts.
+     - runs/synth-lane-pairs.rst: 22,695 placed cells a partition and
+       32,353 at the top, 213,913 in all, 24 macros
+   * - R29
+     - The top's supply grid bought drop with a width that broke a rule:
+       0.544 um M6 straps made the M3-to-M6 stacks' M4 pads 0.51 um, over
+       M4.W.2's 0.48 um (649 markers), and at two pairs the same grid
+       dropped 2.59%, because the M6 straps no longer crossed the partitions'
+       M5 straps where sign-off takes their current in.
+     - serious
+     - Stacks of at most seven rows of cuts (0.39 um pads), M6 pairs centred
+       on each partition row's middle at a pitch that fits between the rows,
+       bump rows straddling those middles.
+     - runs/close-ir.rst and runs/close-drc.rst: VSS 2.59% to 0.77% at the
+       top, DRC TOP_DRC
+   * - R30
+     - Flat hold read 4.4 ps worse than the top's own sign-off on the input
+       ports into the loaders: the input budget counts from the mean clock
+       arrival, which flat timing takes over the partitions' registers too,
+       6.5 ps earlier at FF.
+     - minor
+     - The top's hold repair keeps its 10 ps margin on these paths, which
+       covers the gap.
+     - runs/close-hold.rst: the same path reads +16.2 ps at the top alone and
+       +9.8 ps flat
+   * - R31
+     - The top's routed timing swung with small changes, from +35.5 ps to a
+       global route at -21.9 ps after the grid moved its M6 straps, because
+       the west units sat in a 12 um strip, 148 um tall, and their own
+       wires ran the height of the die.
+     - serious
+     - The west strip is 24 um wide and its band 74 um tall. The routed
+       result repeats: two builds at 8 threads gave the same DEF.
+     - runs/close-setup.rst: global route +21.6 ps, congested gcell edges
+       1,026 to 74, sign-off TOP_SETUP
