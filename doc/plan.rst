@@ -403,6 +403,11 @@ partition had passed its whole sign-off but for its record, and the bench had
 reached full coverage and the mutant bars. From then on an RTL change needs a
 reason from a report, a review or a failing test, and each is listed here.
 
+The outline at two lane pairs, held as a goal on ``die_area_um2`` in each
+level's sign-off configuration: the partition's die is 93.96 x 93.96 um with
+a core of 91.8 x 91.8 um, and the top's die 449.982 x 201.96 um with a core of
+447.822 x 199.8 um.
+
 Changes after the freeze:
 
 - ``mac_pkg``: ``LANE_PAIRS`` from 3 to 2. The first choice compared the

@@ -128,3 +128,63 @@ table.
      - \-
      - 0
      - 0 banned cells (1,407 before)
+   * - synth-lane-pairs, placed
+     - lane_partition
+     - b79e095
+     - two lane pairs to GDS, sign-off
+     - +57.8
+     - 0
+     - +11.8
+     - 0 edges short
+     - 0
+     - 21,449 cells, 3,155 um2; 57.9%; IR 0.40%
+   * - close-setup, first top
+     - mac_array
+     - 94caafb
+     - routing, sign-off slack and drop
+     - +35.5
+     - 0
+     - +10.3
+     - 1,009 edges over, free tracks
+     - \-
+     - IR 2.41% / 2.59% (close-ir)
+   * - close-setup, port buffers at pins
+     - mac_array
+     - not committed
+     - global route failed
+     - -50.1 (placed)
+     - \-
+     - \-
+     - 159% at the spine's west end
+     - \-
+     - dropped
+   * - close-ir, grid on the middles
+     - mac_array
+     - working tree of bee63a9 with the 12 um west strip
+     - routing, sign-off drop
+     - +34.1 (flow)
+     - 0
+     - +10.5 (flow)
+     - 1,026 edges over, free tracks
+     - \-
+     - IR 0.67% / 0.77%
+   * - close-setup, west strip 24 um
+     - mac_array
+     - bee63a9
+     - whole sign-off, GDS
+     - +45.0
+     - 0
+     - +15.8
+     - 74 edges over, free tracks
+     - 0
+     - 23,578 cells; IR 0.64% / 0.72%
+   * - eco partition, two pairs
+     - lane_partition
+     - 83cce9a
+     - ECO, whole sign-off
+     - +37.4
+     - 0
+     - +14.0
+     - \-
+     - 0
+     - 0 banned cells (573 before); 367 added, 655 resized
