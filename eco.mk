@@ -136,9 +136,11 @@ eco_signoff: eco
 	signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO)/signoff
 
 # OWN CHECKS
-# The project's own checks on the ECO's layouts, through the netlists and parasitics of their sign-off runs.
+# The project's own checks of the layouts on the ECO's layouts, through the netlists and parasitics of
+# their sign-off runs. Reset reach, the four-state check and the floorplan checks read the RTL, the
+# synthesis netlist and the placement, which the ECO keeps, so they run with the frozen levels' checks.
 ECO_CHECK_VARS = CHECKS=build/eco/checks PART_SIGNOFF=build/eco/lane_partition/signoff TOP_SIGNOFF=build/eco/mac_array/signoff \
 	PART_STAGE=6_final TOP_STAGE=6_final PART_PARASITICS=signoff TOP_PARASITICS=signoff PART_TREE=1 TOP_TREE=1
 
 eco_own_checks:
-	$(MAKE) -k own_checks $(ECO_CHECK_VARS)
+	$(MAKE) -k flat_timing clock_insertion vt_mix ir_sum scan_shift scan_shift_top $(ECO_CHECK_VARS)
