@@ -12,9 +12,9 @@ at the ports is specified in the Cuxhaven-MAC interface specification, and
 the sizes and margins are derived in the Cuxhaven-MAC plan. We cite both by
 section rather than repeat them.
 
-Every figure measured so far comes from a three-pair layout. The two-pair
-layout has no run record yet, so each table below has a column for it, in
-which every figure reads "not yet measured" until the final runs fill it.
+The figures below are those of the two-pair layouts of commit bee63a9, which
+the release run rebuilt and signed off (runs/release-1.0.rst); each names its
+run record.
 
 Handoff
 -------
@@ -155,36 +155,28 @@ pin, because the pin is driven by a weak cell.
 
    * - Figure
      - Budget
-     - Two pairs
-     - Three pairs (run)
+     - Measured
+     - Run
    * - insertion, top pin to any flop or SRAM, at SS
      - 595 ps
-     - not yet measured
-     - 523.3 ps (top-route-2)
+     - 449.6 ps
+     - own checks (runs/close-clock.rst)
    * - insertion before the derate
      - 540 ps
-     - not yet measured
-     - 498.4 ps (top-route-2)
-   * - top pin to partition pin
-     - 210 ps
-     - not yet measured
-     - not yet measured
-   * - partition pin to flops, at SS
+     - 428.2 ps
+     - own checks (runs/close-clock.rst)
+   * - mean latency, partition pin to its registers, at SS
      - 330 ps
-     - not yet measured
-     - 251 to 281 ps (partition-signoff-1)
-   * - partition pin to memories, at SS
-     - 330 ps
-     - not yet measured
-     - 267 to 270 ps (partition-signoff-1)
+     - 226.8 ps
+     - partition sign-off (runs/signoff.csv figures)
    * - skew, flat
      - 100 ps
-     - not yet measured
-     - 41.3 ps (top-route-2)
+     - 31.0 ps
+     - own checks (runs/close-clock.rst)
    * - skew, inside a partition
      - 50 ps
-     - not yet measured
-     - 21.4 ps (top-route-2)
+     - 20.7 ps
+     - own checks (runs/close-clock.rst)
 
 The insertion budget is derived in the Cuxhaven-MAC plan, section Clocks.
 The flat figures come from our own checks on both levels linked, since
@@ -246,9 +238,9 @@ Exceptions
      - top, flow mode only
      - ``scan_en`` is constant in func and changes at the shift period in shift
 
-At the last whole runs, sign-off counted 7 exceptions over 328 endpoints at
-the top (top-route-2) and one exception at the partition
-(partition-signoff-2).
+At the two-pair sign-off runs, sign-off counted 7 exceptions over 328
+endpoints at the top and one exception, over no endpoint, at the partition
+(runs/signoff.csv).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -329,36 +321,39 @@ at the top (Cuxhaven-MAC plan, section Power).
 
    * - Figure
      - Limit
-     - Two pairs
-     - Three pairs (run)
+     - Measured
+     - Run
    * - power of one partition
      - \-
-     - not yet measured
-     - 41.07 mW (partition-signoff-2)
-   * - power of the top with its partitions
+     - 30.3 mW
+     - partition sign-off
+   * - power of the top's own cells
      - \-
-     - not yet measured
-     - 345.7 mW (top-route-2)
-   * - current per rail
+     - 12.8 mW
+     - top sign-off
+   * - power of the array, eight partitions and the top
      - \-
-     - not yet measured
-     - not yet measured
-   * - static drop, partition
+     - 255.4 mW, about 365 mA a rail at 0.7 V
+     - both sign-offs
+   * - static drop, partition, VDD and VSS
      - 1%
-     - not yet measured
-     - 0.51% (partition-signoff-2)
-   * - static drop, top, VDD
+     - 0.38% and 0.40%
+     - partition sign-off (runs/close-ir.rst)
+   * - static drop, top, VDD and VSS
      - 2%
-     - not yet measured
-     - 1.31% (top-route-2)
-   * - static drop, top, VSS
-     - 2%
-     - not yet measured
-     - 2.02% (top-route-2), open
+     - 0.64% and 0.72%
+     - top sign-off (runs/close-ir.rst)
    * - summed drop, VDD and VSS
      - 3%
-     - not yet measured
-     - 1.83% and 2.40% (top-route-2)
+     - 1.02% and 1.12%
+     - own check ``ir_sum``
+
+The top's bumps are written from its floorplan by ``make bumps``: 16 um bumps
+on the M9 straps, 40 um apart along a row for each rail, the rails staggered,
+rows alternating every 17.64 um with a VSS row just below and a VDD row just
+above each partition row's middle, 55 bumps a rail. The M6 straps stand at a
+5.292 um pitch with a VDD and VSS pair centred on each partition row's middle,
+where the partitions' M5 straps take their current.
 
 Scan
 ----
@@ -410,23 +405,16 @@ sections Operation and Requests that meet.
 Known limits and open items
 ---------------------------
 
-The design is not signed off. The open items are:
+No item stands open in signoff/pending. Note the following:
 
-- The two-pair layouts of both levels have no run record, and every figure
-  marked "not yet measured" above waits for their whole sign-off runs.
-- Top, static drop: VSS dropped 2.02% against 2% at the three-pair top.
-- Top, DRC: the three-pair top had 649 markers of M4.W.2, where the grid's
-  M3-to-M6 via stacks landed on M4 pads 0.51 um tall under the 0.544 um M6
-  straps. The stacks now take at most seven rows of cuts (pads of 0.39 um),
-  which no sign-off run has checked yet.
-- Flat hold at FF was -4.4 ps from ``act_data`` and ``wgt_valid`` into the
-  loaders' input registers, where the top's own sign-off reads +1.2 ps.
-- The top's ECO ran only on an earlier top (commit 7cdd154), with five port
-  buffers over the slew limit and a drop of 5.0% and 5.7%. It has not run on
-  the final top.
 - Sign-off's ``rebuilt`` check compares ``views/`` with ``build/handoff/``.
-  ``make handoff`` must therefore run before sign-off, and ``views/`` must
-  hold the views of the layouts being signed off.
+  ``make signoff`` runs each frozen level's handoff before its sign-off, and
+  ``views/`` holds the views of the layouts being signed off; ``make
+  views_commit`` copies them after a layout change.
+- The top's input budgets count from the mean clock arrival at the registers.
+  Flat, that mean takes in the partitions' registers and falls 6.5 ps earlier
+  at FF than at the top alone, so an input path reads that much less hold
+  slack flat (runs/close-hold.rst). The top's 10 ps hold margin covers it.
 
 Other limits to keep in mind:
 

@@ -87,6 +87,8 @@ flow's stages:
    same layout apart from the implant, so place and wiring stay. The script
    stops if a twin is missing or differs in size. Timing is reported again
    (``eco_1_swapped``).
+#. Port buffers, which the flow keeps out of its repairs, are released, so
+   that repair can size them against the added capacitance.
 #. Fillers are removed, and setup, hold and limits are repaired on parasitics
    from the derived rules, with the level's own margins (30 ps setup, 10 ps
    hold) and round count. The router's repair legalizes the new cells, routes
@@ -125,8 +127,8 @@ and scan entries. They differ from the frozen configurations in these points:
   reference as the frozen layout.
 - ``[frozen]`` compares the ECO layout with the frozen DEF and keeps
   ``ports``, ``logic``, ``clock_tree``, ``pins``, ``pin_order`` and
-  ``outline``. ``placement`` is not kept, because the legalizer moved a few
-  frozen cells aside for the hold buffers (7 in the partition).
+  ``outline``. ``placement`` is not kept, because the legalizer may move a
+  frozen cell aside for a hold buffer (7 in the three-pair partition).
 - Each corner (SS, TT, FF) takes the derived extraction rules by
   ``corner[].rcx``.
 - At the top, the partition's entry names the ECO partition's views, GDS and
@@ -136,7 +138,7 @@ Sign-off has no check that bars cells by name, and no figure counts instances
 by cell. ``eco/banned_check.py`` (``make eco_banned``) stands in. It reads the
 DEF's components and fails on any banned instance, on a missing file, on a
 COMPONENTS count that does not match and on a statement that it cannot read.
-On the frozen partition it failed as intended::
+On the frozen three-pair partition it failed as intended::
 
    BANNED CELLS FAIL: 1407 of 73479 instances are banned cells in build/eco/lane_partition/frozen/6_final.def
      INVx1_ASAP7_75t_SL 1360
@@ -175,10 +177,12 @@ electrical reports, ``6_eco_banned.rpt``, ``6_eco_drc.rpt``).
 Results
 -------
 
-The figures come from the ECO on the frozen databases that make built from
-commit 7cdd154 (every stage stamp matches that tree). Timing in the first
-table is the router's own report, setup at SS and hold at FF in the flow's
-mode, after extraction. Sign-off figures follow below.
+The figures come from the ECO on the two-pair frozen databases of commit
+bee63a9 (make rebuilds the same databases from every later commit). Timing
+in the first tables is the router's own report, setup at SS and hold at FF in
+the flow's mode, after extraction. Sign-off figures follow below; they are
+those of the release run (runs/release-1.0.rst), which repeats the runs of
+the same layouts recorded in runs/signoff.csv.
 
 Partition
 ~~~~~~~~~
@@ -186,35 +190,18 @@ Partition
 ============================== ========== ========== ===========
 Stage                          Setup (ps) Hold (ps)  Banned
 ============================== ========== ========== ===========
-frozen, kit RC                 +42.5      +13.1      1,407
-frozen, updated RC             +37.8      +13.3      1,407
-banned cells swapped to LVT    +11.9      +14.3      0
-after repair (``6_eco``)       +30.6      +15.1      0
+frozen, kit RC                 +52.8      +12.0      573
+frozen, updated RC             +49.6      +12.1      573
+banned cells swapped to LVT    +14.7      +13.4      0
+after repair (``6_eco``)       +30.4      +14.5      0
 ============================== ========== ========== ===========
 
-The swap took 1,360 ``INVx1``, 40 ``SDFHx1`` and 7 ``SDFHx2`` cells to LVT.
-Repair sized 31 cells (6 up, 25 to another Vt), and hold repair added 540
-buffers and sized 99 cells. The hold buffers pad endpoints that meet hold
-narrowly, as the flow's own routed repair does. The added capacitance cost
-about 5 ps on the worst path and the LVT swap another 26 ps, 31 ps together
-against the plan's reserve of 25 ps. Repair gave back 19 ps.
-
-``signoff run signoff/lane_partition_eco.toml -j 4 --record`` gave::
-
-   SIGNOFF PASS lane_partition_eco: 28 passed; not applicable: antenna,
-   rebuilt, levels, goals, faults, record
-
-========================== =========================
-Figure                     ECO partition
-========================== =========================
-setup slack, SS            +35.1 ps
-hold slack, FF             +14.9 ps
-IR drop                    0.52% (3.6 mV), limit 1%
-power                      41.5 mW
-frozen                     6 of 6 kept, 540 cells added, 1,532 resized, 7 moved
-equiv, rtl                 pass
-router and DRC violations  0
-========================== =========================
+The swap took 526 ``INVx1``, 44 ``SDFHx1`` and 3 ``SDFHx2`` cells to LVT. The
+added capacitance cost 3 ps on the worst path and the LVT swap another 35 ps,
+38 ps together against the plan's reserve of 25 ps, and repair gave back
+16 ps. Sign-off's ``frozen`` check counts the ECO's size: 367 cells added (hold
+buffers), 655 resized (the swaps among them), none removed or moved, and 908
+nets rerouted. The script ran in 25 s at 4 threads.
 
 Top
 ~~~
@@ -222,76 +209,76 @@ Top
 ============================== ========== ========== ===========
 Stage                          Setup (ps) Hold (ps)  Banned
 ============================== ========== ========== ===========
-frozen, kit RC                 +31.1      +15.3      1,197
-frozen, updated RC, ECO views  -25.8      +15.8      1,197
-banned cells swapped to LVT    -41.8      +15.8      0
-after repair (``6_eco``)       +22.5      +16.1      0
-after repair, ``func`` mode    +8.3       +16.1      0
+frozen, kit RC                 +31.6      +13.8      551
+frozen, updated RC, ECO views  -17.7      +14.4      551
+banned cells swapped to LVT    -80.0      +14.4      0
+after repair (``6_eco``)       +79.2      +14.4      0
 ============================== ========== ========== ===========
 
-The swap took 1,193 ``INVx1``, 3 ``SDFHx1`` and 1 ``SDFHx2`` cells to LVT.
-The top's two repair rounds sized 174 cells and added 16 hold buffers. With
-the updated RC, 35 pins broke the 320 ps slew limit at SS (none with the kit's
-RC), and 16 are left after repair. All 16 are ``port_buffer`` cells
-(``BUFx2_ASAP7_75t_R``), which the flow marks dont_touch, so repair cannot
-size them (worst ``port_buffer453/Y`` 343 ps).
+The swap took 548 ``INVx1``, 1 ``SDFHx1`` and 2 ``SDFHx3`` cells to LVT. The
+worst path after the swap is the register file's event pick (``pick_held``
+to ``event_entry``), whose x1 inverters had been SLVT. With the updated RC,
+26 pins stood over a limit; the port buffers now take part in the repair, and
+none is left. The first repair round reached -19.6 ps and the second +80.1
+ps, against the flow's routed repair, which had undone its own second round
+for too little gain. The script ran in 40 s at 4 threads.
 
-``signoff run signoff/mac_array_eco.toml -j 4 --only
-frozen,equiv,parasitics,corners,slack,electrical,routing,ir`` (the whole run
-takes over an hour at the top) gave:
+Sign-off
+~~~~~~~~
 
-========================== =========================================
-Check                      ECO top
-========================== =========================================
-slack                      pass, setup +16.5 ps at SS, hold +15.2 ps at FF
-electrical                 **fail**, 5 pins over the 320 ps slew limit at
-                           SS, worst ``port_buffer342/Y`` 333 ps
-frozen                     pass, 6 of 6 kept
-equiv                      pass
-parasitics, corners        pass
-routing                    pass
-ir                         **fail**, VDD 5.02%, VSS 5.67% (limit 2%),
-                           worst inside ``u_part5`` and ``u_part1``
-========================== =========================================
+================================== ================= ================= ================= =================
+Figure                             Partition frozen  Partition ECO     Top frozen        Top ECO
+================================== ================= ================= ================= =================
+setup slack, SS                    +57.8 ps          +37.4 ps          +45.0 ps          +86.8 ps
+hold slack, FF                     +11.8 ps          +14.0 ps          +15.8 ps          +16.0 ps
+IR drop, worst rail                0.40%             0.41%             0.72%             1.69%
+electrical (slew, cap, fanout)     0 pins over       0 pins over       0 pins over       0 pins over
+DRC markers                        0                 0                 0                 ECO_TOP_DRC
+frozen (ECO against frozen)        \-                6 of 6 kept       \-                ECO_TOP_FROZEN
+equiv, rtl                         pass              pass              pass              pass
+placed cells (sign-off's count)    21,449            21,816            23,578            23,702
+================================== ================= ================= ================= =================
+
+The ECO top's drop is sign-off's count with the partitions' own cells in the
+top's power (257.6 mW against 12.8 mW for the frozen top's own cells); the
+summed drop is the own check ``ir_sum`` (README).
+
+Own checks after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco_own_checks`` runs the flat timing, clock insertion, Vt mix, summed
+drop and scan shift on the ECO's layouts, through their sign-off runs'
+netlists and parasitics: ECO_OWN_CHECKS
 
 Vt mix
 ~~~~~~
 
 From ``make eco LEVEL=mac_array`` (``reports/vt_mix.rpt``), SLVT share of
-cells, limit 35%:
+cells without fill, decap and taps, limit 35%:
 
 ============== ======== ======
 Level          Frozen   ECO
 ============== ======== ======
-partition      21.7%    17.2%
-top            20.6%    17.0%
-overall        21.6%    17.2%
+partition      11.2%    8.4%
+top            9.3%     7.2%
+overall        11.0%    8.2%
 ============== ======== ======
+
+What ``[frozen]`` keeps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ports``, ``logic``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``
+are kept at both levels. ``placement`` is not: the router's repair legalizes
+the new hold buffers among the frozen cells and may move a neighbour aside.
+None moved in the partition this time (``cells_moved`` 0), but the script
+does not pin them, so the configurations do not promise it.
 
 Open items
 ----------
 
-- The top's ECO fails ``electrical``: 5 port buffers (16 in the router's
-  own report) drive their loads at up to 333 ps against 320 ps at SS once the
-  wire capacitance rises. The flow sets these ``BUFx2_ASAP7_75t_R`` cells
-  dont_touch, so repair leaves them. The next step is to lift dont_touch on
-  the port buffers whose slew fails, size them to ``BUFx4_ASAP7_75t_R`` in the
-  ECO script and let the routed repair legalize and route them. That edit
-  changes the ECO script of both levels, so the partition's ECO and its
-  sign-off run must be redone with it.
-- The top fails ``ir`` with VDD 5.02% and VSS 5.67% against 2%. The ECO
-  leaves the grid as it is, and the frozen top's own sign-off run of the same
-  database (its ``ir`` folder under build/mac_array/signoff) already read
-  4.97% and 5.61%. The drop therefore belongs to the frozen top, and the ECO
-  adds about 0.05 points.
-- The top has had no whole sign-off run. ``levels``, ``rtl``, ``drc``,
-  ``lvs``, ``clocks``, ``sdc`` and the function checks are unchecked for the
-  ECO top.
-- Equivalence was proved by sign-off's ``equiv``, ``frozen`` and ``rtl``. A
+- Equivalence rests on sign-off's ``equiv``, ``frozen`` and ``rtl``. A
   separate proof by the team's equivalence checker needs its job in a make
   include under ``tools/`` and was not run.
-- The partition's whole run used ``--record``, which added the rows of
-  ``lane_partition_eco`` to runs/signoff.csv.
 - The ECO follows the frozen databases. When ``make`` rebuilds a level, the
   next ``make eco`` copies the new one and redoes the ECO, and the sign-off
   runs must be repeated.
