@@ -373,11 +373,16 @@ partition. Each SRAM counts 2.5 mW. SLVT cells are at most 35% at each level
 and overall.
 
 The supply enters through bumps of 16 um on M9, each rail's 40 um apart along
-the die and 50 um across it. At the top every partition draws its own 41 mW
-through the top's grid, 0.33 W in all, so the grid above the partitions is
-dense: M8 and M9 straps of 2 and 3 um at a 10 um pitch, and M6 and M7 straps
-of 0.544 um (their widest) at 5.4 um, with a pair of M6 straps over the middle
-row of each partition row, where sign-off takes the partition's current in.
+a row and the rails staggered. The rows alternate between the rails every
+17.64 um, a VSS row just below and a VDD row just above each partition row's
+middle, where sign-off takes the partition's current in (``make bumps`` writes
+them from the floorplan). Every partition draws its own 30 mW through the
+top's grid, 0.26 W with the top's cells, so the grid above the partitions is
+dense: M8 and M9 straps of 2 and 3 um at a 10 um pitch, M7 straps of 0.544 um
+at 5.4 um, and M6 straps of 0.544 um at 5.292 um, the pitch that fits 20 times
+between the middles of the two partition rows, with a VDD and VSS pair
+centred on each. The M3-to-M6 stacks take at most seven rows of cuts, so that
+their M4 pads stay within M4's 0.48 um.
 
 Test
 ----
