@@ -43,7 +43,7 @@ mac_array,exceptions,7
 mac_array,hold_slack_ns,0.015795
 mac_array,max_delays_ns,10.937
 mac_array,period_ns,0.937
-mac_array,power_mw,12.7641
+mac_array,power_mw,255.372
 mac_array,setup_slack_ns,0.044976
 mac_array,synth_cells,14808
 mac_array,timed_endpoints,26168
