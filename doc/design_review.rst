@@ -91,15 +91,16 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - The closed design keeps 25 ps at SS on every path, and the ECO repairs
        timing by sizing and buffering.
      - Sign-off of each level before the ECO at two lane pairs: the partition
-       keeps +57.8 ps and the top TOP_SETUP (runs/close-setup.rst). After
-       the ECO: the partition +37.4 ps, the top TOP_ECO_SETUP (eco/README.rst).
+       keeps +57.8 ps and the top +45.0 ps (runs/close-setup.rst). After
+       the ECO: the partition +37.4 ps, the top +86.8 ps (eco/README.rst).
    * - R10
      - The clock reserve ignores the 5% late derate (603 ps after the ECO).
      - serious
      - LVT trunk and H-tree on M6 and M7, 540 ps insertion before the derate.
      - Own flat insertion check on the routed levels at two lane pairs:
        428.2 ps before the derate, 449.6 ps with it (runs/close-clock.rst).
-       After the ECO: ECO_INSERTION (eco/README.rst).
+       After the ECO: 438.9 ps before the derate, 460.9 ps with it
+       (runs/release-1.0.rst).
    * - R11
      - Both pairs mismatch in one cycle and a serial replay takes about 14
        cycles.
@@ -268,8 +269,8 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - Stacks of at most seven rows of cuts (0.39 um pads), M6 pairs centred
        on each partition row's middle at a pitch that fits between the rows,
        bump rows straddling those middles.
-     - runs/close-ir.rst and runs/close-drc.rst: VSS 2.59% to 0.77% at the
-       top, DRC TOP_DRC
+     - runs/close-ir.rst and runs/close-drc.rst: VSS 2.59% to 1.68% at the
+       top, DRC 0 markers
    * - R30
      - Flat hold read 4.4 ps worse than the top's own sign-off on the input
        ports into the loaders: the input budget counts from the mean clock
@@ -289,4 +290,4 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - The west strip is 24 um wide and its band 74 um tall. The routed
        result repeats: two builds at 8 threads gave the same DEF.
      - runs/close-setup.rst: global route +21.6 ps, congested gcell edges
-       1,026 to 74, sign-off TOP_SETUP
+       1,026 to 74, sign-off +45.0 ps

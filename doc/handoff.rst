@@ -341,12 +341,12 @@ at the top (Cuxhaven-MAC plan, section Power).
      - partition sign-off (runs/close-ir.rst)
    * - static drop, top, VDD and VSS
      - 2%
-     - 0.64% and 0.72%
-     - top sign-off (runs/close-ir.rst)
+     - 1.29% and 1.68%
+     - top sign-off (runs/release-1.0.rst)
    * - summed drop, VDD and VSS
      - 3%
-     - 1.02% and 1.12%
-     - own check ``ir_sum``
+     - 1.67% and 2.08%
+     - own check ``ir_sum`` (runs/release-1.0.rst)
 
 The top's bumps are written from its floorplan by ``make bumps``: 16 um bumps
 on the M9 straps, 40 um apart along a row for each rail, the rails staggered,

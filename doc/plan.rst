@@ -63,45 +63,45 @@ Ports
 Every partition port is registered inside the partition next to its pin.
 ``LP`` is ``LANE_PAIRS``.
 
-=================== ===== ============ =========================================
-Port                Dir   Width        Function
-=================== ===== ============ =========================================
-clk                 in    1            main clock
-rst_n               in    1            synchronized main reset, active low
-act_valid           in    1            broadcast activation word
-act_data            in    64
-act_credit          out   1            one buffer entry freed (pulse)
-wgt_valid           in    1            bank write
-wgt_bank            in    2            pair whose bank is written
-wgt_addr            in    8
-wgt_data            in    64
-cfg_veclen          in    8            ``K - 1``, changed only while idle
-cfg_map_valid       in    1            lane-map request (pulse)
-cfg_map_data        in    6 x LP       requested map, slot 0 in bits 2:0
-cfg_inj_valid       in    1            injector write (pulse)
-cfg_inj_slot        in    1            injector 0 or 1
-cfg_inj_lane        in    3
-cfg_inj_bit         in    5
-cfg_inj_mode        in    2
-cfg_inj_word        in    8
-cfg_idle            out   1            idle, as defined for lane-map writes
-res_valid           out   1            every pair's result of one vector (pulse)
-res_data            out   32 x LP      pair 0 in bits 31:0
-res_credit          in    1            one collector entry freed (pulse)
-flt_valid           out   1            fault event at the head of the queue
-flt_pair            out   2
-flt_lane            out   3
-flt_class           out   2
-flt_vector          out   16
-flt_taken           in    1            event taken (pulse)
-flt_drop            out   LP           event of pair lost to a full queue (pulse)
-flt_drop_uncorrectable out LP          the lost event was uncorrectable (pulse)
-map_live            out   6 x LP       live map
-map_retired         out   2 x LP + 1   retired lanes
-scan_en             in    1
-scan_in             in    4
-scan_out            out   4            tied low in the RTL
-=================== ===== ============ =========================================
+======================= ===== ============ =========================================
+Port                    Dir   Width        Function
+======================= ===== ============ =========================================
+clk                     in    1            main clock
+rst_n                   in    1            synchronized main reset, active low
+act_valid               in    1            broadcast activation word
+act_data                in    64
+act_credit              out   1            one buffer entry freed (pulse)
+wgt_valid               in    1            bank write
+wgt_bank                in    2            pair whose bank is written
+wgt_addr                in    8
+wgt_data                in    64
+cfg_veclen              in    8            ``K - 1``, changed only while idle
+cfg_map_valid           in    1            lane-map request (pulse)
+cfg_map_data            in    6 x LP       requested map, slot 0 in bits 2:0
+cfg_inj_valid           in    1            injector write (pulse)
+cfg_inj_slot            in    1            injector 0 or 1
+cfg_inj_lane            in    3
+cfg_inj_bit             in    5
+cfg_inj_mode            in    2
+cfg_inj_word            in    8
+cfg_idle                out   1            idle, as defined for lane-map writes
+res_valid               out   1            every pair's result of one vector (pulse)
+res_data                out   32 x LP      pair 0 in bits 31:0
+res_credit              in    1            one collector entry freed (pulse)
+flt_valid               out   1            fault event at the head of the queue
+flt_pair                out   2
+flt_lane                out   3
+flt_class               out   2
+flt_vector              out   16
+flt_taken               in    1            event taken (pulse)
+flt_drop                out   LP           event of pair lost to a full queue (pulse)
+flt_drop_uncorrectable  out   LP           the lost event was uncorrectable (pulse)
+map_live                out   6 x LP       live map
+map_retired             out   2 x LP + 1   retired lanes
+scan_en                 in    1
+scan_in                 in    4
+scan_out                out   4            tied low in the RTL
+======================= ===== ============ =========================================
 
 Port budgets
 ~~~~~~~~~~~~

@@ -8,7 +8,7 @@ word and 24 SRAM macros. Both levels are handed over twice, as frozen and
 after the late kit update, which is applied to the frozen layouts as an ECO.
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit RELEASE_COMMIT (runs/release-1.0.rst). Its figures were
+checkout (runs/release-1.0.rst); its files are those of commit 0e23b16. Its figures were
 recorded beforehand, by runs of each configuration with ``--record`` on the
 same layouts, since a release run compares with the record.
 
@@ -31,20 +31,20 @@ Contents
 Figures
 -------
 
-====================================== ================ ============== ==============
-Figure                                 Limit            Frozen         After the ECO
-====================================== ================ ============== ==============
-setup at SS, partition / top           0 (25 ps kept)   +57.8 / +45.0  +37.4 / ECO_TOP_SETUP
-hold at FF, partition / top            0                +11.8 / +15.8  +14.0 / ECO_TOP_HOLD
-flat setup / hold (own check)          0                +45.2 / +9.8   ECO_FLAT
-clock insertion with derate            595 ps           449.6 ps       ECO_INSERTION
-skew flat / in a partition             100 / 50 ps      31.0 / 20.7    ECO_SKEW
-SLVT share                             35%              11.0%          ECO_VT
-static drop partition / top / summed   1 / 2 / 3%       0.40 / 0.72 / IR_SUM   0.41 / ECO_TOP_IR / ECO_IR_SUM
-DRC markers, pins over limits          0                0, 0           0, 0
-banned cells                           0                573 a partition, 551 at the top   0
-placed cells (no taps)                 about 212,000    195,170        198,230
-====================================== ================ ============== ==============
+=================================== ============== =================== ===================
+Figure                              Limit          Frozen              After the ECO
+=================================== ============== =================== ===================
+setup at SS, partition / top        0 (25 ps kept) +57.8 / +45.0 ps    +37.4 / +86.8 ps
+hold at FF, partition / top         0              +11.8 / +15.8 ps    +14.0 / +16.0 ps
+flat setup / hold (own check)       0              +45.2 / +9.8 ps     +37.1 / +10.4 ps
+clock insertion with derate         595 ps         449.6 ps            460.9 ps
+skew flat / in a partition          100 / 50 ps    31.0 / 20.7 ps      30.8 / 21.5 ps
+SLVT share                          35%            11.0%               8.2%
+drop partition / top / summed (VSS) 1 / 2 / 3%     0.40 / 1.68 / 2.08% 0.41 / 1.69 / 2.10%
+DRC markers, pins over limits       0              0, 0                0, 0
+banned cells                        0              573 + 551           0
+placed cells (no taps)              about 212,000  195,170             198,230
+=================================== ============== =================== ===================
 
 Open items
 ----------

@@ -221,7 +221,9 @@ to ``event_entry``), whose x1 inverters had been SLVT. With the updated RC,
 26 pins stood over a limit; the port buffers now take part in the repair, and
 none is left. The first repair round reached -19.6 ps and the second +80.1
 ps, against the flow's routed repair, which had undone its own second round
-for too little gain. The script ran in 40 s at 4 threads.
+for too little gain. Sign-off's ``frozen`` check counts 124 cells added, 766
+resized, none removed, 21 moved and 679 nets rerouted. The script ran in 40 s
+at 4 threads.
 
 Sign-off
 ~~~~~~~~
@@ -231,24 +233,31 @@ Figure                             Partition frozen  Partition ECO     Top froze
 ================================== ================= ================= ================= =================
 setup slack, SS                    +57.8 ps          +37.4 ps          +45.0 ps          +86.8 ps
 hold slack, FF                     +11.8 ps          +14.0 ps          +15.8 ps          +16.0 ps
-IR drop, worst rail                0.40%             0.41%             0.72%             1.69%
+IR drop, worst rail                0.40%             0.41%             1.68%             1.69%
 electrical (slew, cap, fanout)     0 pins over       0 pins over       0 pins over       0 pins over
-DRC markers                        0                 0                 0                 ECO_TOP_DRC
-frozen (ECO against frozen)        \-                6 of 6 kept       \-                ECO_TOP_FROZEN
+DRC markers                        0                 0                 0                 0
+frozen (ECO against frozen)        \-                6 of 6 kept       \-                6 of 6 kept
 equiv, rtl                         pass              pass              pass              pass
 placed cells (sign-off's count)    21,449            21,816            23,578            23,702
 ================================== ================= ================= ================= =================
 
-The ECO top's drop is sign-off's count with the partitions' own cells in the
-top's power (257.6 mW against 12.8 mW for the frozen top's own cells); the
-summed drop is the own check ``ir_sum`` (README).
+Both tops' drops count the partitions' own power (30.3 and 30.6 mW each,
+255.4 and 257.6 mW in all), which sign-off takes in at the middle of each
+partition's M5 straps.
 
 Own checks after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco_own_checks`` runs the flat timing, clock insertion, Vt mix, summed
 drop and scan shift on the ECO's layouts, through their sign-off runs'
-netlists and parasitics: ECO_OWN_CHECKS
+netlists and parasitics. In the release run (runs/release-1.0.rst)::
+
+    FLAT TIMING PASS: func SS setup WNS 37.1 TNS 0.0; func FF hold WNS 10.4 TNS 0.0; shift SS setup WNS 5356.7 TNS 0.0; shift FF hold WNS 10.4 TNS 0.0 ps
+    CLOCK INSERTION PASS: insertion 460.9 ps (at most 595), 438.9 ps before the derate (at most 540), skew 30.8 ps (at most 100), 21.5 ps inside u_part7 (at most 50)
+    VT MIX PASS: SLVT overall 8.2% of 198,230, lane_partition 8.4% of 21,816, mac_array 7.2% of 23,702 cells, at most 35%
+    IR SUM PASS: summed VDD 1.71% VSS 2.10% (at most 3%)
+    SCAN SHIFT PASS: 4 chains, 3119 flops, 256 bits each, 1036 cycles at 10 ns
+    SCAN SHIFT PASS: 40 chains, 30446 flops, 256 bits each, 1036 cycles at 10 ns
 
 Vt mix
 ~~~~~~
@@ -270,8 +279,9 @@ What ``[frozen]`` keeps
 ``ports``, ``logic``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``
 are kept at both levels. ``placement`` is not: the router's repair legalizes
 the new hold buffers among the frozen cells and may move a neighbour aside.
-None moved in the partition this time (``cells_moved`` 0), but the script
-does not pin them, so the configurations do not promise it.
+None moved in the partition this time (``cells_moved`` 0) and 21 at the top,
+where the 117 hold buffers and the sized port buffers needed room among the
+frozen cells.
 
 Open items
 ----------

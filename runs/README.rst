@@ -167,7 +167,7 @@ table.
      - +10.5 (flow)
      - 1,026 edges over, free tracks
      - \-
-     - IR 0.67% / 0.77%
+     - IR 0.67% / 0.77% with the partitions' power left out (close-ir)
    * - close-setup, west strip 24 um
      - mac_array
      - bee63a9
@@ -177,7 +177,7 @@ table.
      - +15.8
      - 74 edges over, free tracks
      - 0
-     - 23,578 cells; IR 0.64% / 0.72%
+     - 23,578 cells; IR 1.29% / 1.68% in the release run
    * - eco partition, two pairs
      - lane_partition
      - 83cce9a
@@ -188,3 +188,23 @@ table.
      - \-
      - 0
      - 0 banned cells (573 before); 367 added, 655 resized
+   * - eco top, two pairs
+     - mac_array
+     - 0e23b16
+     - ECO, release run
+     - +86.8
+     - 0
+     - +16.0
+     - \-
+     - 0
+     - 0 banned cells (551 before); 124 added, 766 resized, 21 moved
+   * - release-1.0
+     - both, frozen and ECO
+     - 0e23b16
+     - make signoff from a clean checkout, --release
+     - +57.8 / +45.0
+     - 0
+     - +11.8 / +15.8
+     - 74 edges over, free tracks
+     - 0
+     - SIGNOFF PASS on all four configurations

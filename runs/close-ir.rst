@@ -57,15 +57,21 @@ Fix
 Results
 -------
 
-======================================= ============ ============ ===========
+======================================= ============ ============ ======================
 Layout                                  VDD          VSS          Run
-======================================= ============ ============ ===========
+======================================= ============ ============ ======================
 first two-pair top (94caafb)            2.41%        2.59%        ``--only ir``
-M6 pairs on the middles, new bump rows  0.67%        0.77%        ``--only ir``
-the same, west strip 24 um (bee63a9)    see below    see below    top sign-off
-partition (b79e095)                     0.38%        0.40%        partition sign-off
-======================================= ============ ============ ===========
+M6 pairs on the middles, new bump rows  0.67%        0.77%        ``--only ir``, see below
+the same, west strip 24 um (bee63a9)    1.29%        1.68%        release run
+partition (b79e095)                     0.38%        0.40%        release run
+summed, own check ``ir_sum``            1.67%        2.08%        release run
+======================================= ============ ============ ======================
 
-The remaining worst node moved to the top's own cells in the west strip. The
-summed drop is the own check ``make ir_sum`` (runs/close-clock.rst gives the
-own checks' results).
+The second line does not count: that run took each partition's power as 0.0
+(its script's list reads ``"u_part0" "0.0"``), at a time when the partition's
+own report came from a run that had failed its record check, and its worst
+node was in the top's own cells. The same holds for the top sign-off of
+bee63a9 before the release run (0.64% and 0.72%). The release run counts 30.3 mW a partition, and its worst node is
+again on the middle row of the north partitions (u_part0, y 153.9 um), now
+on the VSS strap that the new pitch centres there. The M5 run to the strap is
+gone, and what remains is the path up to the bumps.
