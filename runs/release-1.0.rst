@@ -93,7 +93,7 @@ Not run here
 ------------
 
 - ``make ci`` ran separately (``.ci/run`` on a clean checkout with an empty
-  HOME), not in this run: CI_LINE
+  HOME), not in this run: on commit 919a97c it passed in 6 min 57 s.
 - ``make handoff`` is not part of ``make signoff``, which writes only the
   frozen levels' handoffs. It ran in the same checkout after the run and wrote
   both levels, frozen and after the ECO: 13 files and a manifest each.
