@@ -46,6 +46,6 @@ worst slew is 187 ps at SS against 320 ps.
 ================== ============ ============ ================= ==============
 Level (commit)     DRC          Antenna      Slew, cap, fanout  Run
 ================== ============ ============ ================= ==============
-partition b79e095  pass         N/A (kit)    pass              partition sign-off
-top bee63a9        see below    N/A (kit)    pass              top sign-off
+partition b79e095  pass         N/A (kit)    pass              release run
+top bee63a9        pass         N/A (kit)    pass              release run
 ================== ============ ============ ================= ==============

@@ -59,7 +59,7 @@ partition (b79e095)                          +52.6     +44.4      +52.8      +57
 top, first (94caafb)                         +86.9     -1.8       +30.4      +35.5
 top, port buffers at pins (not committed)    -50.1     failed     \-         \-
 top, grid on the partitions' middles         +86.1     -21.9      +34.1      not run
-top, west strip 24 um (bee63a9)              +73.1     +21.6      +31.6      see below
+top, west strip 24 um (bee63a9)              +73.1     +21.6      +31.6      +45.0
 ============================================ ========= ========== ========== ==========
 
 The last top's worst routed paths are the register file's event pick
@@ -68,4 +68,6 @@ count to column 3's broadcast control, which crosses the die (+34.3 ps).
 
 Repeatability: the top of commit 94caafb was built twice, in two checkouts at
 8 threads, and both final DEFs had the same SHA-256 (99d93a02...); so did the
-partition's (bc93f720...).
+partition's (bc93f720...). The final top of bee63a9 was built once in a
+working checkout and once by the release run from a clean checkout, and both
+final DEFs are 8e15b0e6... .
