@@ -44,7 +44,7 @@ HANDOFF_PART_ENV = $(if $(PARTITIONS),ADDITIONAL_LEFS="$(call handoff_part,_rout
 # INPUTS
 # The database, SPEF and GDS come first, in this order, since their copies are checked against the stamp.
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE),.odb .spef .gds .def) constraints/$(LEVEL).sdc constraints/$(LEVEL)_shift.sdc \
-	$(FLOW_COMMON) flow/handoff/scan.py $(FLOW_LEVEL)/setup.tcl $(wildcard $(FLOW_LEVEL)/views_routed.tcl) $(PNR_HOOKS) \
+	$(FLOW_COMMON) flow/handoff/scan.py $(FLOW_LEVEL)/setup.tcl $(PNR_HOOKS) \
 	scripts/scan_chains.py scripts/netlist.py $(SCAN_MODELS) flow/$(LEVEL)/config.mk tools/tools.mk handoff.mk $(HANDOFF_PART_FILES)
 HANDOFF_STAMP = $(HANDOFF)/work/$(LEVEL)/$(HANDOFF_VARIANT).stamp
 
@@ -75,27 +75,17 @@ $(HANDOFF_COPIES) &: $(HANDOFF_STAMP)
 	  || { echo "handoff: $(HANDOFF_SOURCE).* changed while it was copied, run again"; rm -f $<; exit 1; }
 
 # LEF AND LIBERTY
-# One session a corner. A level with a view script of its own runs it on the copy, which lies under the
-# names that the script reads. Any other level runs the handoff's script with the partitions' views of
-# the same corner.
+# One session a corner, by the flow's own view script on the copy, which lies under the names that the
+# script reads. A top reads its partitions' views of the same corner.
 HANDOFF_VIEWS = $(HANDOFF_OUT)/$(DESIGN_NAME)_routed.lef $(foreach corner,ss tt ff,$(HANDOFF_OUT)/$(DESIGN_NAME)_routed_$(corner).lib)
 
-ifneq ($(wildcard $(FLOW_LEVEL)/views_routed.tcl),)
 $(HANDOFF_VIEWS) &: $(HANDOFF_COPIES)
-	for corner in SS TT FF; do \
-	  BUILD=$(HANDOFF_WORK) ABSTRACT_CORNER=$$corner $(PNR_CMD) -log $(HANDOFF_WORK)/logs/views_$$corner.log $(FLOW_LEVEL)/views_routed.tcl > /dev/null \
+	for corner in ss tt ff; do \
+	  BUILD=$(HANDOFF_WORK) ABSTRACT_CORNER=$$(echo $$corner | tr a-z A-Z) $(call HANDOFF_PART_ENV,$$corner) \
+	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/views_$$corner.log flow/common/views_routed.tcl > /dev/null \
 	    || { tail -30 $(HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(addprefix $(HANDOFF_WORK)/abstract/,$(notdir $(HANDOFF_VIEWS))) $(HANDOFF_OUT)/
-else
-$(HANDOFF_VIEWS) &: $(HANDOFF_COPIES)
-	for corner in ss tt ff; do \
-	  BUILD=$(HANDOFF_WORK) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF_OUT) ABSTRACT_CORNER=$$(echo $$corner | tr a-z A-Z) \
-	  $(call HANDOFF_PART_ENV,$$corner) \
-	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/views_$$corner.log flow/handoff/views.tcl > /dev/null \
-	    || { tail -30 $(HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
-	done
-endif
 
 # NETLISTS AND CONSTRAINTS
 # One session a mode, since a port delay that has a reference pin can't be replaced once it is read.

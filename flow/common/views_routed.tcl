@@ -1,10 +1,12 @@
 set build $::env(BUILD)
+set design $::env(DESIGN_NAME)
 set corner $::env(ABSTRACT_CORNER)
 set views $build/abstract
 file mkdir $views
 
 # LIBRARIES
-# One corner a session, since with several loaded every view takes the slow clock to output.
+# One corner a session, since with several loaded every view takes the slow clock to output. A top's
+# partitions give their views of the same corner in ADDITIONAL_LIBS.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -16,11 +18,11 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 read_db $build/6_final.odb
 
 # CONSTRAINTS
-# The driving cell on the clock port would be counted into every arc of the model, so the views are
-# timed from a copy of the partition's constraints without set_driving_cell.
+# The driving cell on the clock ports would be counted into every arc of the model, so the views are
+# timed from a copy of the level's constraints without set_driving_cell.
 set name [string tolower $corner]
 set source [open $::env(SDC_FILE)]
-set copy [open $views/lane_partition_routed_$name.sdc w]
+set copy [open $views/${design}_routed_$name.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
         puts $copy $line
@@ -30,11 +32,11 @@ close $source
 close $copy
 set mode func
 set ::clock_tree_built 1
-read_sdc $views/lane_partition_routed_$name.sdc
+read_sdc $views/${design}_routed_$name.sdc
 read_spef $build/6_final.spef
 
 # VIEWS
-write_timing_model -library_name lane_partition_routed_$name $views/lane_partition_routed_$name.lib
+write_timing_model -library_name ${design}_routed_$name $views/${design}_routed_$name.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/lane_partition_routed.lef
+    write_abstract_lef -bloat_occupied_layers $views/${design}_routed.lef
 }
