@@ -113,6 +113,30 @@ class Tracer:
         return flops, inverted
 
 
+# CHAINS
+# Every chain from its scan_in bit to its scan_out bit, and every scan flop on exactly one of them.
+def trace_chains(netlists, top_name, kit_models, models):
+    modules = netlist.read(netlists)
+    flat = netlist.Flat(modules, top_name)
+    top = modules[top_name]
+    kit = sorted(pathlib.Path(kit_models).glob("*.v"))
+    if not kit:
+        raise ChainError(f"no cell models in {kit_models}")
+    directions = netlist.cell_pins(kit + [pathlib.Path(path) for path in models])
+    if "scan_in" not in top.width or "scan_en" not in top.direction:
+        raise ChainError(f"{top_name} has no scan_in bus or scan_en port")
+    tracer = Tracer(flat, directions)
+    chains = [tracer.chain(index, "scan_en") for index in range(len(top.bits("scan_in")))]
+    on_chains = {flop for flops, _ in chains for flop in flops}
+    scan_flops = {name for cell, name, _ in flat.leaves if cell.startswith("SDF")}
+    if len(on_chains) != sum(len(flops) for flops, _ in chains):
+        raise ChainError("a flop stands on two chains")
+    if scan_flops - on_chains:
+        loose = sorted(scan_flops - on_chains)
+        raise ChainError(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
+    return flat, top, chains
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -123,30 +147,15 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     arguments = parser.parse_args()
     try:
-        modules = netlist.read(arguments.netlist)
-        flat = netlist.Flat(modules, arguments.top)
-        top = modules[arguments.top]
-        kit = sorted(pathlib.Path(arguments.kit_models).glob("*.v"))
-        directions = netlist.cell_pins(kit + [pathlib.Path(path) for path in arguments.model])
+        flat, top, chains = trace_chains(arguments.netlist, arguments.top, arguments.kit_models, arguments.model)
         given = set(netlist.cell_pins(arguments.model))
         used = {cell for cell, _, _ in flat.leaves}
         models = cell_models(arguments.kit_models, used, given)
-
-        if "scan_in" not in top.width or "scan_en" not in top.direction:
-            raise ChainError(f"{arguments.top} has no scan_in bus or scan_en port")
-        count = len(top.bits("scan_in"))
-        tracer = Tracer(flat, directions)
-        chains = [tracer.chain(index, "scan_en") for index in range(count)]
-        on_chains = {flop for flops, _ in chains for flop in flops}
-        scan_flops = {name for cell, name, _ in flat.leaves if cell.startswith("SDF")}
-        if len(on_chains) != sum(len(flops) for flops, _ in chains):
-            raise ChainError("a flop stands on two chains")
-        if scan_flops - on_chains:
-            loose = sorted(scan_flops - on_chains)
-            raise ChainError(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
     except (OSError, netlist.NetlistError, ChainError) as error:
         print(f"SCAN SHIFT FAIL: {error}")
         return 1
+    count = len(chains)
+    flop_count = sum(len(flops) for flops, _ in chains)
 
     # OUTPUTS
     out = arguments.out
@@ -168,7 +177,7 @@ def main():
         f"`define SCAN_DUT {arguments.top} dut ({connections});\n")
     files = [out / "cells.v", *arguments.model, *arguments.netlist, arguments.testbench]
     (out / "files.f").write_text(f"+incdir+{out}\n" + "\n".join(str(path) for path in files) + "\n")
-    print(f"scan chains of {arguments.top}: {count} chains, {len(on_chains)} flops, lengths {lengths}")
+    print(f"scan chains of {arguments.top}: {count} chains, {flop_count} flops, lengths {lengths}")
     return 0
 
 
