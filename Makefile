@@ -228,11 +228,11 @@ ROUTED_VIEWS = $(BUILD)/abstract/$(DESIGN_NAME)_routed.lef $(foreach corner,ss t
 views_routed: $(ROUTED_VIEWS)
 
 $(BUILD)/views_routed.stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) flow/common/views_routed.tcl tools/tools.mk,$(PLATFORM_DIR))
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) flow/handoff/views.tcl tools/tools.mk,$(PLATFORM_DIR))
 
 $(ROUTED_VIEWS) &: $(BUILD)/views_routed.stamp
 	for corner in SS TT FF; do \
-	  ABSTRACT_CORNER=$$corner $(PNR_CMD) -log $(BUILD)/logs/7_views_routed_$$corner.log flow/common/views_routed.tcl > /dev/null \
+	  ABSTRACT_CORNER=$$corner $(PNR_CMD) -log $(BUILD)/logs/7_views_routed_$$corner.log flow/handoff/views.tcl > /dev/null \
 	    || { tail -30 $(BUILD)/logs/7_views_routed_$$corner.log; exit 1; }; \
 	done
 endif

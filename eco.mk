@@ -108,14 +108,14 @@ ECO_ROUTED_VIEWS = $(ECO_VIEWS)/abstract/$(DESIGN_NAME)_routed.lef $(foreach cor
 eco_views: $(ECO_ROUTED_VIEWS)
 
 $(ECO)/views.stamp: $(ECO)/6_eco.odb FORCE
-	$(call stamp,$(ECO)/6_eco.odb $(ECO)/6_eco.spef $(SDC_FILE) flow/common/views_routed.tcl tools/tools.mk,$(PLATFORM_DIR))
+	$(call stamp,$(ECO)/6_eco.odb $(ECO)/6_eco.spef $(SDC_FILE) flow/handoff/views.tcl tools/tools.mk,$(PLATFORM_DIR))
 
 $(ECO_ROUTED_VIEWS) &: $(ECO)/views.stamp
 	@mkdir -p $(ECO_VIEWS)/logs
 	ln -f $(ECO)/6_eco.odb $(ECO_VIEWS)/6_final.odb
 	ln -f $(ECO)/6_eco.spef $(ECO_VIEWS)/6_final.spef
 	for corner in SS TT FF; do \
-	  BUILD=$(ECO_VIEWS) ABSTRACT_CORNER=$$corner $(PNR_CMD) -log $(ECO_VIEWS)/logs/views_$$corner.log flow/common/views_routed.tcl > /dev/null \
+	  BUILD=$(ECO_VIEWS) ABSTRACT_CORNER=$$corner $(PNR_CMD) -log $(ECO_VIEWS)/logs/views_$$corner.log flow/handoff/views.tcl > /dev/null \
 	    || { tail -30 $(ECO_VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
 

@@ -44,7 +44,7 @@ HANDOFF_PART_ENV = $(if $(PARTITIONS),ADDITIONAL_LEFS="$(call handoff_part,_rout
 # INPUTS
 # The database, SPEF and GDS come first, in this order, since their copies are checked against the stamp.
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE),.odb .spef .gds .def) constraints/$(LEVEL).sdc constraints/$(LEVEL)_shift.sdc \
-	$(FLOW_COMMON) flow/handoff/scan.py $(FLOW_LEVEL)/setup.tcl $(PNR_HOOKS) \
+	$(FLOW_COMMON) flow/handoff/views.tcl flow/handoff/scan.py $(FLOW_LEVEL)/setup.tcl $(PNR_HOOKS) \
 	scripts/scan_chains.py scripts/netlist.py $(SCAN_MODELS) flow/$(LEVEL)/config.mk tools/tools.mk handoff.mk $(HANDOFF_PART_FILES)
 HANDOFF_STAMP = $(HANDOFF)/work/$(LEVEL)/$(HANDOFF_VARIANT).stamp
 
@@ -82,7 +82,7 @@ HANDOFF_VIEWS = $(HANDOFF_OUT)/$(DESIGN_NAME)_routed.lef $(foreach corner,ss tt 
 $(HANDOFF_VIEWS) &: $(HANDOFF_COPIES)
 	for corner in ss tt ff; do \
 	  BUILD=$(HANDOFF_WORK) ABSTRACT_CORNER=$$(echo $$corner | tr a-z A-Z) $(call HANDOFF_PART_ENV,$$corner) \
-	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/views_$$corner.log flow/common/views_routed.tcl > /dev/null \
+	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/views_$$corner.log flow/handoff/views.tcl > /dev/null \
 	    || { tail -30 $(HANDOFF_WORK)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(addprefix $(HANDOFF_WORK)/abstract/,$(notdir $(HANDOFF_VIEWS))) $(HANDOFF_OUT)/

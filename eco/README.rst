@@ -100,7 +100,7 @@ flow's stages:
 #. ``6_eco.odb``, ``.def`` and ``.v`` are written, then ``6_eco.spef`` from
    the derived rules, and the reports ``6_eco_*``.
 #. The GDS is merged by the flow's KLayout script. At the partition, the
-   flow's own ``views_routed.tcl`` writes the LEF and one Liberty view a
+   flow's own ``flow/handoff/views.tcl`` writes the LEF and one Liberty view a
    corner, each in a session of its own, from the SDC without
    ``set_driving_cell``. It runs in ``build/eco/lane_partition/views/``, where
    the ECO database and SPEF are linked under the names that it reads.
