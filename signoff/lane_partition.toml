@@ -47,12 +47,6 @@ sdc = ["constraints/lane_partition.sdc"]
 name = "shift"
 sdc = ["constraints/lane_partition_shift.sdc"]
 
-# OUTLINE
-# The outline of the RTL freeze at two lane pairs: die 93.96 x 93.96 um, core 91.8 x 91.8 um.
-[[goal]]
-figure = "die_area_um2"
-max = 8828.5
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -31,12 +31,6 @@ name = "FF"
 role = "fast"
 rcx = "build/eco/kit/rcx_patterns.rules"
 
-# OUTLINE
-# The frozen outline: die 93.96 x 93.96 um.
-[[goal]]
-figure = "die_area_um2"
-max = 8828.5
-
 # MEMORIES
 [[macro]]
 name = "fakeram_256x64"

@@ -74,3 +74,7 @@ min = 128.0
 [[goal]]
 figure = "bench_act_words_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 90878.4

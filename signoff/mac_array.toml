@@ -28,12 +28,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "build/views/fakeregfile_128x64_tt.lib" }
 model = ["sim/fakeregfile_128x64.v"]
 
-# OUTLINE
-# The outline of the RTL freeze at two lane pairs: die 449.982 x 201.96 um, core 447.822 x 199.8 um.
-[[goal]]
-figure = "die_area_um2"
-max = 90878.4
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, "u_part*/scan_in*" = 0 }

@@ -41,12 +41,6 @@ gds = "build/eco/lane_partition/6_eco.gds"
 lib = { slow = "build/eco/lane_partition/views/abstract/lane_partition_routed_ss.lib", typical = "build/eco/lane_partition/views/abstract/lane_partition_routed_tt.lib", fast = "build/eco/lane_partition/views/abstract/lane_partition_routed_ff.lib" }
 report = "build/eco/lane_partition/signoff/report.json"
 
-# OUTLINE
-# The frozen outline: die 449.982 x 201.96 um.
-[[goal]]
-figure = "die_area_um2"
-max = 90878.4
-
 # MEMORIES
 # The partitions hold the memories, which need their entries at this level too.
 [[macro]]

@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 0.7
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeram_256x64 = 2.82
+fakeregfile_128x64 = 2.82
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 8828.5
