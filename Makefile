@@ -15,13 +15,31 @@ include tools/checks.mk
 # A level's settings may override these. They are set here so that a call for the partition from the
 # top takes none of the top's values from the environment.
 PARTITIONS =
+PARTITION_DESIGN = $(PARTITIONS)
 PARTITION_VIEW_TARGET = abstract
 PARTITION_VIEW_SUFFIX =
 export SYNTH_ALLOWED_CELLS =
 export SYNTH_RESET_INPUTS = rst_n
 IMAGE_SCRIPT = flow/common/image.py
 
+# A speed grade is a level of its own that builds on a release 1.0 level (BASE_LEVEL), with that level's
+# scripts and constraints and the grade's own period, outline and kit.
+BASE_LEVEL = $(LEVEL)
+unexport CLK_PERIOD_PS
+export CORE_SIZE =
+export REPAIR_PORT_BUFFERS = 0
+export ROUTED_REPAIR_ROUNDS = 0
+
+# KIT
+# A level built on the late kit update reads the derived layer RC and extraction rules and bars the
+# banned cells, all three in KIT_FILES.
+export LAYER_RC = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export BANNED_CELLS =
+KIT_FILES =
+
 include flow/$(LEVEL)/config.mk
+LEVEL_CONFIGS = $(sort flow/$(BASE_LEVEL)/config.mk flow/$(LEVEL)/config.mk)
 
 # PLATFORM
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -35,7 +53,7 @@ export FAST_LIB_FILES = $(call kit_libs,FF)
 
 # A level with partitions reads their placed or routed views, one Liberty file a corner. Synthesis takes the slow one.
 ifneq ($(PARTITIONS),)
-view_of = build/$(1)/abstract/$(1)$(PARTITION_VIEW_SUFFIX)$(2)
+view_of = build/$(1)/abstract/$(PARTITION_DESIGN)$(PARTITION_VIEW_SUFFIX)$(2)
 PARTITION_VIEWS = $(foreach block,$(PARTITIONS),$(call view_of,$(block),.lef) $(foreach corner,ss tt ff,$(call view_of,$(block),_$(corner).lib)))
 export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(call view_of,$(block),.lef))
 export ADDITIONAL_LIBS = $(foreach block,$(PARTITIONS),$(call view_of,$(block),_ss.lib))
@@ -46,13 +64,14 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(KIT_LIB)/fakeram_256x64.lib $(VIEWS)/fakeregfile_128x64_tt.lib
 LEVEL_VIEWS = $(VIEWS)/fakeregfile_128x64_tt.lib
 endif
-export SDC_FILE = constraints/$(LEVEL).sdc
+export SDC_FILE = constraints/$(BASE_LEVEL).sdc
+SHIFT_SDC_FILE = constraints/$(BASE_LEVEL)_shift.sdc
 
 DESIGN_JSON = designs/$(LEVEL).json
 export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 FLOW_COMMON = $(wildcard flow/common/*.tcl)
-FLOW_LEVEL = flow/$(LEVEL)
+export FLOW_LEVEL = flow/$(BASE_LEVEL)
 
 .DELETE_ON_ERROR:
 
@@ -88,11 +107,11 @@ $(PARTITION_VIEWS) &: partitions
 endif
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk $(LEVEL_VIEWS)
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(LEVEL_CONFIGS) $(KIT_FILES) $(LEVEL_VIEWS)
 
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/synth.stamp: $(LEVEL_VIEWS) FORCE
+$(BUILD)/synth.stamp: $(LEVEL_VIEWS) $(KIT_FILES) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(VT_FLAVORS) $(PLATFORM_DIR))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
@@ -101,7 +120,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	@cat $(BUILD)/reports/1_synth_results.rpt
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl $(FLOW_LEVEL)/pdn.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/floorplan.tcl $(FLOW_LEVEL)/pdn.tcl $(LEVEL_CONFIGS) tools/tools.mk $(KIT_FILES) $(LEVEL_VIEWS)
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -112,7 +131,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_CMD) -log $(BUILD)/logs/2_floorplan.log $(FLOW_LEVEL)/floorplan.tcl > /dev/null || { tail -30 $(BUILD)/logs/2_floorplan.log; exit 1; }
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/place.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(LEVEL_VIEWS)
+PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/place.tcl $(LEVEL_CONFIGS) tools/tools.mk $(KIT_FILES) $(LEVEL_VIEWS)
 
 place: $(BUILD)/3_place.odb
 
@@ -128,7 +147,7 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 # ABSTRACT
 # The placed partition's LEF and one Liberty view a corner, each corner in a session of its own.
 ABSTRACT_VIEWS = $(BUILD)/abstract/$(DESIGN_NAME).lef $(foreach corner,ss tt ff,$(BUILD)/abstract/$(DESIGN_NAME)_$(corner).lib)
-ABSTRACT_INPUTS = $(BUILD)/3_place.odb $(SDC_FILE) flow/common/parasitics.tcl $(FLOW_LEVEL)/abstract.tcl tools/tools.mk
+ABSTRACT_INPUTS = $(BUILD)/3_place.odb $(SDC_FILE) flow/common/parasitics.tcl $(FLOW_LEVEL)/abstract.tcl tools/tools.mk $(KIT_FILES)
 
 abstract: $(ABSTRACT_VIEWS)
 
@@ -172,10 +191,10 @@ clean_level:
 # PARTITION BACK END
 # Clock tree, global and detailed route, fill and extraction, each stage stamped like placement, then the
 # GDS and the routed partition's views for the top.
-ifeq ($(LEVEL),lane_partition)
+ifeq ($(PARTITIONS),)
 .PHONY: cts grt route finish gds views_routed
 
-BACK_END_COMMON = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(PNR_HOOKS)
+BACK_END_COMMON = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl $(LEVEL_CONFIGS) tools/tools.mk $(PNR_HOOKS) $(KIT_FILES)
 
 cts: $(BUILD)/4_cts.odb
 
@@ -218,7 +237,7 @@ KIT_GDS = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 gds: $(BUILD)/6_final.gds
 
 $(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(BUILD)/6_final.def flow/common/gds.py tools/tools.mk flow/$(LEVEL)/config.mk,$(KIT_GDS))
+	$(call stamp,$(BUILD)/6_final.def flow/common/gds.py tools/tools.mk $(LEVEL_CONFIGS),$(KIT_GDS))
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	$(GDS_CMD) $(BUILD)/6_final.def $@ $(DESIGN_NAME) $(KIT_GDS) > $(BUILD)/logs/6_gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
@@ -228,7 +247,7 @@ ROUTED_VIEWS = $(BUILD)/abstract/$(DESIGN_NAME)_routed.lef $(foreach corner,ss t
 views_routed: $(ROUTED_VIEWS)
 
 $(BUILD)/views_routed.stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) flow/handoff/views.tcl tools/tools.mk,$(PLATFORM_DIR))
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FILE) flow/handoff/views.tcl tools/tools.mk $(KIT_FILES),$(PLATFORM_DIR))
 
 $(ROUTED_VIEWS) &: $(BUILD)/views_routed.stamp
 	for corner in SS TT FF; do \
@@ -243,7 +262,7 @@ endif
 ifneq ($(PARTITIONS),)
 .PHONY: cts grt route finish gds
 
-TOP_BACK_END = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(PNR_HOOKS) $(LEVEL_VIEWS)
+TOP_BACK_END = $(SDC_FILE) $(FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl $(LEVEL_CONFIGS) tools/tools.mk $(PNR_HOOKS) $(KIT_FILES) $(LEVEL_VIEWS)
 # Router settings of the top from global route on, kept in the database.
 export PNR_TOP_SETTINGS = tools/pnr_top.tcl
 
@@ -289,10 +308,10 @@ PARTITION_GDS = $(foreach block,$(PARTITIONS),build/$(block)/6_final.gds)
 gds: $(BUILD)/6_final.gds
 
 $(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(BUILD)/6_final.def $(PARTITION_GDS) flow/common/gds.py tools/tools.mk flow/$(LEVEL)/config.mk,$(KIT_GDS))
+	$(call stamp,$(BUILD)/6_final.def $(PARTITION_GDS) flow/common/gds.py tools/tools.mk $(LEVEL_CONFIGS),$(KIT_GDS))
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
-	$(GDS_CMD) $(BUILD)/6_final.def $@ $(DESIGN_NAME) $(foreach block,$(PARTITIONS),$(block)=build/$(block)/6_final.gds) $(KIT_GDS) \
+	$(GDS_CMD) $(BUILD)/6_final.def $@ $(DESIGN_NAME) $(foreach block,$(PARTITIONS),$(PARTITION_DESIGN)=build/$(block)/6_final.gds) $(KIT_GDS) \
 	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
 endif
 

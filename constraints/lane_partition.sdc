@@ -3,8 +3,15 @@ if {![info exists mode]} {
 }
 
 # CLOCK
-# Shift runs both clocks at 10 ns, functional mode at 1.067 GHz.
-set period [expr {$mode eq "shift" ? 10000 : 937}]
+# Shift runs both clocks at 10 ns, functional mode at 1.067 GHz, or at a speed grade's own period
+# (CLK_PERIOD_PS).
+set period 937
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set period $::env(CLK_PERIOD_PS)
+}
+if {$mode eq "shift"} {
+    set period 10000
+}
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

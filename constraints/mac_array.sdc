@@ -3,8 +3,15 @@ if {![info exists mode]} {
 }
 
 # CLOCKS
-# Shift runs both clocks at 10 ns, functional mode clk at 1.067 GHz and ring_clk at 100 MHz.
-set period [expr {$mode eq "shift" ? 10000 : 937}]
+# Shift runs both clocks at 10 ns, functional mode clk at 1.067 GHz, or at a speed grade's own period
+# (CLK_PERIOD_PS), and ring_clk at 100 MHz.
+set period 937
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set period $::env(CLK_PERIOD_PS)
+}
+if {$mode eq "shift"} {
+    set period 10000
+}
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -28,6 +28,10 @@ def read_settings(path):
         stripped = line.strip()
         if not stripped or stripped.startswith("#"):
             continue
+        # A speed grade's settings take its release 1.0 level's and override some of them.
+        if stripped.startswith("include "):
+            settings.update(read_settings(Path(stripped.split(None, 1)[1])))
+            continue
         match = re.fullmatch(r"(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)", stripped)
         if not match:
             raise CheckError(f"{path}:{number}: line not understood: {stripped}")
@@ -248,9 +252,16 @@ def check_partition(settings, sizes, floorplan, placed, args, check):
             used += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     utilization = 100.0 * used / core_area
-    target = setting(settings, "CORE_UTILIZATION", float)
-    tolerance = setting(settings, "CORE_UTILIZATION_TOLERANCE", float)
-    check(abs(utilization - target) <= tolerance, f"utilization at the floorplan {utilization:.1f}% (cells, taps and macros over the core), {target:g} +/- {tolerance:g}")
+    # A speed grade keeps release 1.0's core, and its utilization is only reported.
+    if settings.get("CORE_SIZE"):
+        width, height = (float(value) for value in settings["CORE_SIZE"].split())
+        check(round(width * units) == core[2] - core[0] and round(height * units) == core[3] - core[1],
+              f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um, release 1.0's {width:g} x {height:g} um")
+        print(f"INFO  utilization at the floorplan {utilization:.1f}% (cells, taps and macros over the core)")
+    else:
+        target = setting(settings, "CORE_UTILIZATION", float)
+        tolerance = setting(settings, "CORE_UTILIZATION_TOLERANCE", float)
+        check(abs(utilization - target) <= tolerance, f"utilization at the floorplan {utilization:.1f}% (cells, taps and macros over the core), {target:g} +/- {tolerance:g}")
     aspect = (core[3] - core[1]) / (core[2] - core[0])
     check(0.9 <= aspect <= 1.1, f"core aspect {aspect:.3f}, near square")
 
@@ -370,6 +381,19 @@ def check_top(settings, sizes, floorplan, placed, args, check):
           f"rows lie inside the core of {(core[2] - core[0]) / units:.2f} x {(core[3] - core[1]) / units:.2f} um")
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     check(1.8 <= aspect <= 2.3, f"die aspect {aspect:.2f}:1, about 2:1")
+
+    # A speed grade keeps release 1.0's die, and its utilization is only reported.
+    if settings.get("DIE_SIZE"):
+        width, height = (float(value) for value in settings["DIE_SIZE"].split())
+        check(round(width * units) == die[2] - die[0] and round(height * units) == die[3] - die[1],
+              f"die {(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um, release 1.0's {width:g} x {height:g} um")
+    used = 0.0
+    for name, component in placed["components"].items():
+        width, height, kind, _ = sizes.get(component["master"], (0, 0, "", None))
+        if kind in ("CORE", "BLOCK"):
+            used += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+    print(f"INFO  utilization after placement {100.0 * used / core_area:.1f}% (cells, taps and partitions over the core)")
 
     # PARTITIONS
     macros = {name: component for name, component in placed["components"].items()

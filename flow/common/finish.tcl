@@ -1,5 +1,5 @@
-source flow/$::env(LEVEL)/setup.tcl
-source flow/$::env(LEVEL)/clock_report.tcl
+source $::env(FLOW_LEVEL)/setup.tcl
+source $::env(FLOW_LEVEL)/clock_report.tcl
 
 read_db $build/5_2_route.odb
 set mode flow
@@ -20,7 +20,7 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 

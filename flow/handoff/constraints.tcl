@@ -1,4 +1,4 @@
-source flow/$::env(LEVEL)/setup.tcl
+source $::env(FLOW_LEVEL)/setup.tcl
 
 set work $::env(HANDOFF_WORK)
 set out $::env(HANDOFF_OUT)

@@ -38,8 +38,15 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set core_side [expr {sqrt(($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0))}]
 set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+
+# A speed grade keeps release 1.0's outline, whatever share of the core its cells take.
+if {$::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin $::env(CORE_MARGIN)
-puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um,\
+      utilization [format %.1f $utilization]%"
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -13,10 +13,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
-# ROUTED REPAIR
 # Extracted wires come out faster than the estimates, which leaves hold short at the fast corner, so hold
 # and setup are repaired again on extraction and the changes routed.
-repair_routed 0 $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+source flow/common/routed_repair.tcl
 detailed_route -check_only -output_drc $build/reports/5_2_route_drc.rpt
 
 # ANTENNAS

@@ -14,8 +14,7 @@ set_global_routing_layer_adjustment $::env(UPPER_ROUTING_LAYERS) $::env(UPPER_RO
 global_route
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
-# ROUTED REPAIR
-repair_routed $::env(ROUTED_REPAIR_ROUNDS) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+source flow/common/routed_repair.tcl
 detailed_route -check_only -output_drc $build/reports/5_2_route_drc.rpt
 
 # ANTENNAS

@@ -17,7 +17,7 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_ADDITIONAL_LIBS)] {
     read_liberty -corner fast $lib
 }
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+source flow/common/dont_use.tcl
 
 source flow/common/report.tcl
 
