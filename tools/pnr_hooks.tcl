@@ -6,7 +6,7 @@
 # round count of 0 leaves the router's own.
 proc repair_routed {rounds setup_margin hold_margin} {
     set options [list -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]]
     if {$rounds > 0} {
         lappend options -rounds $rounds
     }

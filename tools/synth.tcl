@@ -21,6 +21,13 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx
         lappend barred $pattern
     }
 }
+
+# A level built on the late kit update never uses its banned cells.
+if {$::env(BANNED_CELLS) ne ""} {
+    set list [open $::env(BANNED_CELLS)]
+    lappend barred {*}[split [string trim [read $list]] \n]
+    close $list
+}
 set_dont_use $barred
 
 # REGISTERS
