@@ -188,6 +188,15 @@ early: $(BUILD)/3_place.odb
 
 clean_level:
 	rm -rf $(BUILD)
+
+# PATH CLASSES
+# The worst path of each class that the plan names for the level, at a stage (3_place unless STAGE says).
+STAGE ?= 3_place
+.PHONY: path_classes
+path_classes: $(BUILD)/$(STAGE).odb
+	CHECK_DB=$< $(PNR_CMD) -log $(BUILD)/logs/$(STAGE)_classes.log scripts/path_classes.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/$(STAGE)_classes.log; exit 1; }
+	@grep '^class' $(BUILD)/logs/$(STAGE)_classes.log
 # PARTITION BACK END
 # Clock tree, global and detailed route, fill and extraction, each stage stamped like placement, then the
 # GDS and the routed partition's views for the top.

@@ -51,3 +51,9 @@ set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Scan outputs run on to the top's north edge, 100 um past the spine, so a speed grade gives them more of
+# the cycle outside (SCAN_OUT_BUDGET_PS).
+if {$mode ne "shift" && [info exists ::env(SCAN_OUT_BUDGET_PS)]} {
+    set_output_delay {*}$outside -max $::env(SCAN_OUT_BUDGET_PS) [get_ports scan_out*]
+}

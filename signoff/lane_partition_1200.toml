@@ -44,6 +44,12 @@ modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
+# Scan outputs run on to the top's north edge, past the spine.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.520]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -59,7 +65,7 @@ load_ff = 4.0
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_partition.sdc"]
-vars = { CLK_PERIOD_PS = "833" }
+vars = { CLK_PERIOD_PS = "833", SCAN_OUT_BUDGET_PS = "520" }
 
 [[mode]]
 name = "shift"

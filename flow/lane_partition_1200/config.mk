@@ -3,6 +3,9 @@ BASE_LEVEL = lane_partition
 
 # CLOCK
 export CLK_PERIOD_PS = 833
+# The top's first route at 0.833 ns missed by 1.8 ps from a partition's scan output to the north edge,
+# four buffers past the pin, with the partition's side 55 ps inside the common 450 ps.
+export SCAN_OUT_BUDGET_PS = 520
 
 # KIT
 # The late kit update from synthesis on, as derived for the ECO (make eco_kit).
