@@ -8,7 +8,13 @@ MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakereg
 $(TOP_PICTURES) &: build/mac_array/6_final.gds build/mac_array/reports/5_1_congestion.rpt flow/common/top_images.py
 	$(PYTHON_EXE) flow/common/top_images.py build/mac_array/6_final.gds build/mac_array/reports/5_1_congestion.rpt $(TOP_PICTURES) $(MEMORY_LEFS)
 
-images: $(TOP_PICTURES)
+# The speed grade's top, drawn the same way.
+GRADE_PICTURES = build/mac_array_1200/reports/6_final_floorplan.png build/mac_array_1200/reports/5_1_congestion.png
+
+$(GRADE_PICTURES) &: build/mac_array_1200/6_final.gds build/mac_array_1200/reports/5_1_congestion.rpt flow/common/top_images.py
+	$(PYTHON_EXE) flow/common/top_images.py build/mac_array_1200/6_final.gds build/mac_array_1200/reports/5_1_congestion.rpt $(GRADE_PICTURES) $(MEMORY_LEFS)
+
+images: $(TOP_PICTURES) $(GRADE_PICTURES)
 	mkdir -p doc/images
 	convert build/lane_partition/reports/3_place.png -resize 360x360 -colors 64 doc/images/lane_partition_placed.png
 	convert build/lane_partition/reports/6_final.png -resize 360x360 -colors 64 doc/images/lane_partition_routed.png
@@ -16,3 +22,5 @@ images: $(TOP_PICTURES)
 	convert build/mac_array/reports/6_final.png -trim -resize 560x -colors 48 doc/images/mac_array_routed.png
 	convert build/mac_array/reports/6_final_floorplan.png -trim -resize 600x -colors 16 doc/images/mac_array_floorplan.png
 	convert build/mac_array/reports/5_1_congestion.png -trim -resize 600x -colors 16 doc/images/mac_array_congestion.png
+	convert build/mac_array_1200/reports/6_final_floorplan.png -trim -resize 600x -colors 16 doc/images/mac_array_1200_floorplan.png
+	convert build/mac_array_1200/reports/5_1_congestion.png -trim -resize 600x -colors 16 doc/images/mac_array_1200_congestion.png

@@ -7,7 +7,10 @@ findings. Rows R16 to R22 are faults we found while writing the specification
 and the RTL. Rows R23 to R27 come from a second review of the plan, made the
 same way after the first full sign-off; for each we added a directed test or
 check and ran it on the frozen design before deciding. Rows R28 to R31 are
-faults of the first full pass that the closure at two lane pairs found. Each row names the failing case, its severity, the fix, and the
+faults of the first full pass that the closure at two lane pairs found. Rows
+S1 to S6 come from the review of the speed grade 1200 plan, made against the
+requirements, the grade's section of the plan, its limits and release 1.0's
+records. Each row names the failing case, its severity, the fix, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
 
@@ -291,3 +294,56 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
        result repeats: two builds at 8 threads gave the same DEF.
      - runs/close-setup.rst: global route +21.6 ps, congested gcell edges
        1,026 to 74, sign-off +45.0 ps
+   * - S1
+     - An RTL or constraint edit for the grade in the shared files
+       re-synthesizes release 1.0's frozen partition, so its layout is no
+       longer the released one and its ECO runs on another database.
+     - serious
+     - The grade is a level of its own that reads release 1.0's scripts and
+       constraints. What it changes (period, kit files, outline, port-buffer
+       repair, scan output budget) comes from its settings, and the shared
+       files keep release 1.0's values as defaults. The grade changes no RTL.
+     - ``make release_1_0_defs`` after every rebuild: the four final DEFs
+       match the SHA-256 of the release run (runs/release-1.0.sha256);
+       runs/release-1.1.rst
+   * - S2
+     - With the die area locked at release 1.0's outline, a flow that sizes
+       the core at 54% from the grade's larger synthesis grows the die by a
+       row and fails the goal.
+     - serious
+     - The grade keeps release 1.0's core (``CORE_SIZE`` 91.8 x 91.8 um) and
+       die, and its utilization is reported, not held.
+     - Sign-off ``goals:die_area_um2`` at both grade levels; the floorplan
+       check of each grade level holds the outline and prints the
+       utilization (55.2% at the partition's floorplan)
+   * - S3
+     - The top's budget came from the ECO's two routed repair rounds; the
+       frozen flow's figure gives about -59 ps at 0.833 ns, and the kit
+       update cost the frozen top 49 ps more at the routed stage.
+     - serious
+     - Both levels budgeted at about -70 ps. The routed repair with the
+       derived extraction, port buffers included, is the route stage of the
+       grade's flow, and the die-crossing paths are the top's named levers.
+     - runs/grade-place-1.rst: each level placed and routed at 0.833 ns with
+       its worst path of each class
+   * - S4
+     - The top's drop scaled with the clock is 1.90% against a 2% share,
+       with about 5% headroom for the repair's cells.
+     - minor
+     - The grade splits the drop as 0.7% in the partition and 2.3% at the
+       top, 3% summed.
+     - Sign-off ``ir`` at both grade levels and the summed drop of the own
+       checks (``make own_checks_1200``)
+   * - S5
+     - SRAM power scaled to 2.8 mW rounds 2.8125 down.
+     - minor
+     - 2.82 mW per macro in the grade's limits.
+     - Sign-off ``ir`` and ``power`` of the grade partition
+   * - S6
+     - Adding the die-area goals to release 1.0's locked limits leaves the
+       project's copies stale, so its lock check fails until they are copied.
+     - minor
+     - The locked limits were copied before any grade work, and the pending
+       list moved to tb/pending. Release 1.0 is signed off again in the
+       release 1.1 run.
+     - CI's lock check on every landing; runs/release-1.1.rst
