@@ -1,12 +1,16 @@
 # HANDOFF
-# Every view of a routed level in one folder a layout, frozen or after the ECO, with a manifest. The
+# Every view of a routed level in one folder a layout, with a manifest. Release 1.0's levels have two
+# layouts, frozen and after the ECO. A speed grade has one, its final layout on the updated kit. The
 # partition goes first, because the top is timed with the partition's views from its own handoff.
 HANDOFF = build/handoff
 HANDOFF_LEVELS = lane_partition mac_array
+HANDOFF_GRADE_LEVELS = lane_partition_1200 mac_array_1200
 HANDOFF_THREADS = 4
-HANDOFF_VARIANT = frozen
+# A speed grade is a level whose base is another level.
+HANDOFF_VARIANTS = $(if $(filter $(BASE_LEVEL),$(LEVEL)),frozen eco,final)
+HANDOFF_VARIANT = $(firstword $(HANDOFF_VARIANTS))
 
-.PHONY: handoff handoff_frozen handoff_eco handoff_level views_commit
+.PHONY: handoff handoff_frozen handoff_eco handoff_grade handoff_level views_commit views_check views_copy
 
 handoff: handoff_frozen
 	@for level in $(HANDOFF_LEVELS); do \
@@ -17,6 +21,7 @@ handoff: handoff_frozen
 	    rm -rf $(HANDOFF)/$$level/eco; \
 	  fi; \
 	done
+	$(MAKE) handoff_grade
 
 handoff_frozen:
 	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) handoff_level LEVEL=$(level) HANDOFF_VARIANT=frozen NUM_THREADS=$(HANDOFF_THREADS) &&) true
@@ -24,8 +29,11 @@ handoff_frozen:
 handoff_eco:
 	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) handoff_level LEVEL=$(level) HANDOFF_VARIANT=eco NUM_THREADS=$(HANDOFF_THREADS) &&) true
 
-ifeq ($(filter $(HANDOFF_VARIANT),frozen eco),)
-$(error HANDOFF_VARIANT is frozen or eco, not $(HANDOFF_VARIANT))
+handoff_grade:
+	$(foreach level,$(HANDOFF_GRADE_LEVELS),$(MAKE) handoff_level LEVEL=$(level) HANDOFF_VARIANT=final NUM_THREADS=$(HANDOFF_THREADS) &&) true
+
+ifeq ($(filter $(HANDOFF_VARIANT),$(HANDOFF_VARIANTS)),)
+$(error HANDOFF_VARIANT of $(LEVEL) is $(subst $() , or ,$(HANDOFF_VARIANTS)), not $(HANDOFF_VARIANT))
 endif
 
 HANDOFF_OUT = $(HANDOFF)/$(LEVEL)/$(HANDOFF_VARIANT)
@@ -35,7 +43,7 @@ HANDOFF_GDS_STAMP = $(dir $(HANDOFF_SOURCE))gds.stamp
 
 # PARTITIONS
 # A top reads each partition's views and netlist from the partition's handoff of the same layout.
-handoff_part = $(foreach block,$(PARTITIONS),$(HANDOFF)/$(block)/$(HANDOFF_VARIANT)/$(block)$(1))
+handoff_part = $(foreach block,$(PARTITIONS),$(HANDOFF)/$(block)/$(HANDOFF_VARIANT)/$(PARTITION_DESIGN)$(1))
 HANDOFF_PART_FILES = $(call handoff_part,.gds) $(call handoff_part,.v) $(call handoff_part,_routed.lef) \
 	$(foreach corner,ss tt ff,$(call handoff_part,_routed_$(corner).lib))
 HANDOFF_PART_ENV = $(if $(PARTITIONS),ADDITIONAL_LEFS="$(call handoff_part,_routed.lef)" \
@@ -43,9 +51,10 @@ HANDOFF_PART_ENV = $(if $(PARTITIONS),ADDITIONAL_LEFS="$(call handoff_part,_rout
 
 # INPUTS
 # The database, SPEF and GDS come first, in this order, since their copies are checked against the stamp.
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE),.odb .spef .gds .def) constraints/$(LEVEL).sdc constraints/$(LEVEL)_shift.sdc \
+# A speed grade's period and kit files come from its own settings.
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE),.odb .spef .gds .def) $(SDC_FILE) $(SHIFT_SDC_FILE) \
 	$(FLOW_COMMON) flow/handoff/views.tcl flow/handoff/scan.py $(FLOW_LEVEL)/setup.tcl $(PNR_HOOKS) \
-	scripts/scan_chains.py scripts/netlist.py $(SCAN_MODELS) flow/$(LEVEL)/config.mk tools/tools.mk handoff.mk $(HANDOFF_PART_FILES)
+	scripts/scan_chains.py scripts/netlist.py $(SCAN_MODELS) $(LEVEL_CONFIGS) tools/tools.mk handoff.mk $(HANDOFF_PART_FILES) $(KIT_FILES)
 HANDOFF_STAMP = $(HANDOFF)/work/$(LEVEL)/$(HANDOFF_VARIANT).stamp
 
 # The GDS must be the one merged from the present DEF, and a top's GDS must hold the partition layout
@@ -88,21 +97,26 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_COPIES)
 	cp $(addprefix $(HANDOFF_WORK)/abstract/,$(notdir $(HANDOFF_VIEWS))) $(HANDOFF_OUT)/
 
 # NETLISTS AND CONSTRAINTS
-# One session a mode, since a port delay that has a reference pin can't be replaced once it is read.
+# One session a mode, since a port delay that has a reference pin can't be replaced once it is read. The
+# functional file must create every clock of the design file at its period in ps.
 HANDOFF_NETLISTS = $(HANDOFF_OUT)/$(DESIGN_NAME).v $(HANDOFF_OUT)/$(DESIGN_NAME)_physical.v
 HANDOFF_SDCS = $(HANDOFF_OUT)/$(DESIGN_NAME)_func.sdc $(HANDOFF_OUT)/$(DESIGN_NAME)_shift.sdc
+HANDOFF_PERIODS = $(shell python3 -c 'import json, sys; print(" ".join(clock["port"] + "=" + str(round(clock["period_ns"] * 1000)) \
+	for clock in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 
 $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) &: $(HANDOFF_COPIES)
-	for mode in func:$(LEVEL) shift:$(LEVEL)_shift; do \
+	for mode in func:$(SDC_FILE) shift:$(SHIFT_SDC_FILE); do \
 	  BUILD=$(HANDOFF_WORK) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODE=$${mode%%:*} \
-	  HANDOFF_SDC=constraints/$${mode#*:}.sdc $(call HANDOFF_PART_ENV,ss) \
+	  HANDOFF_SDC=$${mode#*:} $(call HANDOFF_PART_ENV,ss) \
 	  $(PNR_CMD) -log $(HANDOFF_WORK)/logs/constraints_$${mode%%:*}.log flow/handoff/constraints.tcl > /dev/null \
 	    || { tail -30 $(HANDOFF_WORK)/logs/constraints_$${mode%%:*}.log; exit 1; }; \
 	done
-	tclsh flow/handoff/sdc_check.tcl $(HANDOFF_SDCS)
+	tclsh flow/handoff/sdc_check.tcl $(addprefix -period ,$(HANDOFF_PERIODS)) $(HANDOFF_OUT)/$(DESIGN_NAME)_func.sdc
+	tclsh flow/handoff/sdc_check.tcl $(HANDOFF_OUT)/$(DESIGN_NAME)_shift.sdc
 
 # SPEF
-# ASAP7 has one set of extraction rules, so each corner gets the level's own extraction.
+# The kit has one set of extraction rules (for a level on the updated kit, the derived set), so each corner
+# gets the level's own extraction.
 HANDOFF_SPEFS = $(foreach corner,ss tt ff,$(HANDOFF_OUT)/$(DESIGN_NAME)_$(corner).spef)
 
 $(HANDOFF_SPEFS) &: $(HANDOFF_COPIES)
@@ -128,19 +142,23 @@ $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_FILES)
 	  echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; done; } > manifest.txt
 
 # COMMITTED VIEWS
-# The frozen layout's LEF and Liberty of each level. Every file is checked against its handoff's manifest
-# before any is copied.
+# The LEF and Liberty of each level's first layout, frozen for release 1.0 and final for a speed grade.
+# Every file is checked against its handoff's manifest before any is copied.
 VIEWS_COMMITTED = views
-view_names = $(1)_routed.lef $(foreach corner,ss tt ff,$(1)_routed_$(corner).lib)
-HANDOFF_VIEW_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/frozen/,$(call view_names,$(level))))
-
-# file
-define view_check
-[ -s $(1) ] && grep -qxF "$(notdir $(1)) $$(stat -c %s $(1)) $$(sha256sum $(1) | cut -d' ' -f1)" $(dir $(1))manifest.txt \
-	  || { echo "views_commit: $(1) is missing or not the one in $(dir $(1))manifest.txt"; exit 1; }
-endef
+VIEWS_COMMIT_LEVELS = $(HANDOFF_LEVELS) $(HANDOFF_GRADE_LEVELS)
+VIEWS_SOURCE = $(HANDOFF)/$(LEVEL)/$(firstword $(HANDOFF_VARIANTS))
+VIEWS_SOURCE_FILES = $(addprefix $(VIEWS_SOURCE)/,$(DESIGN_NAME)_routed.lef $(foreach corner,ss tt ff,$(DESIGN_NAME)_routed_$(corner).lib))
 
 views_commit:
-	@$(foreach file,$(HANDOFF_VIEW_FILES),$(call view_check,$(file)) &&) true
-	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(VIEWS_COMMITTED)/$(level) && \
-	  cp $(addprefix $(HANDOFF)/$(level)/frozen/,$(call view_names,$(level))) $(VIEWS_COMMITTED)/$(level)/ &&) true
+	$(foreach level,$(VIEWS_COMMIT_LEVELS),$(MAKE) views_check LEVEL=$(level) &&) true
+	$(foreach level,$(VIEWS_COMMIT_LEVELS),$(MAKE) views_copy LEVEL=$(level) &&) true
+
+views_check:
+	@for file in $(VIEWS_SOURCE_FILES); do \
+	  [ -s $$file ] && grep -qxF "$$(basename $$file) $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)" $(VIEWS_SOURCE)/manifest.txt \
+	    || { echo "views_commit: $$file is missing or not the one in $(VIEWS_SOURCE)/manifest.txt"; exit 1; }; \
+	done
+
+views_copy:
+	mkdir -p $(VIEWS_COMMITTED)/$(LEVEL)
+	cp $(VIEWS_SOURCE_FILES) $(VIEWS_COMMITTED)/$(LEVEL)/

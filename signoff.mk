@@ -7,18 +7,24 @@
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 
-.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco
+.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco release_1_0_defs
 
 # The own checks run even when a level's sign-off fails, and the target fails if anything did. A release
 # run is make signoff SIGNOFF_FLAGS=--release, after the figures have been recorded by runs of each
 # configuration with --record, since a release run compares with the record.
 signoff: signoff_layouts
-	$(MAKE) -j 2 -k signoff_frozen signoff_eco
+	$(MAKE) -j 3 -k signoff_frozen signoff_eco signoff_grade
 
 signoff_layouts:
 	$(MAKE) LEVEL=lane_partition gds views_routed abstract
 	$(MAKE) LEVEL=mac_array gds
 	$(MAKE) eco LEVEL=mac_array
+	$(MAKE) release_1_0_defs
+	$(MAKE) grade_layouts
+
+# Release 1.0 is rebuilt exactly as released: its four final DEFs must match the release run's.
+release_1_0_defs:
+	sha256sum -c runs/release-1.0.sha256
 
 signoff_frozen:
 	status=0; $(MAKE) signoff_top || status=1; $(MAKE) -k own_checks || status=1; exit $$status
@@ -28,12 +34,35 @@ signoff_eco:
 	  $(MAKE) eco_signoff LEVEL=mac_array ECO_SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) -k eco_own_checks || status=1; exit $$status
 
+# A chain's levels: release 1.0's frozen levels unless the speed grade's are named.
+SIGNOFF_PART = lane_partition
+SIGNOFF_TOP = mac_array
+SIGNOFF_VARIANT = frozen
+
 signoff_top: signoff_partition
-	$(MAKE) LEVEL=mac_array gds
-	$(MAKE) handoff_level LEVEL=mac_array HANDOFF_VARIANT=frozen
-	signoff run signoff/mac_array.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/mac_array/signoff
+	$(MAKE) LEVEL=$(SIGNOFF_TOP) gds
+	$(MAKE) handoff_level LEVEL=$(SIGNOFF_TOP) HANDOFF_VARIANT=$(SIGNOFF_VARIANT)
+	signoff run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/$(SIGNOFF_TOP)/signoff
 
 signoff_partition:
-	$(MAKE) LEVEL=lane_partition gds views_routed
-	$(MAKE) handoff_level LEVEL=lane_partition HANDOFF_VARIANT=frozen
-	signoff run signoff/lane_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/lane_partition/signoff
+	$(MAKE) LEVEL=$(SIGNOFF_PART) gds views_routed
+	$(MAKE) handoff_level LEVEL=$(SIGNOFF_PART) HANDOFF_VARIANT=$(SIGNOFF_VARIANT)
+	signoff run signoff/$(SIGNOFF_PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/$(SIGNOFF_PART)/signoff
+
+# SPEED GRADE 1200
+# Built from RTL like release 1.0's frozen levels, with no ECO. make signoff_1200 builds and signs off the
+# grade alone.
+GRADE_VARIANT = final
+GRADE_CHAIN = SIGNOFF_PART=lane_partition_1200 SIGNOFF_TOP=mac_array_1200 SIGNOFF_VARIANT=$(GRADE_VARIANT)
+
+.PHONY: grade_layouts signoff_grade signoff_1200
+
+grade_layouts:
+	$(MAKE) LEVEL=lane_partition_1200 gds views_routed abstract
+	$(MAKE) LEVEL=mac_array_1200 gds
+
+signoff_grade:
+	status=0; $(MAKE) signoff_top $(GRADE_CHAIN) || status=1; $(MAKE) -k own_checks_1200 || status=1; exit $$status
+
+signoff_1200: grade_layouts
+	$(MAKE) signoff_grade

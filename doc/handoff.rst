@@ -5,7 +5,8 @@ Cuxhaven-MAC is built on ASAP7 at 1.067 GHz (0.937 ns) as eight copies of the
 hardened partition ``lane_partition`` under the top level ``mac_array``. The
 RTL now sets ``LANE_PAIRS`` to 2 in ``mac_pkg``, so each partition holds two
 checked lane pairs and a spare, and the array computes 16 channels with 128
-checked MACs a cycle.
+checked MACs a cycle. Speed grade 1200 is the same design at 0.833 ns
+(1.2 GHz), handed over as levels of its own.
 
 These notes are for the team that places the array in the SoC. The behaviour
 at the ports is specified in the Cuxhaven-MAC interface specification, and
@@ -402,6 +403,48 @@ Cuxhaven-MAC interface specification, section Register ring. The node address
 is 1. The stream protocols and the order of events between them are in the
 sections Operation and Requests that meet.
 
+Speed grade 1200
+----------------
+
+Speed grade 1200 runs ``clk`` at 0.833 ns. It is built from the RTL on the
+updated kit as two levels, ``lane_partition_1200`` and ``mac_array_1200``,
+with release 1.0's scripts and constraints. The designs keep their names, so
+the files are named as in the table of section Handoff. The grade has no ECO
+and one layout a level, so each level has a single set, ``final``, in
+``build/handoff/LEVEL/final/``. The top's set is timed with the partition's
+views from the partition's ``final`` set, and its netlist links with the
+partition's netlist from that set.
+
+The grade differs from release 1.0 as follows:
+
+- ``clk`` is 833 ps in ``LEVEL_func.sdc``, and the Liberty views are written
+  from the constraints at that period. ``ring_clk``, the shift mode, the
+  uncertainty and the derates are those of release 1.0.
+- The port budgets keep their values in ps. The partition's ports keep
+  450 ps outside it, because the top's side of a spine path does not shrink
+  with the period. Its scan outputs take 520 ps outside it, since they run
+  on past the spine to the top's north edge.
+- Both levels are built on the updated kit from synthesis on. The banned
+  cells (SLVT flops and SLVT buffers and inverters of x1 or less) are never
+  placed, and placement, the tree and routing see the 10% higher wire
+  capacitance on M1 to M7.
+- The SPEF is extracted with the derived extraction rules, which scale the
+  capacitance of M1 to M7 by 1.10 (Late kit update ECO, section Wire
+  capacitance). The three SPEF files of a level are the same extraction, as
+  in release 1.0.
+- There is no ECO and no ``eco`` set.
+
+The outline is that of release 1.0 (partition die 93.96 um square, top die
+449.982 x 201.96 um). The pins, layers, clock tree and supply grid are built
+by the same scripts, so the rules of the sections above hold, but their
+figures are those of release 1.0.
+
+The committed LEF and Liberty of the grade stand in
+``views/lane_partition_1200/`` and ``views/mac_array_1200/``. Each grade
+sign-off compares them with its final set, so a grade level's handoff must
+run before its sign-off. The grade is not signed off yet, and its sets will
+be written again from the layouts that its sign-off passes.
+
 Known limits and open items
 ---------------------------
 
@@ -437,18 +480,23 @@ Command                           Result
 ``make eco LEVEL=NAME``           the layout after the late kit update
                                   (``build/eco/LEVEL/``)
 ``make handoff``                  every file above, for both levels, frozen and
-                                  after the ECO where it exists
+                                  after the ECO where it exists, then the
+                                  final sets of speed grade 1200
 ``make handoff_frozen``           the frozen sets only
 ``make handoff_eco``              the ECO sets only, and fails where the ECO
                                   has not run
+``make handoff_grade``            the final sets of speed grade 1200 only
 ``make handoff_level``            one level's set, as ``LEVEL`` and
-                                  ``HANDOFF_VARIANT`` (frozen or eco) name it
-``make views_commit``             copies each level's frozen LEF and Liberty
-                                  into ``views/``
+                                  ``HANDOFF_VARIANT`` name it (frozen or eco,
+                                  final for a grade level)
+``make views_commit``             copies the LEF and Liberty of each level's
+                                  frozen set, and of each grade level's final
+                                  set, into ``views/LEVEL/``
 ================================= ============================================
 
 ``make handoff`` reads only the built layouts and never runs a flow stage.
 It takes the partition first, since the top is timed with the partition's
-views from the same handoff. A frozen set stops on any missing input. Where a
-level has no ECO database, its ``eco`` folder is removed and the target says
-so. Each set is rewritten only when a hash of its inputs changes.
+views from the same handoff. A frozen or final set stops on any missing
+input. Where a level has no ECO database, its ``eco`` folder is removed and
+the target says so. Each set is rewritten only when a hash of its inputs
+changes.

@@ -4,8 +4,8 @@ Cuxhaven-MAC plan
 Cuxhaven-MAC is the checked INT8 dot-product array of the safety path. It runs
 at 1.067 GHz (0.937 ns) on ASAP7 and is built as eight copies of one hardened
 partition, ``lane_partition``, under a top level, ``mac_array``. Each partition
-computes three output channels, each on a pair of lanes that compare their
-accumulators in every cycle, and keeps a seventh lane as a hot spare that replays
+computes two output channels, each on a pair of lanes that compare their
+accumulators in every cycle, and keeps a fifth lane as a hot spare that replays
 a step when a pair disagrees. What is seen at the ports and registers is
 specified in the interface document (doc/interface.rst). This document gives
 the structure, the pipeline, the floorplan, the clock and power plans, and the
@@ -390,6 +390,93 @@ Test
 Four chains per partition and eight in the top (seven in ``clk``, one in
 ``ring_clk``), each at most about 1,000 flops. Scan ports stand in the RTL with
 outputs tied low, and the chains are stitched on the placed database.
+
+Speed grade 1200
+----------------
+
+The SoC's next memory bin runs the LPDDR5X command clock at 1.2 GHz, so the
+array has a second speed grade with ``clk`` at 0.833 ns. Everything else is
+release 1.0's: the function and cycle behaviour at the ports, the ports, the
+outline and floorplan, ``ring_clk`` and shift at 10 ns, the port delays in ps,
+uncertainty, derates, corners, insertion, skew, the SLVT share and the 3%
+summed drop. Release 1.0 stays buildable, and rebuilds to the same final DEFs
+byte for byte.
+
+Levels
+~~~~~~
+
+The grade is built as two levels of its own, ``lane_partition_1200`` and
+``mac_array_1200``, each with its settings, design file, sign-off
+configuration and build folder. A grade level names the release 1.0 level
+that it builds on and uses that level's scripts and constraints. What it
+changes comes from its settings:
+
+========================= ===================================================
+Setting                   Grade
+========================= ===================================================
+``CLK_PERIOD_PS``         833, read by both levels' constraints (937 unset)
+kit files                 the derived layer RC and extraction rules, and the
+                          banned cells, barred from synthesis on
+``CORE_SIZE``             release 1.0's partition core, 91.8 x 91.8 um
+``REPAIR_PORT_BUFFERS``   the routed repair may size the port buffers
+``SCAN_OUT_BUDGET_PS``    520 ps outside the partition for its scan outputs
+========================= ===================================================
+
+The RTL is release 1.0's. No stage was added, so the replay still takes 9
+cycles and mismatch to stall one.
+
+Kit
+~~~
+
+The grade is built on the updated kit from synthesis on. The banned cells
+(SLVT flops, and SLVT buffers and inverters of x1 or less) are never used,
+and the layer RC and the extraction rules carry 10% more capacitance on M1 to
+M7. Both come from the derivation script of the late change
+(``make eco_kit``), so the grade and the ECO read the same files. The routed
+repair of each level extracts with the derived rules, as the ECO's repair
+does, and may size the port buffers too. That repair is the route stage of
+the grade's flow, and there is no ECO of the grade.
+
+Budgets
+~~~~~~~
+
+The period loses 104 ps. Taken from release 1.0's sign-off figures, that
+left about -67 ps in the partition (from +37.4 ps after the ECO) and about
+-59 ps at the top (from +45.0 ps frozen), so we budgeted about 70 ps of
+repair at each level. The levers were SLVT logic cells (the ban leaves them
+free), sizing, placement, wire layers and the routed repair. The first
+placement and route (runs/grade-place-1.rst) needed far less, because the
+grade is synthesized and repaired against 0.833 ns from the start.
+
+The partition's ports keep 450 ps outside the partition. The top's side of a
+spine path is about 290 ps (see Port budgets) and does not shrink with the
+period, so the partition's side drops from 457 to 353 ps after uncertainty,
+against about 100 ps that its pin registers need. The scan outputs are the
+exception. They run on past the spine and over a partition to the north
+edge, about 117 ps of buffered wire at the top, against about 50 ps from a
+spine register. The first top route missed by 1.8 ps there while the
+partition's side stood 55 ps inside its budget, so the scan outputs get
+520 ps outside the partition.
+
+The load streams' 470 ps input delay leaves 363 ps of the period, 333 ps
+after uncertainty, for the register behind each pin.
+
+Floorplan
+~~~~~~~~~
+
+The outline is release 1.0's at both levels, since the SoC keeps the block's
+slot. The grade's cells take 55.2% of the partition's core at the
+floorplan, against 54% at release 1.0. The top's die follows from the
+partitions, the channels and the strips' least widths, as in release 1.0,
+and comes out at release 1.0's 449.982 x 201.96 um. The floorplan check of
+each grade level holds the outline and reports the utilization.
+
+Power
+~~~~~
+
+Power rises with the clock, so the drop limit is split as 0.7% in the
+partition and 2.3% at the top, 3% summed, and each SRAM counts 2.82 mW
+(2.5 mW scaled with the clock). The grid is release 1.0's.
 
 Late change
 -----------

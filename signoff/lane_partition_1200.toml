@@ -77,3 +77,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and chained by location after the first global placement"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/lane_partition_1200/lane_partition_routed*"
+built = "build/handoff/lane_partition_1200/final/lane_partition_routed*"

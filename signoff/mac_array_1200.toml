@@ -62,6 +62,11 @@ vars = { CLK_PERIOD_PS = "833" }
 name = "shift"
 sdc = ["constraints/mac_array_shift.sdc"]
 
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/mac_array_1200/mac_array_routed*"
+built = "build/handoff/mac_array_1200/final/mac_array_routed*"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
