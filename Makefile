@@ -173,15 +173,17 @@ check_floorplan: $(BUILD)/3_place.odb
 equiv_rtl: $(BUILD)/3_place.odb
 	$(EQUIV_RTL_CMD)
 
-# The top's supply bumps in its sign-off configurations follow its floorplan.
-TOP_CONFIGS = signoff/mac_array.toml signoff/mac_array_eco.toml
+# A top's supply bumps in its sign-off configurations, its ECO's included, follow its floorplan. A call at
+# the partition's level takes release 1.0's top.
+BUMPS_LEVEL = $(if $(PARTITIONS),$(LEVEL),mac_array)
+BUMPS_PARTITION_LEF = $(if $(PARTITIONS),$(ADDITIONAL_LEFS),build/lane_partition/abstract/lane_partition_routed.lef)
+TOP_CONFIGS = signoff/$(BUMPS_LEVEL).toml $(wildcard signoff/$(BUMPS_LEVEL)_eco.toml)
 .PHONY: bumps check_bumps
-TOP_PARTITION_LEF = build/lane_partition/abstract/lane_partition_routed.lef
-bumps: build/mac_array/2_floorplan.odb
-	python3 scripts/gen_bumps.py build/mac_array/2_floorplan.def $(TOP_PARTITION_LEF) $(TOP_CONFIGS)
+bumps: build/$(BUMPS_LEVEL)/2_floorplan.odb
+	python3 scripts/gen_bumps.py build/$(BUMPS_LEVEL)/2_floorplan.def $(BUMPS_PARTITION_LEF) $(TOP_CONFIGS)
 
-check_bumps: build/mac_array/2_floorplan.odb
-	python3 scripts/gen_bumps.py --check build/mac_array/2_floorplan.def $(TOP_PARTITION_LEF) $(TOP_CONFIGS)
+check_bumps: build/$(BUMPS_LEVEL)/2_floorplan.odb
+	python3 scripts/gen_bumps.py --check build/$(BUMPS_LEVEL)/2_floorplan.def $(BUMPS_PARTITION_LEF) $(TOP_CONFIGS)
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/3_place.def --out $(BUILD)/early

@@ -1,17 +1,20 @@
 # CONTINUOUS INTEGRATION
-# Three independent chains run side by side: the function checks of the top (bench, coverage and mutants
-# over the whole RTL), those of the partition with the four-state check, and the flow of both levels
-# through placement with the floorplan checks, the partition's proof against the RTL and the early
-# sign-off of each level. Each chain stops on its first failure, and so does the run.
+# Four independent chains run side by side: the function checks of the top (bench, coverage and mutants
+# over the whole RTL), those of the partition with the four-state check, and for release 1.0 and speed grade
+# 1200 each the flow of both levels through placement with the floorplan checks, the partition's proof
+# against the RTL and the early sign-off of each level. The grade has release 1.0's RTL, so its function is
+# not checked again. Each chain stops on its first failure, and so does the run.
 CI_OUT = build/ci
-CI_TOP_CORES = 8
-CI_PART_CORES = 3
+CI_TOP_CORES = 6
+CI_PART_CORES = 1
+CI_FLOW_THREADS = 4
 
-.PHONY: ci ci_top_function ci_part_function ci_flow xprop
+.PHONY: ci ci_top_function ci_part_function ci_flow ci_flow_1200 xprop
 
-# pairs (about 75 s on 4 cores) runs first.
+# pairs (about 75 s on 4 cores) runs first. The memory views follow, since both flows would write them.
 ci: pairs
-	$(MAKE) -j 3 ci_top_function ci_part_function ci_flow
+	$(MAKE) views
+	$(MAKE) -j 4 ci_top_function ci_part_function ci_flow ci_flow_1200
 
 ci_top_function:
 	python3 model/gen_cases.py --check
@@ -20,9 +23,14 @@ ci_top_function:
 ci_part_function: xprop
 	signoff run signoff/lane_partition.toml --only lock,design,bench -j $(CI_PART_CORES) --out $(CI_OUT)/lane_partition_function
 
+# Each top is placed on its partition's routed views, which its own chain builds.
 ci_flow:
-	$(MAKE) LEVEL=lane_partition NUM_THREADS=4 place check_floorplan equiv_rtl early
-	$(MAKE) LEVEL=mac_array NUM_THREADS=4 place check_floorplan check_bumps early
+	$(MAKE) LEVEL=lane_partition NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan equiv_rtl early
+	$(MAKE) LEVEL=mac_array NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan check_bumps early
+
+ci_flow_1200:
+	$(MAKE) LEVEL=lane_partition_1200 NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan equiv_rtl early
+	$(MAKE) LEVEL=mac_array_1200 NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan check_bumps early
 
 xprop:
 	$(XPROP_CMD)

@@ -3,7 +3,7 @@ import argparse
 import pathlib
 import sys
 
-KEYS = {"mode", "corner", "check", "parasitics", "clocks", "wns", "tns", "unannotated", "sinks",
+KEYS = {"mode", "corner", "check", "parasitics", "clocks", "period", "wns", "tns", "unannotated", "sinks",
         "insertion_max", "insertion_min", "skew", "partition_skew", "clock_tree"}
 
 
@@ -42,6 +42,10 @@ def timing(arguments):
         notes.add(" ".join(found["parasitics"][0]))
         notes.add(f"clocks {found['clocks'][0][0]}")
         failed |= wns < 0
+        if arguments.period is not None and found["mode"][0][0] == "func":
+            period = number(found, "period", path)
+            if abs(period - arguments.period) > 0.01:
+                raise Unread(f"{path}: clk period {period:g} ps, not {arguments.period:g}")
     return failed, "; ".join(words) + " ps (" + ", ".join(sorted(notes)) + ")"
 
 
@@ -72,6 +76,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["timing", "clocks"])
     parser.add_argument("results", nargs="+", type=pathlib.Path)
+    parser.add_argument("--period", type=float, help="clk period in ps that the functional sessions must have")
     parser.add_argument("--insertion-max", type=float, default=595)
     parser.add_argument("--insertion-reserve", type=float, default=540)
     parser.add_argument("--late-derate", type=float, default=1.05)
