@@ -208,3 +208,34 @@ table.
      - 74 edges over, free tracks
      - 0
      - SIGNOFF PASS on all four configurations
+   * - grade-place-1
+     - lane_partition_1200
+     - ebe19f6
+     - placement; routed, flow
+     - -37.8; +10.7
+     - -1,204.9; 0
+     - -5.9; +14.6
+     - \-
+     - \-
+     - 21,007 placed cells; 55.2% of release 1.0's core
+   * - grade-place-1
+     - mac_array_1200
+     - ebe19f6
+     - placement; routed, flow
+     - -16.6; -1.8
+     - -27.2; -1.8
+     - +10.1; +7.0
+     - \-
+     - \-
+     - die 449.982 x 201.96 um, release 1.0's
+   * - grade-close-setup
+     - both grade levels
+     - 84ff2df
+     - routed, flow
+     - +13.2 / +28.7
+     - 0
+     - +14.5 / +16.1
+     - \-
+     - \-
+     - scan outputs 520 ps outside the partition
+

@@ -15,6 +15,22 @@ lane_partition,setup_slack_ns,0.057753
 lane_partition,synth_cells,18462
 lane_partition,timed_endpoints,13220
 lane_partition,wire_length_um,146620
+lane_partition_1200,bench_act_words_per_cycle,1
+lane_partition_1200,bench_act_words_per_cycle_k1,0.1822
+lane_partition_1200,bench_act_words_per_cycle_k4,0.7268
+lane_partition_1200,bench_macs_per_cycle,128
+lane_partition_1200,cell_area_um2,3336.24
+lane_partition_1200,core_area_um2,8427.24
+lane_partition_1200,die_area_um2,8828.48
+lane_partition_1200,excepted_endpoints,0
+lane_partition_1200,exceptions,1
+lane_partition_1200,hold_slack_ns,0.013772
+lane_partition_1200,period_ns,0.833
+lane_partition_1200,power_mw,34.5081
+lane_partition_1200,setup_slack_ns,0.025865
+lane_partition_1200,synth_cells,19446
+lane_partition_1200,timed_endpoints,13220
+lane_partition_1200,wire_length_um,159118
 lane_partition_eco,bench_act_words_per_cycle,1
 lane_partition_eco,bench_act_words_per_cycle_k1,0.1822
 lane_partition_eco,bench_act_words_per_cycle_k4,0.7268
