@@ -64,6 +64,23 @@ mac_array,setup_slack_ns,0.044976
 mac_array,synth_cells,14808
 mac_array,timed_endpoints,26168
 mac_array,wire_length_um,576026
+mac_array_1200,bench_act_words_per_cycle,1
+mac_array_1200,bench_act_words_per_cycle_k1,0.1822
+mac_array_1200,bench_act_words_per_cycle_k4,0.7268
+mac_array_1200,bench_macs_per_cycle,128
+mac_array_1200,cell_area_um2,3713.19
+mac_array_1200,core_area_um2,89474.8
+mac_array_1200,die_area_um2,90878.4
+mac_array_1200,excepted_endpoints,328
+mac_array_1200,exceptions,7
+mac_array_1200,hold_slack_ns,0.015167
+mac_array_1200,max_delays_ns,10.833
+mac_array_1200,period_ns,0.833
+mac_array_1200,power_mw,291.511
+mac_array_1200,setup_slack_ns,0.023433
+mac_array_1200,synth_cells,14458
+mac_array_1200,timed_endpoints,26168
+mac_array_1200,wire_length_um,568696
 mac_array_eco,bench_act_words_per_cycle,1
 mac_array_eco,bench_act_words_per_cycle_k1,0.1822
 mac_array_eco,bench_act_words_per_cycle_k4,0.7268
