@@ -315,7 +315,7 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
        die, and its utilization is reported, not held.
      - Sign-off ``goals:die_area_um2`` at both grade levels; the floorplan
        check of each grade level holds the outline and prints the
-       utilization (55.2% at the partition's floorplan)
+       utilization (55.7% of the partition's core at the floorplan)
    * - S3
      - The top's budget came from the ECO's two routed repair rounds; the
        frozen flow's figure gives about -59 ps at 0.833 ns, and the kit

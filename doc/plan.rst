@@ -465,8 +465,8 @@ Floorplan
 ~~~~~~~~~
 
 The outline is release 1.0's at both levels, since the SoC keeps the block's
-slot. The grade's cells take 55.2% of the partition's core at the
-floorplan, against 54% at release 1.0. The top's die follows from the
+slot. The grade's cells, taps and macros take 55.7% of the partition's
+core at the floorplan, against 54% at release 1.0. The top's die follows from the
 partitions, the channels and the strips' least widths, as in release 1.0,
 and comes out at release 1.0's 449.982 x 201.96 um. The floorplan check of
 each grade level holds the outline and reports the utilization.

@@ -217,7 +217,7 @@ table.
      - -5.9; +14.6
      - \-
      - \-
-     - 21,007 placed cells; 55.2% of release 1.0's core
+     - 21,007 placed cells; 55.7% of release 1.0's core
    * - grade-place-1
      - mac_array_1200
      - ebe19f6

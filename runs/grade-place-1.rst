@@ -19,8 +19,9 @@ new period, where release 1.0's repairs stopped once 0.937 ns was met.
 Partition
 ---------
 
-The core is release 1.0's 91.8 x 91.8 um. The grade's cells take 55.2% of it
-at the floorplan (cells, taps and macros), against 54% at release 1.0.
+The core is release 1.0's 91.8 x 91.8 um. The grade's cells, taps and macros
+take 55.7% of it at the floorplan (the floorplan check's figure), against 54%
+at release 1.0.
 
 ======================= ========= ========= ==================================================
 Class                   3_place   6_final   Worst path at 3_place

@@ -32,7 +32,7 @@ def read_settings(path):
         if stripped.startswith("include "):
             settings.update(read_settings(Path(stripped.split(None, 1)[1])))
             continue
-        match = re.fullmatch(r"(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)", stripped)
+        match = re.fullmatch(r"(?:export\s+|override\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)", stripped)
         if not match:
             raise CheckError(f"{path}:{number}: line not understood: {stripped}")
         # A make file writes a dollar sign twice.
