@@ -442,8 +442,8 @@ figures are those of release 1.0.
 The committed LEF and Liberty of the grade stand in
 ``views/lane_partition_1200/`` and ``views/mac_array_1200/``. Each grade
 sign-off compares them with its final set, so a grade level's handoff must
-run before its sign-off. The grade is not signed off yet, and its sets will
-be written again from the layouts that its sign-off passes.
+run before its sign-off. The committed views are those of the layouts that
+the grade's sign-off passed (runs/grade-signoff.rst).
 
 Known limits and open items
 ---------------------------

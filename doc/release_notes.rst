@@ -1,5 +1,61 @@
-Cuxhaven-MAC release 1.0
-========================
+Cuxhaven-MAC release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds speed grade 1200 for the SoC's 1.2 GHz memory bin: the array
+of release 1.0, with the same RTL, ports, outline and floorplan, with ``clk``
+at 0.833 ns. The grade is built from RTL on the updated kit (the late kit
+update's banned cells never used, the 10% wire capacitance in placement,
+routing and extraction) as the levels ``lane_partition_1200`` and
+``mac_array_1200``, and has no ECO. Release 1.0, frozen and after its ECO, is
+part of release 1.1 unchanged: its four final DEFs rebuild byte for byte
+(runs/release-1.0.sha256) and it is signed off again in the release run.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout (runs/release-1.1.rst). The grade's figures were recorded
+beforehand by a whole sign-off of each grade configuration with
+``--record``.
+
+What is new:
+
+- Settings, design files and sign-off configurations of the grade's two
+  levels (``flow/*_1200/``, ``designs/*_1200.json``, ``signoff/*_1200.toml``),
+  which use release 1.0's scripts and constraints. The shared scripts take the
+  period (``CLK_PERIOD_PS``), the kit files, the outline, the port-buffer
+  repair and the partition's scan-output budget from a level's settings, with
+  release 1.0's values as defaults.
+- The grade's own checks (``make own_checks_1200``), with a check for banned
+  cells at both levels, and its flow chain in CI.
+- Hand-off views of the grade (``make handoff``, ``views/*_1200/``).
+- ``make path_classes``, the worst path of each class that the plan names.
+
+Figures of the grade, from its sign-off runs (runs/grade-signoff.rst), with
+the limits of the grade:
+
+=================================== ============== ===================
+Figure                              Limit          Grade 1200
+=================================== ============== ===================
+setup at SS, partition / top        0              +25.9 / +23.4 ps
+hold at FF, partition / top         0              +13.8 / +15.2 ps
+flat setup / hold (own check)       0              +22.9 / +13.8 ps
+clock insertion with derate         595 ps         489.0 ps
+skew flat / in a partition          100 / 50 ps    43.7 / 30.6 ps
+SLVT share                          35%            15.6%
+drop partition / top / summed (VSS) 0.7 / 2.3 / 3% 0.39 / 1.91 / 2.30%
+DRC markers, pins over limits       0              0, 0
+banned cells                        0              0
+placed cells (no taps)              about 212,000  211,575
+power at TT, top with partitions    \-             291.5 mW
+=================================== ============== ===================
+
+None stands in tb/pending. The known limits of release 1.0 below hold for
+the grade too. The grade's clock insertion (489.0 ps) and summed drop
+(2.30% on VSS) use more of their limits than release 1.0's do.
+
+Release 1.0
+-----------
 
 Release 1.0 is the array at two lane pairs a partition: eight copies of
 ``lane_partition`` under ``mac_array`` on ASAP7 at 1.067 GHz, 16 checked
@@ -13,7 +69,7 @@ recorded beforehand, by runs of each configuration with ``--record`` on the
 same layouts, since a release run compares with the record.
 
 Contents
---------
+~~~~~~~~
 
 - RTL (``rtl/``), the reference model and the self-checking bench (``model/``,
   ``tb/``, ``tests/cases/``), with coverage, mutants and ``make pairs`` at one
@@ -29,7 +85,7 @@ Contents
   ``views/`` (doc/handoff.rst).
 
 Figures
--------
+~~~~~~~
 
 =================================== ============== =================== ===================
 Figure                              Limit          Frozen              After the ECO
@@ -47,9 +103,9 @@ placed cells (no taps)              about 212,000  195,170             198,230
 =================================== ============== =================== ===================
 
 Open items
-----------
+~~~~~~~~~~
 
-None stands in signoff/pending. These limits of the work are known:
+None stood in the pending list. These limits of the work are known:
 
 - The memories have typical views only (the kit's fakeram and a generated
   register-file view), so every timing figure through them is an estimate.
@@ -66,7 +122,7 @@ None stands in signoff/pending. These limits of the work are known:
   change with a generate loop.
 
 Changes since the RTL freeze
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan's RTL freeze section lists each RTL change with its reason. In
 short:

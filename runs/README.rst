@@ -238,4 +238,14 @@ table.
      - \-
      - \-
      - scan outputs 520 ps outside the partition
+   * - grade-signoff
+     - both grade levels
+     - 873417c
+     - whole sign-off, --record
+     - +25.9 / +23.4
+     - 0
+     - +13.8 / +15.2
+     - \-
+     - 0
+     - SIGNOFF PASS on both; 211,575 placed cells without taps
 
