@@ -66,6 +66,8 @@ register file                 +67.1               ``drop_q`` to ``drop_count``
 activation loader to columns  +57.7     +5.1      ``hold_count[0]`` to column 3 ``data_out``
 spine to partitions           +35.9               ``scan_in[31]`` to ``u_part7/scan_in[3]``
 partitions to spine           -16.6     -1.8      ``u_part7/scan_out[0]`` to ``scan_out[28]``
+inputs                        +35.9               ``scan_in[31]`` to ``u_part7/scan_in[3]``
+outputs                       -16.6     -1.8      ``u_part7/scan_out[0]`` to ``scan_out[28]``
 ============================= ========= ========= ===========================================
 
 After the tree the flow read -55.1 ps, -23.4 ps at global route and -1.8 ps
