@@ -248,4 +248,14 @@ table.
      - \-
      - 0
      - SIGNOFF PASS on both; 211,575 placed cells without taps
+   * - release-1.1
+     - release 1.0 frozen and ECO, grade 1200
+     - 4171098
+     - make signoff from a clean checkout, --release
+     - +57.8 / +45.0; +25.9 / +23.4
+     - 0
+     - +11.8 / +15.8; +13.8 / +15.2
+     - \-
+     - 0
+     - SIGNOFF PASS on all six configurations; release 1.0's DEFs unchanged
 

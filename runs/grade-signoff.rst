@@ -66,7 +66,7 @@ Figure                            Release 1.0,  Plan at        Grade 1200
 ================================= ============= ============== =============
 setup at SS, partition (ps)       +37.4         about -67      +25.9
 setup at SS, top (ps)             +86.8         about -59      +23.4
-hold at FF, partition / top (ps)  +14.0 / +16.0               +13.8 / +15.2
+hold at FF, partition / top (ps)  +14.0 / +16.0                +13.8 / +15.2
 flat setup / hold (ps)            +37.1 / +10.4 about -67      +22.9 / +13.8
 insertion with derate (ps)        460.9                        489.0
 skew flat / in a partition (ps)   30.8 / 21.5                  43.7 / 30.6
