@@ -25,7 +25,7 @@ IMAGE_SCRIPT = flow/common/image.py
 # A speed grade is a level of its own that builds on a release 1.0 level (BASE_LEVEL), with that level's
 # scripts and constraints and the grade's own period, outline and kit.
 BASE_LEVEL = $(LEVEL)
-unexport CLK_PERIOD_PS
+unexport CLK_PERIOD_PS SCAN_OUT_BUDGET_PS
 export CORE_SIZE =
 export REPAIR_PORT_BUFFERS = 0
 export ROUTED_REPAIR_ROUNDS = 0
@@ -199,6 +199,7 @@ path_classes: $(BUILD)/$(STAGE).odb
 	CHECK_DB=$< $(PNR_CMD) -log $(BUILD)/logs/$(STAGE)_classes.log scripts/path_classes.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/$(STAGE)_classes.log; exit 1; }
 	@grep '^class' $(BUILD)/logs/$(STAGE)_classes.log
+
 # PARTITION BACK END
 # Clock tree, global and detailed route, fill and extraction, each stage stamped like placement, then the
 # GDS and the routed partition's views for the top.
