@@ -25,7 +25,7 @@ synchronous to ``ring_clk``.
 ================= ===== ============ =============================================
 Port              Dir   Width        Function
 ================= ===== ============ =============================================
-clk               in    1            main clock, 1.067 GHz
+clk               in    1            main clock, 1.067 GHz (1.2 GHz in grade 1200)
 rst_n             in    1            main reset, active low, asynchronous assertion
 act_valid         in    1            activation word offered
 act_ready         out   1            activation word accepted when both are high
