@@ -92,7 +92,8 @@ Not run here
 ------------
 
 - ``make ci`` ran separately (``.ci/run`` on a clean checkout with an empty
-  HOME), not in this run.
+  HOME), not in this run: on commit cf61524, with the grade's flow chain, it
+  passed in 7 min 52 s.
 - ``make handoff`` is not part of ``make signoff``, which writes only the
   handoff sets that the sign-off configurations compare with (release 1.0's
   frozen sets and the grade's final sets).
