@@ -38,6 +38,10 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export BANNED_CELLS =
 KIT_FILES =
 
+# The speed grade's levels, which the checks, the hand-off, sign-off and CI name.
+GRADE_PART = lane_partition_1200
+GRADE_TOP = mac_array_1200
+
 include flow/$(LEVEL)/config.mk
 LEVEL_CONFIGS = $(sort flow/$(BASE_LEVEL)/config.mk flow/$(LEVEL)/config.mk)
 

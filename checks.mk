@@ -175,7 +175,7 @@ banned_cells: $(BANNED_CELLS)
 
 # SPEED GRADE 1200
 # The grade's levels, checked in the settings of its top, which give the sessions the grade's period and kit.
-GRADE_1200_CHECKS = LEVEL=mac_array_1200 PART_LEVEL=lane_partition_1200 TOP_LEVEL=mac_array_1200 CHECKS=build/checks_1200
+GRADE_1200_CHECKS = LEVEL=$(GRADE_TOP) PART_LEVEL=$(GRADE_PART) TOP_LEVEL=$(GRADE_TOP) CHECKS=build/checks_1200
 
 .PHONY: own_checks_1200
 own_checks_1200:

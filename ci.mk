@@ -23,14 +23,17 @@ ci_top_function:
 ci_part_function: xprop
 	signoff run signoff/lane_partition.toml --only lock,design,bench -j $(CI_PART_CORES) --out $(CI_OUT)/lane_partition_function
 
-# Each top is placed on its partition's routed views, which its own chain builds.
+# Each top is placed on its partition's routed views, which its own chain builds. A chain's levels are
+# release 1.0's unless the grade's are named.
+CI_PART = lane_partition
+CI_TOP = mac_array
+
 ci_flow:
-	$(MAKE) LEVEL=lane_partition NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan equiv_rtl early
-	$(MAKE) LEVEL=mac_array NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan check_bumps early
+	$(MAKE) LEVEL=$(CI_PART) NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan equiv_rtl early
+	$(MAKE) LEVEL=$(CI_TOP) NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan check_bumps early
 
 ci_flow_1200:
-	$(MAKE) LEVEL=lane_partition_1200 NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan equiv_rtl early
-	$(MAKE) LEVEL=mac_array_1200 NUM_THREADS=$(CI_FLOW_THREADS) place check_floorplan check_bumps early
+	$(MAKE) ci_flow CI_PART=$(GRADE_PART) CI_TOP=$(GRADE_TOP)
 
 xprop:
 	$(XPROP_CMD)

@@ -4,7 +4,7 @@
 # partition goes first, because the top is timed with the partition's views from its own handoff.
 HANDOFF = build/handoff
 HANDOFF_LEVELS = lane_partition mac_array
-HANDOFF_GRADE_LEVELS = lane_partition_1200 mac_array_1200
+HANDOFF_GRADE_LEVELS = $(GRADE_PART) $(GRADE_TOP)
 HANDOFF_THREADS = 4
 # A speed grade is a level whose base is another level.
 HANDOFF_VARIANTS = $(if $(filter $(BASE_LEVEL),$(LEVEL)),frozen eco,final)

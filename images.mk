@@ -1,18 +1,15 @@
 # PICTURES
 # The small pictures in doc/images are made from the flow's own reports by this rule. The top's floorplan
 # is drawn from its merged GDS, partitions' cells included, and its congestion from the first global route.
+# The speed grade's top is drawn the same way.
 .PHONY: images
-TOP_PICTURES = build/mac_array/reports/6_final_floorplan.png build/mac_array/reports/5_1_congestion.png
+top_pictures = build/$(1)/reports/6_final_floorplan.png build/$(1)/reports/5_1_congestion.png
+TOP_PICTURES = $(call top_pictures,mac_array)
+GRADE_PICTURES = $(call top_pictures,$(GRADE_TOP))
 MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-$(TOP_PICTURES) &: build/mac_array/6_final.gds build/mac_array/reports/5_1_congestion.rpt flow/common/top_images.py
-	$(PYTHON_EXE) flow/common/top_images.py build/mac_array/6_final.gds build/mac_array/reports/5_1_congestion.rpt $(TOP_PICTURES) $(MEMORY_LEFS)
-
-# The speed grade's top, drawn the same way.
-GRADE_PICTURES = build/mac_array_1200/reports/6_final_floorplan.png build/mac_array_1200/reports/5_1_congestion.png
-
-$(GRADE_PICTURES) &: build/mac_array_1200/6_final.gds build/mac_array_1200/reports/5_1_congestion.rpt flow/common/top_images.py
-	$(PYTHON_EXE) flow/common/top_images.py build/mac_array_1200/6_final.gds build/mac_array_1200/reports/5_1_congestion.rpt $(GRADE_PICTURES) $(MEMORY_LEFS)
+build/%/reports/6_final_floorplan.png build/%/reports/5_1_congestion.png: build/%/6_final.gds build/%/reports/5_1_congestion.rpt flow/common/top_images.py
+	$(PYTHON_EXE) flow/common/top_images.py build/$*/6_final.gds build/$*/reports/5_1_congestion.rpt $(call top_pictures,$*) $(MEMORY_LEFS)
 
 images: $(TOP_PICTURES) $(GRADE_PICTURES)
 	mkdir -p doc/images

@@ -53,13 +53,13 @@ signoff_partition:
 # Built from RTL like release 1.0's frozen levels, with no ECO. make signoff_1200 builds and signs off the
 # grade alone.
 GRADE_VARIANT = final
-GRADE_CHAIN = SIGNOFF_PART=lane_partition_1200 SIGNOFF_TOP=mac_array_1200 SIGNOFF_VARIANT=$(GRADE_VARIANT)
+GRADE_CHAIN = SIGNOFF_PART=$(GRADE_PART) SIGNOFF_TOP=$(GRADE_TOP) SIGNOFF_VARIANT=$(GRADE_VARIANT)
 
 .PHONY: grade_layouts signoff_grade signoff_1200
 
 grade_layouts:
-	$(MAKE) LEVEL=lane_partition_1200 gds views_routed abstract
-	$(MAKE) LEVEL=mac_array_1200 gds
+	$(MAKE) LEVEL=$(GRADE_PART) gds views_routed abstract
+	$(MAKE) LEVEL=$(GRADE_TOP) gds
 
 signoff_grade:
 	status=0; $(MAKE) signoff_top $(GRADE_CHAIN) || status=1; $(MAKE) -k own_checks_1200 || status=1; exit $$status
