@@ -51,8 +51,9 @@ HANDOFF_PART_ENV = $(if $(PARTITIONS),ADDITIONAL_LEFS="$(call handoff_part,_rout
 
 # INPUTS
 # The database, SPEF and GDS come first, in this order, since their copies are checked against the stamp.
-# A speed grade's period and kit files come from its own settings.
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE),.odb .spef .gds .def) $(SDC_FILE) $(SHIFT_SDC_FILE) \
+# A speed grade's period and kit files come from its own settings, and the SDC check reads the period
+# from the level's design file.
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE),.odb .spef .gds .def) $(SDC_FILE) $(SHIFT_SDC_FILE) $(DESIGN_JSON) \
 	$(FLOW_COMMON) flow/handoff/views.tcl flow/handoff/scan.py $(FLOW_LEVEL)/setup.tcl $(PNR_HOOKS) \
 	scripts/scan_chains.py scripts/netlist.py $(SCAN_MODELS) $(LEVEL_CONFIGS) tools/tools.mk handoff.mk $(HANDOFF_PART_FILES) $(KIT_FILES)
 HANDOFF_STAMP = $(HANDOFF)/work/$(LEVEL)/$(HANDOFF_VARIANT).stamp

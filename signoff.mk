@@ -7,7 +7,7 @@
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 
-.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco release_1_0_defs
+.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco release_1_0_defs release_1_1_defs
 
 # The own checks run even when a level's sign-off fails, and the target fails if anything did. A release
 # run is make signoff SIGNOFF_FLAGS=--release, after the figures have been recorded by runs of each
@@ -21,10 +21,14 @@ signoff_layouts:
 	$(MAKE) eco LEVEL=mac_array
 	$(MAKE) release_1_0_defs
 	$(MAKE) grade_layouts
+	$(MAKE) release_1_1_defs
 
-# Release 1.0 is rebuilt exactly as released: its four final DEFs must match the release run's.
+# Releases 1.0 and 1.1 are rebuilt exactly as released: their final DEFs must match their release runs'.
 release_1_0_defs:
 	sha256sum -c runs/release-1.0.sha256
+
+release_1_1_defs:
+	sha256sum -c runs/release-1.1.sha256
 
 signoff_frozen:
 	status=0; $(MAKE) signoff_top || status=1; $(MAKE) -k own_checks || status=1; exit $$status
