@@ -336,6 +336,78 @@ Addr    Name           Access Reset    Fields
 ``fault_irq`` is ``IRQ_STATUS AND IRQ_ENABLE`` reduced by OR, registered. The
 fault classes are 0 TRANSIENT, 1 PERMANENT and 2 UNCORRECTABLE.
 
+Degraded notice (grade 1200 after its ECO, release 1.2)
+-------------------------------------------------------
+
+Release 1.2 changes grade 1200's register file by an ECO on its routed top.
+The table above stays true for releases 1.0 and 1.1, and for grade 1200 after
+the ECO except for the bits below. The partitions and the ring node are
+unchanged, and no register address is added.
+
+A partition whose spare holds a slot for good (any of its lanes retired, the
+spare included) can no longer vote: a later mismatch there is only
+re-executed. The degraded notice tells software of that by interrupt, without
+the fault log, since a retirement's PERMANENT entry can be lost to a full log
+(it then only counts in ``FAULT_LOST``).
+
+======= ============== ====== ======== =============================================
+Addr    Name           Access Reset    New fields
+======= ============== ====== ======== =============================================
+0x001   STATUS         RO     \-       15:8 DEGRADED, reset 0: bit ``8+p`` is 1 while
+                                       partition ``p`` has a retired lane (a
+                                       retired lane in ``LANE_MAP[p]`` 28:24). It
+                                       clears only with ``rst_n``, as retirements do
+0x002   IRQ_ENABLE     RW     0x1      3 degraded (reset 0, so the register's reset
+                                       value stays 0x1); reads back as written
+0x003   IRQ_STATUS     RW1C   0        3 degraded: set when any DEGRADED bit goes
+                                       from 0 to 1, whatever ``IRQ_ENABLE`` holds.
+                                       A write with bit 3 set clears it; a rise in
+                                       the cycle of that write leaves it set
+======= ============== ====== ======== =============================================
+
+``fault_irq`` stays ``IRQ_STATUS AND IRQ_ENABLE`` reduced by OR, registered,
+now over bits 3:0. A DEGRADED bit rises once: a second retirement in the same
+partition, or in the cycle after its first, sets nothing new. Retirements of
+several partitions in one cycle set their DEGRADED bits together and
+``IRQ_STATUS`` bit 3 once.
+
+Handler order
+~~~~~~~~~~~~~
+
+A handler first writes ``IRQ_STATUS`` with bit 3 set, then reads ``STATUS``.
+A retirement in another partition between the two accesses then sets bit 3
+again, and ``fault_irq`` stays or comes back high, so no rise goes unnoticed.
+In the other order (read ``STATUS``, then clear bit 3) a rise between the two
+accesses is cleared unseen.
+
+Bound
+~~~~~
+
+The vote that retires a lane ends at a rising edge of ``clk``; call it edge 0.
+DEGRADED's bit and ``IRQ_STATUS`` bit 3 are set from edge 5 on, and with
+``IRQ_ENABLE`` bit 3 set ``fault_irq`` is high from edge 6. In terms of
+the ports: when a vector enters an idle array (no activation word buffered,
+no replay running) and the step of its first word retires a lane, ``fault_irq``
+with ``IRQ_ENABLE`` = 0x8 is high from at most 25 rising edges after the edge
+that accepts that word, whatever the log and the queues hold.
+
+Resets
+~~~~~~
+
+``rst_n`` clears DEGRADED, ``IRQ_STATUS`` bit 3 and ``IRQ_ENABLE`` bit 3 with
+the rest of the main domain. After a main reset a retirement from before it
+never sets them, also after a pulse shorter than the stated width.
+``ring_rst_n`` alone leaves all three as they are.
+
+What changes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only what the new bits show: a read of ``STATUS`` after a retirement (bits
+15:8), a read of ``IRQ_STATUS`` after a retirement (bit 3), a read of
+``IRQ_ENABLE`` after a write with bit 3 set, and ``fault_irq`` while bit 3 is
+set in both. A write of ``IRQ_ENABLE`` = 0xFFFFFFF8, say, now reads back 0x8.
+Every other register, port and cycle behaviour is release 1.1's.
+
 Requests that meet
 ------------------
 
