@@ -21,6 +21,8 @@ PARTITION_VIEW_SUFFIX =
 export SYNTH_ALLOWED_CELLS =
 export SYNTH_RESET_INPUTS = rst_n
 IMAGE_SCRIPT = flow/common/image.py
+# Sources that make writes before synthesis reads them
+LEVEL_SOURCES =
 
 # A speed grade is a level of its own that builds on a release 1.0 level (BASE_LEVEL), with that level's
 # scripts and constraints and the grade's own period, outline and kit.
@@ -115,7 +117,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(LEVEL_C
 
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/synth.stamp: $(LEVEL_VIEWS) $(KIT_FILES) FORCE
+$(BUILD)/synth.stamp: $(LEVEL_VIEWS) $(KIT_FILES) $(LEVEL_SOURCES) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(VT_FLAVORS) $(PLATFORM_DIR))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
@@ -337,3 +339,4 @@ include images.mk
 include signoff.mk
 include eco.mk
 include handoff.mk
+include degraded.mk
