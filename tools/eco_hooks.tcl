@@ -9,3 +9,14 @@ proc repair_eco {rounds setup_margin hold_margin rules} {
     }
     repair_routed_timing {*}$options
 }
+
+# EDITS
+# Cells and nets changed by hand are placed next to where they start and routed, and the rest of the
+# layout stays as it lies. The first call opens the session, ahead of the edits.
+proc open_edits {} {
+    follow_edits
+}
+
+proc route_edits {rules} {
+    return [follow_edits -detailed -extract_args [list -ext_model_file $rules -exact]]
+}
