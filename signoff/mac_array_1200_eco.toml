@@ -5,8 +5,20 @@ design = "designs/mac_array_1200_eco.json"
 # settings, is the reference for equivalence.
 [files]
 synth = "build/mac_array_1200_eco/1_synth.v"
-def = "build/eco/mac_array_1200/6_eco.def"
-gds = "build/eco/mac_array_1200/6_eco.gds"
+def = "build/degraded_eco/6_eco.def"
+gds = "build/degraded_eco/6_eco.gds"
+
+# START LAYOUT
+# The layout keeps release 1.1's ports, pins, outline, placement and clock tree.
+# - FILLER_*: filler and decap cells that placement took away to make room for the new cells, and the
+#   fill laid again around them
+# - u_register_file.degraded*, irq_degraded*, settle*: the twelve new registers, which join the clock tree
+#   at its nearest leaf buffers as new sinks
+[frozen]
+start = "build/degraded_eco/start/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_register_file.degraded*", "u_register_file.irq_degraded*", "u_register_file.settle*"]
+reason = "the degraded notice is a functional ECO on grade 1200's routed top: new registers and their logic placed in free sites, every start cell locked, routed incrementally"
 
 # KIT UPDATE
 # Wire capacitance on M1 to M7 is 10% above the kit's in the rules derived by make eco_kit.
