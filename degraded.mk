@@ -75,7 +75,7 @@ $(DEGRADED_ECO)/patch.tcl: $(DEGRADED_ECO)/patch.stamp
 DEGRADED_OUTPUTS = $(DEGRADED_ECO)/6_eco.odb $(DEGRADED_ECO)/6_eco.def $(DEGRADED_ECO)/6_eco.v $(DEGRADED_ECO)/6_eco.spef
 DEGRADED_INPUTS = $(DEGRADED_START)/6_final.odb $(DEGRADED_ECO)/patch.tcl eco/degraded.tcl tools/eco_hooks.tcl $(SDC_FILE) \
 	$(ECO_FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl $(LEVEL_CONFIGS) tools/tools.mk $(PNR_HOOKS) \
-	$(KIT_FILES) $(LEVEL_VIEWS) degraded.mk
+	$(KIT_FILES) $(LEVEL_VIEWS)
 
 degraded_layout: $(DEGRADED_OUTPUTS)
 
@@ -102,4 +102,24 @@ $(DEGRADED_ECO)/6_eco.gds: $(DEGRADED_ECO)/gds.stamp
 # BANNED CELLS
 degraded_banned: $(DEGRADED_ECO)/6_eco.def $(BANNED_CELLS)
 	python3 eco/banned_check.py --banned $(BANNED_CELLS) --report $(DEGRADED_ECO)/reports/6_eco_banned.rpt $(DEGRADED_ECO)/6_eco.def
+endif
+
+# OWN CHECKS
+# The project's own checks on the ECO's layout, through the netlists and parasitics of its sign-off run
+# and the grade partition's. The four-state check and reset reach take the patched RTL and its netlist,
+# and the floorplan check the ECO's placement.
+DEGRADED_CHECKS = LEVEL=$(GRADE_TOP) PART_LEVEL=$(GRADE_PART) TOP_LEVEL=$(GRADE_TOP) CHECKS=build/checks_degraded \
+	TOP_SIGNOFF=build/degraded_eco/signoff PART_STAGE=6_final TOP_STAGE=6_final PART_PARASITICS=signoff TOP_PARASITICS=signoff \
+	PART_TREE=1 TOP_TREE=1 XPROP_DESIGN=designs/$(DEGRADED_LEVEL).json RESET_REACH_NETLIST=$(DEGRADED_SYNTH)
+
+.PHONY: degraded_own_checks degraded_floorplan
+
+degraded_own_checks: $(DEGRADED)/copied
+	$(MAKE) -k flat_timing clock_insertion vt_mix ir_sum scan_shift scan_shift_top reset_reach xprop $(DEGRADED_CHECKS)
+	$(MAKE) LEVEL=$(GRADE_TOP) degraded_floorplan degraded_banned
+
+ifeq ($(LEVEL),$(GRADE_TOP))
+degraded_floorplan: $(DEGRADED_ECO)/6_eco.def
+	python3 scripts/check_floorplan.py --config flow/$(LEVEL)/config.mk --floorplan $(BUILD)/2_floorplan.def --placed $(DEGRADED_ECO)/6_eco.def \
+	  --lef $(TECH_LEF) $(ADDITIONAL_LEFS) $(SC_LEF)
 endif

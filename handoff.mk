@@ -6,9 +6,11 @@ HANDOFF = build/handoff
 HANDOFF_LEVELS = lane_partition mac_array
 HANDOFF_GRADE_LEVELS = $(GRADE_PART) $(GRADE_TOP)
 HANDOFF_THREADS = 4
-# A speed grade is a level whose base is another level.
-HANDOFF_VARIANTS = $(if $(filter $(BASE_LEVEL),$(LEVEL)),frozen eco,final)
+# A speed grade is a level whose base is another level. The grade's top has a second layout, after the
+# degraded notice's ECO (release 1.2), whose partitions are the grade's final ones.
+HANDOFF_VARIANTS = $(if $(filter $(BASE_LEVEL),$(LEVEL)),frozen eco,final $(if $(filter $(GRADE_TOP),$(LEVEL)),eco))
 HANDOFF_VARIANT = $(firstword $(HANDOFF_VARIANTS))
+HANDOFF_PART_VARIANT = $(if $(filter $(BASE_LEVEL),$(LEVEL)),$(HANDOFF_VARIANT),final)
 
 .PHONY: handoff handoff_frozen handoff_eco handoff_grade handoff_level views_commit views_check views_copy
 
@@ -22,6 +24,12 @@ handoff: handoff_frozen
 	  fi; \
 	done
 	$(MAKE) handoff_grade
+	@if [ -e build/degraded_eco/6_eco.odb ]; then \
+	  $(MAKE) handoff_level LEVEL=$(GRADE_TOP) HANDOFF_VARIANT=eco NUM_THREADS=$(HANDOFF_THREADS) || exit 1; \
+	else \
+	  echo "handoff: $(GRADE_TOP) has no ECO database (build/degraded_eco/6_eco.odb), so $(HANDOFF)/$(GRADE_TOP)/eco is removed"; \
+	  rm -rf $(HANDOFF)/$(GRADE_TOP)/eco; \
+	fi
 
 handoff_frozen:
 	$(foreach level,$(HANDOFF_LEVELS),$(MAKE) handoff_level LEVEL=$(level) HANDOFF_VARIANT=frozen NUM_THREADS=$(HANDOFF_THREADS) &&) true
@@ -38,12 +46,13 @@ endif
 
 HANDOFF_OUT = $(HANDOFF)/$(LEVEL)/$(HANDOFF_VARIANT)
 HANDOFF_WORK = $(HANDOFF)/work/$(LEVEL)/$(HANDOFF_VARIANT)
-HANDOFF_SOURCE = $(if $(filter eco,$(HANDOFF_VARIANT)),$(ECO)/6_eco,$(BUILD)/6_final)
+HANDOFF_ECO = $(if $(filter $(BASE_LEVEL),$(LEVEL)),$(ECO)/6_eco,build/degraded_eco/6_eco)
+HANDOFF_SOURCE = $(if $(filter eco,$(HANDOFF_VARIANT)),$(HANDOFF_ECO),$(BUILD)/6_final)
 HANDOFF_GDS_STAMP = $(dir $(HANDOFF_SOURCE))gds.stamp
 
 # PARTITIONS
 # A top reads each partition's views and netlist from the partition's handoff of the same layout.
-handoff_part = $(foreach block,$(PARTITIONS),$(HANDOFF)/$(block)/$(HANDOFF_VARIANT)/$(PARTITION_DESIGN)$(1))
+handoff_part = $(foreach block,$(PARTITIONS),$(HANDOFF)/$(block)/$(HANDOFF_PART_VARIANT)/$(PARTITION_DESIGN)$(1))
 HANDOFF_PART_FILES = $(call handoff_part,.gds) $(call handoff_part,.v) $(call handoff_part,_routed.lef) \
 	$(foreach corner,ss tt ff,$(call handoff_part,_routed_$(corner).lib))
 HANDOFF_PART_ENV = $(if $(PARTITIONS),ADDITIONAL_LEFS="$(call handoff_part,_routed.lef)" \
@@ -160,6 +169,16 @@ views_check:
 	    || { echo "views_commit: $$file is missing or not the one in $(VIEWS_SOURCE)/manifest.txt"; exit 1; }; \
 	done
 
+VIEWS_FOLDER = $(LEVEL)
+
 views_copy:
-	mkdir -p $(VIEWS_COMMITTED)/$(LEVEL)
-	cp $(VIEWS_SOURCE_FILES) $(VIEWS_COMMITTED)/$(LEVEL)/
+	mkdir -p $(VIEWS_COMMITTED)/$(VIEWS_FOLDER)
+	cp $(VIEWS_SOURCE_FILES) $(VIEWS_COMMITTED)/$(VIEWS_FOLDER)/
+
+# The grade's top after the degraded notice's ECO, committed as views/<top>_eco.
+.PHONY: views_commit_degraded
+DEGRADED_VIEWS = LEVEL=$(GRADE_TOP) VIEWS_SOURCE=$(HANDOFF)/$(GRADE_TOP)/eco VIEWS_FOLDER=$(GRADE_TOP)_eco
+
+views_commit_degraded:
+	$(MAKE) views_check $(DEGRADED_VIEWS)
+	$(MAKE) views_copy $(DEGRADED_VIEWS)

@@ -22,6 +22,7 @@ signoff_layouts:
 	$(MAKE) release_1_0_defs
 	$(MAKE) grade_layouts
 	$(MAKE) release_1_1_defs
+	$(MAKE) degraded_eco
 
 # Releases 1.0 and 1.1 are rebuilt exactly as released: their final DEFs must match their release runs'.
 release_1_0_defs:
@@ -54,19 +55,28 @@ signoff_partition:
 	signoff run signoff/$(SIGNOFF_PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/$(SIGNOFF_PART)/signoff
 
 # SPEED GRADE 1200
-# Built from RTL like release 1.0's frozen levels, with no ECO. make signoff_1200 builds and signs off the
-# grade alone.
+# Built from RTL like release 1.0's frozen levels, then taken through the degraded notice's ECO on its top
+# (release 1.2). make signoff_1200 builds and signs off the grade alone, before and after the ECO. The ECO's
+# run reads the grade partition's, so it comes last in the chain.
 GRADE_VARIANT = final
 GRADE_CHAIN = SIGNOFF_PART=$(GRADE_PART) SIGNOFF_TOP=$(GRADE_TOP) SIGNOFF_VARIANT=$(GRADE_VARIANT)
 
-.PHONY: grade_layouts signoff_grade signoff_1200
+.PHONY: grade_layouts signoff_grade signoff_1200 signoff_degraded
 
 grade_layouts:
 	$(MAKE) LEVEL=$(GRADE_PART) gds views_routed abstract
 	$(MAKE) LEVEL=$(GRADE_TOP) gds
 
 signoff_grade:
-	status=0; $(MAKE) signoff_top $(GRADE_CHAIN) || status=1; $(MAKE) -k own_checks_1200 || status=1; exit $$status
+	status=0; $(MAKE) signoff_top $(GRADE_CHAIN) || status=1; $(MAKE) -k own_checks_1200 || status=1; \
+	  $(MAKE) signoff_degraded || status=1; exit $$status
+
+signoff_degraded:
+	$(MAKE) degraded_eco
+	$(MAKE) handoff_level LEVEL=$(GRADE_TOP) HANDOFF_VARIANT=eco
+	status=0; signoff run signoff/$(GRADE_TOP)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/degraded_eco/signoff || status=1; \
+	  $(MAKE) -k degraded_own_checks || status=1; exit $$status
 
 signoff_1200: grade_layouts
+	$(MAKE) degraded_eco
 	$(MAKE) signoff_grade

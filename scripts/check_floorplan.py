@@ -125,7 +125,7 @@ def read_def(path):
         elif match := re.fullmatch(r"ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", line):
             x, y, columns, rows, step_x, step_y = (int(value) for value in match.groups())
             design["rows"].append((x, y, x + columns * step_x, y + max(rows - 1, 0) * step_y))
-        elif line.startswith("TRACKS "):
+        elif line.startswith("TRACKS ") or re.fullmatch(r"GCELLGRID [XY] -?\d+ DO \d+ STEP \d+ ;", line):
             continue
         elif match := re.fullmatch(r"COMPONENTS (\d+) ;", line):
             end, body = statements(lines, number, path)

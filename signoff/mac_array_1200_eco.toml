@@ -9,15 +9,14 @@ def = "build/degraded_eco/6_eco.def"
 gds = "build/degraded_eco/6_eco.gds"
 
 # START LAYOUT
-# The layout keeps release 1.1's ports, pins, outline, placement and clock tree.
-# - FILLER_*: filler and decap cells that placement took away to make room for the new cells, and the
-#   fill laid again around them
-# - u_register_file.degraded*, irq_degraded*, settle*: the twelve new registers, which join the clock tree
-#   at its nearest leaf buffers as new sinks
+# The layout keeps release 1.1's ports, pins, outline, placement and clock tree. The exceptions are the
+# twelve new registers (u_register_file.degraded*, irq_degraded* and settle*), which join the clock tree
+# at its nearest leaf buffers as new sinks. No start cell is removed: the fillers that made room for the
+# new cells are fill, which placement does not count.
 [frozen]
 start = "build/degraded_eco/start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_register_file.degraded*", "u_register_file.irq_degraded*", "u_register_file.settle*"]
+except = ["u_register_file.degraded*", "u_register_file.irq_degraded*", "u_register_file.settle*"]
 reason = "the degraded notice is a functional ECO on grade 1200's routed top: new registers and their logic placed in free sites, every start cell locked, routed incrementally"
 
 # KIT UPDATE
@@ -75,6 +74,11 @@ vars = { CLK_PERIOD_PS = "833" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/mac_array_shift.sdc"]
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/mac_array_1200_eco/mac_array_routed*"
+built = "build/handoff/mac_array_1200/eco/mac_array_routed*"
 
 # CROSSINGS
 [[crossing]]
