@@ -388,7 +388,7 @@ DEGRADED's bit and ``IRQ_STATUS`` bit 3 are set from edge 5 on, and with
 ``IRQ_ENABLE`` bit 3 set ``fault_irq`` is high from edge 6. In terms of
 the ports: when a vector enters an idle array (no activation word buffered,
 no replay running) and the step of its first word retires a lane, ``fault_irq``
-with ``IRQ_ENABLE`` = 0x8 is high from at most 25 rising edges after the edge
+with ``IRQ_ENABLE`` = 0x8 is high from at most 19 rising edges after the edge
 that accepts that word, whatever the log and the queues hold.
 
 Resets
