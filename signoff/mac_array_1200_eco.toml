@@ -19,6 +19,22 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_register_file.degraded*", "u_register_file.irq_degraded*", "u_register_file.settle*"]
 reason = "the degraded notice is a functional ECO on grade 1200's routed top: new registers and their logic placed in free sites, every start cell locked, routed incrementally"
 
+# ECO GOALS
+# No start cell is moved or removed. The patch gives 109 cells (twelve registers, their cones, the read
+# stage and the reset buffer), and repair adds 31 buffers to them.
+[[goal]]
+figure = "cells_moved"
+max = 0.0
+
+[[goal]]
+figure = "cells_removed"
+max = 0.0
+
+[[goal]]
+figure = "cells_added"
+min = 109.0
+max = 140.0
+
 # KIT UPDATE
 # Wire capacitance on M1 to M7 is 10% above the kit's in the rules derived by make eco_kit.
 [[corner]]

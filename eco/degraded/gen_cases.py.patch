@@ -39,7 +39,7 @@
  RATE_TOLERANCE = 0.03
  
 +# DEGRADED NOTICE
-+NOTICE_BOUND = 25
++NOTICE_BOUND = 19
 +# Rise of IRQ_STATUS bit 3 aimed this many edges after the clearing write, one list per reset. None
 +# calibrates the write's delay.
 +RACE_ROUNDS = ([None, 1, 0, -1], [0, 0, 1, 0], [-1, 0, 0, 1])
