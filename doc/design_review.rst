@@ -10,7 +10,8 @@ check and ran it on the frozen design before deciding. Rows R28 to R31 are
 faults of the first full pass that the closure at two lane pairs found. Rows
 S1 to S6 come from the review of the speed grade 1200 plan, made against the
 requirements, the grade's section of the plan, its limits and release 1.0's
-records. Each row names the failing case, its severity, the fix, and the
+records. Rows D1 to D5 come from the review of the degraded notice's plan
+(release 1.2). Each row names the failing case, its severity, the fix, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
 
@@ -347,3 +348,58 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
        list moved to tb/pending. Release 1.0 is signed off again in the
        release 1.1 run.
      - CI's lock check on every landing; runs/release-1.1.rst
+   * - D1
+     - DEGRADED at a new address 0x00B. The ring node accepts only 0x000 to
+       0x00A and 0x010 to 0x017, so a read of 0x00B is answered with status 2
+       and never reaches the register file; the new read arm is dead and
+       coverage fails.
+     - serious
+     - DEGRADED is in ``STATUS`` bits 15:8, an address that the node already
+       accepts. The ring node is unchanged.
+     - Patched bench, ``test=permanent``: a retirement in each of the eight
+       partitions, each followed by a read of ``STATUS`` that shows its bit;
+       coverage of the patched top 99.8% of lines and 99.5% of branches, with
+       every new line and branch reached
+   * - D2
+     - The handler reads DEGRADED (0x02), partition 6 retires, then the handler
+       clears ``IRQ_STATUS`` bit 3. The second rise found the bit set, the clear
+       drops it, and DEGRADED = 0x42 goes unnoticed.
+     - minor
+     - The interface states the order: clear bit 3, then read ``STATUS``, so a
+       later rise sets the bit again.
+     - Patched bench, ``test=permanent``: a rise between the clear and the
+       read, a rise after the read, and the other order, in which the rise is
+       lost as the interface says; ``test=sweep``: a clear in the cycle of a
+       rise leaves the bit set
+   * - D3
+     - "Nothing changes at any port at reset values" is false. A released case
+       reads ``IRQ_STATUS`` after a retirement and now sees bit 3; another
+       writes ``IRQ_ENABLE`` = 0xFFFFFFF8 and now reads back 0x8.
+     - minor
+     - The interface lists what changes at the ports. The patches of the
+       model and generator in eco/degraded change exactly the six released
+       reads that see a new bit (in ``test=permanent``, ``test=log`` and
+       ``test=regs``), each with its reason.
+     - The patched bench passes on the patched RTL, on its synthesized netlist
+       and on the ECO's netlist (sign-off's bench and gate simulation); the
+       released bench passes on release 1.1's RTL and netlists; the patched
+       bench fails on release 1.1's RTL
+   * - D4
+     - Copying the fan-in cones of ``read_data`` from a fresh synthesis
+       replaces the whole read multiplexer (hundreds of gates) in the west
+       band beside the top's worst path.
+     - minor
+     - One AND-OR stage in front of the D pins of ``read_data`` 3 and 15:8
+       (and of ``fault_irq``). The read multiplexer stays as placed, and
+       equivalence proves the edit against the resynthesized netlist.
+     - Sign-off equiv and ``[frozen]`` on the ECO; the cells added are in
+       runs/degraded-eco.rst
+   * - D5
+     - With every start cell locked, a start cell sized up overlaps a locked
+       neighbour, so legalization fails or moves it (the kit update's top
+       repair moved 21 start cells).
+     - minor
+     - Repair adds buffers and sizes new cells. Every start cell is locked
+       and marked not to be touched, so none is resized at all.
+     - ``[frozen]`` placement in the ECO's sign-off, with goals of no start
+       cell moved or removed (cells_moved 0, cells_resized 0)

@@ -432,7 +432,8 @@ The grade differs from release 1.0 as follows:
   capacitance of M1 to M7 by 1.10 (Late kit update ECO, section Wire
   capacitance). The three SPEF files of a level are the same extraction, as
   in release 1.0.
-- There is no ECO and no ``eco`` set.
+- The partition has no ECO. The top has a second set after the degraded
+  notice's ECO (next section).
 
 The outline is that of release 1.0 (partition die 93.96 um square, top die
 449.982 x 201.96 um). The pins, layers, clock tree and supply grid are built
@@ -444,6 +445,31 @@ The committed LEF and Liberty of the grade stand in
 sign-off compares them with its final set, so a grade level's handoff must
 run before its sign-off. The committed views are those of the layouts that
 the grade's sign-off passed (runs/grade-signoff.rst).
+
+Degraded notice (release 1.2)
+-----------------------------
+
+Release 1.2 hands over grade 1200's top after the degraded notice's ECO as
+the set ``eco`` of ``mac_array_1200``, in ``build/handoff/mac_array_1200/eco/``,
+with the files of the table in section Handoff. Its partition is the grade's
+``lane_partition_1200`` unchanged, and the top's set reads the partition's
+views and netlist from the partition's ``final`` set. The ports, pins,
+outline, placement and clock tree are those of the grade's ``final`` top, so
+the sections above hold for it unchanged. What differs:
+
+- The register file adds DEGRADED in ``STATUS`` 15:8 and bit 3 of
+  ``IRQ_STATUS`` and ``IRQ_ENABLE`` (interface specification, section
+  Degraded notice). ``fault_irq`` rises at most 19 edges after a retiring
+  word is accepted into an idle array, 6 after the vote.
+- A handler must clear ``IRQ_STATUS`` bit 3 first and then read ``STATUS``.
+  In the other order a retirement between the two accesses goes unseen.
+- Scan chain 32 holds 773 flops, 12 more than in the ``final`` set. The list
+  in ``mac_array_scan_chains.txt`` gives the new order.
+- The top's netlist, SPEF and timing views are the ECO's.
+
+The committed LEF and Liberty stand in ``views/mac_array_1200_eco/`` (``make
+views_commit_degraded``), and the ECO's sign-off compares them with the
+``eco`` set.
 
 Known limits and open items
 ---------------------------
@@ -481,17 +507,22 @@ Command                           Result
                                   (``build/eco/LEVEL/``)
 ``make handoff``                  every file above, for both levels, frozen and
                                   after the ECO where it exists, then the
-                                  final sets of speed grade 1200
+                                  final sets of speed grade 1200 and the
+                                  grade's top after the degraded notice's ECO
+                                  where it exists
 ``make handoff_frozen``           the frozen sets only
 ``make handoff_eco``              the ECO sets only, and fails where the ECO
                                   has not run
 ``make handoff_grade``            the final sets of speed grade 1200 only
 ``make handoff_level``            one level's set, as ``LEVEL`` and
                                   ``HANDOFF_VARIANT`` name it (frozen or eco,
-                                  final for a grade level)
+                                  final for a grade level, and eco for the
+                                  grade's top)
 ``make views_commit``             copies the LEF and Liberty of each level's
                                   frozen set, and of each grade level's final
                                   set, into ``views/LEVEL/``
+``make views_commit_degraded``    copies those of the grade top's ``eco`` set
+                                  into ``views/mac_array_1200_eco/``
 ================================= ============================================
 
 ``make handoff`` reads only the built layouts and never runs a flow stage.

@@ -478,6 +478,63 @@ Power rises with the clock, so the drop limit is split as 0.7% in the
 partition and 2.3% at the top, 3% summed, and each SRAM counts 2.82 mW
 (2.5 mW scaled with the clock). The grid is release 1.0's.
 
+Degraded notice (release 1.2)
+-----------------------------
+
+A partition whose spare holds a slot for good can no longer vote, and the
+SoC's safety concept for the 1.2 GHz product needs an interrupt when that
+happens, independent of the fault log. The function is in the interface's
+section on the degraded notice: DEGRADED in ``STATUS`` 15:8, bit 3 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``, with ``fault_irq`` as before. The change is
+in the top's register file only. The partition and the ring node are
+unchanged, and the grade's base is not yet committed to masks, so the change
+is taken as an ECO on grade 1200's routed top with every layer open and no
+start cell moved.
+
+RTL
+~~~
+
+The register file gains twelve registers: DEGRADED (8), the status and
+enable bits, and a two-bit settle count. A partition's retired lanes reach
+the status stage through registers without a reset, and a partition leaves
+its reset one cycle after the top, so after a short reset pulse a map from
+before the reset can arrive up to three cycles after the top's release. The
+retired lanes are taken only once the count has run out, so a retirement from
+before a reset never sets DEGRADED. The bits are sticky until ``rst_n``,
+which keeps them true to "while the partition has a retired lane", since a
+retirement also ends only with ``rst_n``.
+
+rtl/, tb/, model/ and tests/cases stay as released. The change is a set of
+patches in eco/degraded that ``make degraded`` applies to a copy in
+build/degraded, whose generator must give its cases.
+
+ECO
+~~~
+
+- The patched RTL is synthesized with the grade's settings (the level
+  ``mac_array_1200_eco``, synthesis only). Its netlist is the reference for
+  equivalence.
+- ``eco/degraded_patch.py`` compares it with the released netlist. It takes
+  the twelve new registers and their fan-in cones (66 cells, copied with the
+  cells that synthesis chose), and adds the read stage of
+  eco/degraded/read_stage.v (30 cells): one AND-OR term in front of the D pins
+  of ``read_data`` 3 and 15:8 and of ``fault_irq``, so that the read
+  multiplexer, which reaches the whole register file and sits beside the
+  event pick, stays as placed. The new cells read the main reset's last stage
+  through a buffer of their own, because that stage also drives
+  ``act_ready``'s path.
+- ``eco/degraded.tcl`` applies the patch to a copy of release 1.1's final top
+  and locks every start cell but the fill. New registers take their clock
+  from the nearest leaf buffer and join the end of the nearest chain of the
+  main clock. The router places the new cells in fill sites and routes the
+  changed nets incrementally. Repair may add buffers and size new cells only,
+  since every start cell is marked as not to be touched, and fill is laid
+  again around the new cells.
+
+The read path had the least slack to give: ``read_data``'s D pins met by
+74 ps at SS in the start layout and ``fault_irq``'s by 289 ps, against about
+25 ps for an OR gate.
+
 Late change
 -----------
 

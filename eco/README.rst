@@ -1,3 +1,11 @@
+ECOs
+====
+
+Two changes were taken as ECOs on routed databases: the late kit update of
+release 1.0, on both levels, and the degraded notice of release 1.2, on
+speed grade 1200's top. Each runs as a scripted stage on a copy of its start
+database, so ``make`` still rebuilds the start layouts as released.
+
 Late kit update ECO
 ===================
 
@@ -5,7 +13,7 @@ The kit update bans two groups of SLVT cells and raises wire capacitance by
 10% on M1 to M7. We apply it as an ECO on the frozen, routed databases of both
 levels. The RTL and the flow scripts stay as they are, so ``make`` still
 rebuilds the frozen databases, and the ECO is a script that runs on a copy of
-them. The update needs no RTL or bench change, so ``eco/`` holds no patch.
+them. The update needs no RTL or bench change.
 
 Kit update
 ----------
@@ -292,3 +300,80 @@ Open items
 - The ECO follows the frozen databases. When ``make`` rebuilds a level, the
   next ``make eco`` copies the new one and redoes the ECO, and the sign-off
   runs must be repeated.
+
+Degraded notice ECO
+===================
+
+The degraded notice (release 1.2) adds DEGRADED to ``STATUS`` and bit 3 to
+``IRQ_STATUS`` and ``IRQ_ENABLE`` in the top's register file (the interface's
+section on the degraded notice, and the plan's). It is a functional ECO on
+grade 1200's final top, ``mac_array_1200``, with every layer open and no start
+cell moved. The partition stays ``lane_partition_1200``.
+
+Sources
+-------
+
+rtl/, tb/, model/ and tests/cases stay as released. ``eco/degraded`` holds the
+change as patches, which ``make degraded`` applies to a copy in
+``build/degraded``:
+
+============================== ==============================================
+Patch                          Change
+============================== ==============================================
+``register_file.sv.patch``     the twelve new registers, the read fields and
+                               ``fault_irq``'s new term
+``mac_model.py.patch``         the model's DEGRADED and bit 3
+``gen_cases.py.patch``         the six released reads that see a new bit, and
+                               the new cases in four runs
+``cases.patch``                the cases that the patched generator writes
+``mac_array_tb.sv.patch``      the bench reads the copy's cases, and times the
+                               bound and a clear in the cycle of a rise
+============================== ==============================================
+
+The copy's generator must give the copy's cases, or ``make degraded`` fails.
+The bench patch and the generator's cases were written from the interface,
+apart from the RTL patch.
+
+Steps
+-----
+
+#. ``make degraded_synth`` synthesizes the patched RTL with the grade's
+   settings as the level ``mac_array_1200_eco``. Its netlist is the reference
+   for equivalence (``files.synth``).
+#. ``eco/degraded_patch.py`` compares that netlist with the grade's released
+   one and writes the netlist patch: the new registers with their fan-in
+   cones as synthesis made them, the read stage of
+   ``eco/degraded/read_stage.v`` in front of the D pins of ``read_data`` 3 and
+   15:8 and ``fault_irq``, and a buffer for the main reset's last stage.
+   Register names match the reference. The script stops on a cone that reaches
+   a constant, a macro or a net that no cell drives.
+#. ``eco/degraded.tcl`` applies it to a copy of release 1.1's final top. New
+   registers are scan flops, take their clock from the nearest leaf buffer of
+   the register tree and join the end of the nearest chain of ``clk`` (all
+   twelve went to chain 32, which now has 773). Every start cell but the fill
+   is then locked and marked not to be touched, and the router places the new
+   cells into fill sites and routes the changed nets. Repair may only add
+   buffers and size new cells. Fill is laid again, and the script stops if
+   any start cell moved or changed.
+#. The GDS is merged with the grade partition's, and the banned-cell check
+   runs on the DEF.
+
+``make degraded_eco`` runs all of them. The results are in
+``build/degraded_eco/`` (``6_eco.*``, ``reports/6_eco_changes.rpt`` with the
+cells added and removed, summaries ``eco_0_start``, ``eco_1_edits``,
+``6_eco`` and ``6_eco_func``). ``make signoff`` and ``make signoff_1200`` run
+the ECO after the grade's layouts and sign it off last in the grade's chain,
+with ``make degraded_own_checks``.
+
+Sign-off
+--------
+
+signoff/mac_array_1200_eco.toml includes the grade's locked limits and names
+its own design file (the patched RTL, bench and cases). ``[frozen]`` keeps
+ports, pins, pin order, outline, placement and clock tree against the start
+DEF. Its exceptions are the twelve new registers, which join the clock tree as
+sinks. Fill is not counted, so the fillers that made room for the new cells
+need no entry. The goals hold ``cells_moved`` and ``cells_removed`` at 0 and
+``cells_added`` between the patch's 109 cells and the 140 of the run.
+
+The record of the run is runs/degraded-eco.rst.
