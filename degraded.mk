@@ -115,8 +115,8 @@ DEGRADED_CHECKS = LEVEL=$(GRADE_TOP) PART_LEVEL=$(GRADE_PART) TOP_LEVEL=$(GRADE_
 .PHONY: degraded_own_checks degraded_floorplan
 
 degraded_own_checks: $(DEGRADED)/copied
-	$(MAKE) -k flat_timing clock_insertion vt_mix ir_sum scan_shift scan_shift_top reset_reach xprop $(DEGRADED_CHECKS)
-	$(MAKE) LEVEL=$(GRADE_TOP) degraded_floorplan degraded_banned
+	status=0; $(MAKE) -k flat_timing clock_insertion vt_mix ir_sum scan_shift scan_shift_top reset_reach xprop $(DEGRADED_CHECKS) || status=1; \
+	  $(MAKE) -k LEVEL=$(GRADE_TOP) degraded_floorplan degraded_banned || status=1; exit $$status
 
 ifeq ($(LEVEL),$(GRADE_TOP))
 degraded_floorplan: $(DEGRADED_ECO)/6_eco.def
