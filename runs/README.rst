@@ -259,3 +259,13 @@ table.
      - 0
      - SIGNOFF PASS on all six configurations; release 1.0's DEFs unchanged
 
+   * - degraded-eco
+     - mac_array_1200 after the degraded notice's ECO
+     - 952d992 (layout), 11b2fdf (sign-off)
+     - ECO on the routed top, whole sign-off, --record
+     - +23.4
+     - 0
+     - +15.2
+     - \-
+     - 0
+     - SIGNOFF PASS; 109 cells by the patch and 31 by repair, no start cell moved, removed or resized

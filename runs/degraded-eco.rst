@@ -1,0 +1,96 @@
+Degraded notice ECO
+===================
+
+The ECO of the degraded notice on grade 1200's final top (release 1.1's
+``mac_array_1200``, DEF b69e7b43), as ``make degraded_eco`` runs it. The
+layout inputs are those of commit 952d992, and the ECO's DEF (888cf6e8) came
+out the same in each of its three runs, at six threads. The
+sign-off figures come from the run with ``--record`` on that layout at commit
+11b2fdf (``SIGNOFF PASS``, see below), the own checks from ``make
+degraded_own_checks`` on the same layout.
+
+First run
+---------
+
+The first run gave the new cells the main reset's last stage directly, as the
+reference netlist has it (an ``INVx8`` of the cones and the read stage's
+``NOR3``). Functional setup at SS in the flow's own timing fell from +28.7 to
++7.0 ps, on ``act_ready``'s path::
+
+    u_reset_main.stages[1]$_DFF_P_/QN (SDFHx2_ASAP7_75t_L)   fanout 4, 5.4 fF   86.5 ps
+    ...
+    act_ready (out)                                          slack 7.0
+
+That stage drives ``act_ready``'s path in release 1.1 at a fanout of 2 and
+1.9 fF (72.5 ps). The patch now gives the new cells a ``BUFx2`` of their own
+on that stage, and the path came back to +25.1 ps in the flow and +19.3 ps
+flat (own check), where release 1.1 had +22.9 ps flat on another path.
+
+Changes
+-------
+
+From ``reports/6_eco_changes.rpt`` and sign-off's ``frozen``:
+
+===================================== =========
+Cells                                 Count
+===================================== =========
+start cells moved                     0
+start cells removed                   0
+start cells resized                   0
+added by the patch                    109
+added by repair (``BUFx2``, ``BUFx3``) 31
+fillers and decaps taken for room     167
+===================================== =========
+
+The patch's 109 cells are the twelve registers (``SDFHx1``), 66 cells of
+their cones as the reference netlist has them, the 30 cells of the read stage
+and the reset buffer. Repair's 31 buffers are 28 hold buffers and three
+setup buffers. Repair sized one new cell, the read stage's ``OR3`` in front
+of ``read_data[3]``, to SLVT. All twelve registers joined chain 32 (761 to
+773 flops), took their clocks from leaf buffers 2.0 to 5.4 um away, and
+``[frozen]`` found only those twelve new sinks in the clock tree.
+
+Paths through the new logic
+---------------------------
+
+At SS and FF in functional mode, on the ECO's own extraction:
+
+================================================ ========== ========
+Endpoint                                         Setup (ps) Hold (ps)
+================================================ ========== ========
+``read_data[3]`` D (read multiplexer, ``OR3``)   +35.2      \-
+``read_data[8]`` D (read multiplexer, ``OR2``)   +49.3      \-
+``read_data[14]`` D                              \-         +56.7
+``irq_degraded`` D                               +277.1     \-
+``degraded[4]`` D                                +377.8     \-
+``settle[0]`` SI (new scan link)                 \-         +31.5
+================================================ ========== ========
+
+``read_data``'s D pins had +74 to +84 ps in release 1.1, so the read stage
+cost them about 40 ps and they stay far from the top's worst paths.
+
+Before and after
+----------------
+
+================================ ================= =================
+Figure                           Release 1.1       After the ECO
+================================ ================= =================
+setup at SS, top (sign-off)      +23.4 ps          +23.4 ps
+hold at FF, top (sign-off)       +15.2 ps          +15.2 ps
+flat setup / hold (own check)    +22.9 / +13.8 ps  +19.3 / +13.8 ps
+clock insertion, flat            489.0 ps          489.0 ps
+skew flat / in a partition       43.7 / 30.6 ps    43.7 / 30.6 ps
+SLVT share, overall / top        15.6 / 11.6%      15.6 / 11.5%
+placed cells without taps        211,575           211,715
+top's flops                      5,497             5,509
+DRC markers                      0                 0
+================================ ================= =================
+
+Unchecked or open
+-----------------
+
+- The ECO's equivalence rests on sign-off's ``equiv`` against the patched
+  RTL's netlist and on ``rtl``. It needs the grade's routed top, so CI does
+  not run it.
+- The default mutant draw puts no mutant into the new logic. Further draws
+  with sign-off's ``--seed`` are in runs/release-1.2.rst.
