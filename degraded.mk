@@ -47,6 +47,8 @@ DEGRADED_START_NAMES = 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef 
 DEGRADED_START_FILES = $(addprefix $(DEGRADED_START)/,$(DEGRADED_START_NAMES))
 # The top's chains of the main clock, which the new registers join.
 export DEGRADED_SCAN_CHAINS = 32 33 34 35 36 37 38
+# Hold margin of the ECO's repair, in ps.
+export DEGRADED_HOLD_MARGIN = -1
 
 $(DEGRADED_START)/start.stamp: FORCE
 	@for name in $(DEGRADED_START_NAMES); do [ -s $(BUILD)/$$name ] || { echo "degraded eco: no $(BUILD)/$$name, run make LEVEL=$(LEVEL) gds first"; exit 1; }; done
@@ -80,7 +82,7 @@ DEGRADED_INPUTS = $(DEGRADED_START)/6_final.odb $(DEGRADED_ECO)/patch.tcl eco/de
 degraded_layout: $(DEGRADED_OUTPUTS)
 
 $(DEGRADED_ECO)/eco.stamp: $(DEGRADED_START)/6_final.odb $(DEGRADED_ECO)/patch.tcl FORCE
-	$(call stamp,$(DEGRADED_INPUTS),$(PLATFORM_DIR))
+	$(call stamp,$(DEGRADED_INPUTS),$(PLATFORM_DIR) $(DEGRADED_HOLD_MARGIN))
 
 $(DEGRADED_OUTPUTS) &: $(DEGRADED_ECO)/eco.stamp
 	@mkdir -p $(DEGRADED_ECO)/logs $(DEGRADED_ECO)/reports

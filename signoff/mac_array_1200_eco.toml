@@ -21,7 +21,7 @@ reason = "the degraded notice is a functional ECO on grade 1200's routed top: ne
 
 # ECO GOALS
 # No start cell is moved or removed. The patch gives 109 cells (twelve registers, their cones, the read
-# stage and the reset buffer), and repair adds 31 buffers to them.
+# stage and the reset buffer), and repair adds three buffers on the read path to them.
 [[goal]]
 figure = "cells_moved"
 max = 0.0
@@ -33,7 +33,7 @@ max = 0.0
 [[goal]]
 figure = "cells_added"
 min = 109.0
-max = 140.0
+max = 112.0
 
 # KIT UPDATE
 # Wire capacitance on M1 to M7 is 10% above the kit's in the rules derived by make eco_kit.
