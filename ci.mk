@@ -14,9 +14,11 @@ CI_FLOW_THREADS = 4
 
 .PHONY: ci ci_top_function ci_part_function ci_degraded_function ci_flow ci_flow_1200 xprop
 
-# pairs (about 75 s on 4 cores) runs first. The memory views follow, since both flows would write them.
+# pairs (about 75 s on 4 cores) runs first. The memory views and the updated kit follow, since several
+# chains read them and two flows would write them.
 ci: pairs
 	$(MAKE) views
+	$(MAKE) eco_kit
 	$(MAKE) -j 5 ci_top_function ci_part_function ci_degraded_function ci_flow ci_flow_1200
 
 ci_top_function:
