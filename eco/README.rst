@@ -374,6 +374,9 @@ ports, pins, pin order, outline, placement and clock tree against the start
 DEF. Its exceptions are the twelve new registers, which join the clock tree as
 sinks. Fill is not counted, so the fillers that made room for the new cells
 need no entry. The goals hold ``cells_moved`` and ``cells_removed`` at 0 and
-``cells_added`` between the patch's 109 cells and the 140 of the run.
+``cells_added`` between the patch's 109 cells and the 112 of the run (the
+patch and three setup buffers on the read path). Repair runs with a hold
+margin just under zero (``DEGRADED_HOLD_MARGIN``), because with the flow's
+10 ps it padded 28 start nets across the die that the edit had not touched.
 
 The record of the run is runs/degraded-eco.rst.

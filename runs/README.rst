@@ -261,11 +261,11 @@ table.
 
    * - degraded-eco
      - mac_array_1200 after the degraded notice's ECO
-     - 952d992 (layout), 11b2fdf (sign-off)
+     - 095a80e
      - ECO on the routed top, whole sign-off, --record
      - +23.4
      - 0
      - +15.2
      - \-
      - 0
-     - SIGNOFF PASS; 109 cells by the patch and 31 by repair, no start cell moved, removed or resized
+     - 109 cells by the patch and 3 by repair, no start cell moved, removed or resized

@@ -85,7 +85,7 @@ mac_array_1200_eco,bench_act_words_per_cycle,1
 mac_array_1200_eco,bench_act_words_per_cycle_k1,0.1822
 mac_array_1200_eco,bench_act_words_per_cycle_k4,0.7268
 mac_array_1200_eco,bench_macs_per_cycle,128
-mac_array_1200_eco,cell_area_um2,3728.37
+mac_array_1200_eco,cell_area_um2,3726.33
 mac_array_1200_eco,core_area_um2,89474.8
 mac_array_1200_eco,die_area_um2,90878.4
 mac_array_1200_eco,excepted_endpoints,328
@@ -93,11 +93,11 @@ mac_array_1200_eco,exceptions,7
 mac_array_1200_eco,hold_slack_ns,0.015167
 mac_array_1200_eco,max_delays_ns,10.833
 mac_array_1200_eco,period_ns,0.833
-mac_array_1200_eco,power_mw,291.536
-mac_array_1200_eco,setup_slack_ns,0.02342
+mac_array_1200_eco,power_mw,291.535
+mac_array_1200_eco,setup_slack_ns,0.023421
 mac_array_1200_eco,synth_cells,15000
 mac_array_1200_eco,timed_endpoints,26216
-mac_array_1200_eco,wire_length_um,570070
+mac_array_1200_eco,wire_length_um,570087
 mac_array_eco,bench_act_words_per_cycle,1
 mac_array_eco,bench_act_words_per_cycle_k1,0.1822
 mac_array_eco,bench_act_words_per_cycle_k4,0.7268
