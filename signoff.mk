@@ -7,7 +7,7 @@
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 
-.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_top_alone signoff_eco release_1_0_defs release_1_1_defs
+.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco release_1_0_defs release_1_1_defs
 
 # The own checks run even when a level's sign-off fails, and the target fails if anything did. A release
 # run is make signoff SIGNOFF_FLAGS=--release, after the figures have been recorded by runs of each
@@ -45,9 +45,6 @@ SIGNOFF_TOP = mac_array
 SIGNOFF_VARIANT = frozen
 
 signoff_top: signoff_partition
-	$(MAKE) signoff_top_alone
-
-signoff_top_alone:
 	$(MAKE) LEVEL=$(SIGNOFF_TOP) gds
 	$(MAKE) handoff_level LEVEL=$(SIGNOFF_TOP) HANDOFF_VARIANT=$(SIGNOFF_VARIANT)
 	signoff run signoff/$(SIGNOFF_TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/$(SIGNOFF_TOP)/signoff
@@ -59,23 +56,21 @@ signoff_partition:
 
 # SPEED GRADE 1200
 # Built from RTL like release 1.0's frozen levels, then taken through the degraded notice's ECO on its top
-# (release 1.2). make signoff_1200 builds and signs off the grade alone, before and after the ECO. Both tops'
-# runs read the grade partition's, so they run side by side after it.
+# (release 1.2). make signoff_1200 builds and signs off the grade alone, before and after the ECO. The ECO's
+# run reads the grade partition's and comes last in the chain: run beside the grade's top, it made four tops'
+# sign-offs at once, which ran out of memory on 48 GB.
 GRADE_VARIANT = final
 GRADE_CHAIN = SIGNOFF_PART=$(GRADE_PART) SIGNOFF_TOP=$(GRADE_TOP) SIGNOFF_VARIANT=$(GRADE_VARIANT)
 
-.PHONY: grade_layouts signoff_grade signoff_grade_top signoff_1200 signoff_degraded
+.PHONY: grade_layouts signoff_grade signoff_1200 signoff_degraded
 
 grade_layouts:
 	$(MAKE) LEVEL=$(GRADE_PART) gds views_routed abstract
 	$(MAKE) LEVEL=$(GRADE_TOP) gds
 
 signoff_grade:
-	status=0; $(MAKE) signoff_partition $(GRADE_CHAIN) || status=1; \
-	  $(MAKE) -j 2 -k signoff_grade_top signoff_degraded || status=1; exit $$status
-
-signoff_grade_top:
-	status=0; $(MAKE) signoff_top_alone $(GRADE_CHAIN) || status=1; $(MAKE) -k own_checks_1200 || status=1; exit $$status
+	status=0; $(MAKE) signoff_top $(GRADE_CHAIN) || status=1; $(MAKE) -k own_checks_1200 || status=1; \
+	  $(MAKE) signoff_degraded || status=1; exit $$status
 
 signoff_degraded:
 	$(MAKE) degraded_eco
