@@ -592,3 +592,7 @@ Changes after the freeze:
   ``register_file`` reads the lane map through a register and takes an
   event's fields in the cycle after its pick, which shortens the register
   file's read and pick paths (-66 and -79 ps after routing).
+- ``register_file``, for grade 1200 after its ECO only (release 1.2): the
+  degraded notice, as a patch in eco/degraded (see Degraded notice). rtl/
+  keeps the released file, which releases 1.0 and 1.1 and the grade before
+  the ECO are built from.

@@ -1,6 +1,80 @@
 Cuxhaven-MAC release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the degraded notice to speed grade 1200: an interrupt when a
+partition has lost its spare, since such a partition can no longer vote and a
+retirement's PERMANENT log entry can be lost to a full log. The change is in
+the top's register file only, and is taken as an ECO on the grade's routed
+top (``mac_array_1200_eco``). The grade's partition, the ring node and every
+other register, port and cycle behaviour are release 1.1's. Releases 1.0 and
+1.1 are part of release 1.2 unchanged: their six final DEFs rebuild byte for
+byte, and they are signed off again in the release run.
+
+What is new:
+
+- ``STATUS`` bits 15:8 DEGRADED, ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 (the
+  interface's section Degraded notice, with the handler's order and the
+  bound: ``fault_irq`` 6 edges after the retiring vote, at most 19 after the
+  retiring word's acceptance into an idle array).
+- The change as patches of the RTL, model, generator, cases and bench in
+  eco/degraded, applied by make to a copy. rtl/, tb/ and tests/cases are as
+  released, and the released bench still passes on release 1.1.
+- The ECO (eco/README.rst, runs/degraded-eco.rst): the new registers and
+  their cones from the patched RTL's netlist, one AND-OR stage in front of
+  the D pins of ``read_data`` 3 and 15:8 and ``fault_irq``, every start cell
+  locked. 112 cells added, no start cell moved, removed or resized.
+- Its own checks (``make degraded_own_checks``), its hand-off set ``eco`` of
+  ``mac_array_1200`` and committed views ``views/mac_array_1200_eco``, and its
+  function checks in CI.
+- Release 1.1's DEFs hashed in runs/release-1.1.sha256 and checked by ``make
+  signoff``; the hand-off stamp takes the level's design file.
+
+Figures of the grade after the ECO, from the ECO's sign-off run with
+``--record`` and its own checks (runs/degraded-eco.rst), with the grade's
+limits:
+
+=================================== ============== ===================
+Figure                              Limit          After the ECO
+=================================== ============== ===================
+setup at SS, partition / top        0              +25.9 / +23.4 ps
+hold at FF, partition / top         0              +13.8 / +15.2 ps
+flat setup / hold (own check)       0              +19.3 / +13.8 ps
+clock insertion with derate         595 ps         489.0 ps
+skew flat / in a partition          100 / 50 ps    43.7 / 30.6 ps
+SLVT share                          35%            15.6%
+drop partition / top / summed (VSS) 0.7 / 2.3 / 3% 0.39 / 1.91 / 2.30%
+DRC markers, pins over limits       0              0, 0
+banned cells                        0              0
+placed cells (no taps)              about 212,000  211,687
+coverage, lines / branches          90%            99.8 / 99.5%
+mutants, all / control              85 / 70%       29 of 30, 19 of 20
+=================================== ============== ===================
+
+Flat setup fell from +22.9 to +19.3 ps, on ``act_ready``'s path from the
+main reset's last stage, which now also drives the new cells' reset buffer.
+None stands in tb/pending. Known weaknesses found in this release:
+
+- Sign-off's default mutant draw puts no mutant into the new logic. Draws
+  with other seeds put three there (seeds 2 and 7), and the patched bench
+  caught all three. Four of six further draws (seeds 4, 6, 7 and 8) fall
+  under the bar of 85% over all modules, on survivors in logic that release
+  1.1 already had (replay control, the partition's injectors and lanes, the
+  pair checker, the result collector, the ring node and the register file's
+  dropped-event count). The released bench and the patched one share those
+  gaps. The default draw meets both bars.
+- The bound at the ports has no slack: every measurement is 19 edges.
+- The ECO's equivalence needs the grade's routed top, so CI does not run it.
+- ``make signoff_1200`` alone has not run to its end (runs/release-1.2.rst).
+  The release run passed the same sign-offs and own checks.
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit 0762457, then ``make handoff`` (runs/release-1.2.rst):
+SIGNOFF PASS in all seven configurations, every own check passing, the six
+DEFs of releases 1.0 and 1.1 and the ECO's DEF as recorded.
+
 Release 1.1
 -----------
 

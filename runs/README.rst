@@ -269,3 +269,13 @@ table.
      - \-
      - 0
      - 109 cells by the patch and 3 by repair, no start cell moved, removed or resized
+   * - release-1.2
+     - release 1.0 frozen and ECO, grade 1200 and its degraded-notice ECO
+     - 0762457
+     - make signoff from a clean checkout, --release, then make handoff
+     - +57.8 / +45.0; +25.9 / +23.4; +23.4
+     - 0
+     - +11.8 / +15.8; +13.8 / +15.2; +15.2
+     - \-
+     - 0
+     - SIGNOFF PASS on all seven configurations; the six DEFs of releases 1.0 and 1.1 and the ECO's unchanged

@@ -100,6 +100,26 @@ top's flops                      5,497             5,509
 DRC markers                      0                 0
 ================================ ================= =================
 
+Bench checks seen to fail
+-------------------------
+
+Each new check of the patched bench failed once on a design that breaks its
+rule. The bound failed with a limit of 18, and every new bit check, the bound
+and the race's preconditions failed on release 1.1's RTL. Two checks needed a
+broken copy of the patched register file, built in Verilator with the
+patched bench:
+
+==================================== =============== ==========================================
+Copy                                 Run             Result
+==================================== =============== ==========================================
+no settle count (``settled`` = 1)    ``test=resets`` FAIL: read of 003 returned 00000008,
+                                                     expected 00000000 (after a short pulse)
+a clear wins over a rise             ``test=sweep``  FAIL: clearing write at edge 37895 cleared
+                                                     the rise of bit 3 in the same edge
+==================================== =============== ==========================================
+
+Both copies passed ``test=permanent``, so each failure is the check's own.
+
 Unchecked or open
 -----------------
 
@@ -108,3 +128,4 @@ Unchecked or open
   not run it.
 - The default mutant draw puts no mutant into the new logic. Further draws
   with sign-off's ``--seed`` are in runs/release-1.2.rst.
+- The bound at the ports has no slack: every measurement is 19 edges.
