@@ -59,7 +59,7 @@ None stands in tb/pending. Known weaknesses found in this release:
 
 - Sign-off's default mutant draw puts no mutant into the new logic. Draws
   with other seeds put three there (seeds 2 and 7), and the patched bench
-  caught all three. Four of six further draws (seeds 4, 6, 7 and 8) fall
+  caught all three. Four of the seven further draws (seeds 4, 6, 7 and 8) fall
   under the bar of 85% over all modules, on survivors in logic that release
   1.1 already had (replay control, the partition's injectors and lanes, the
   pair checker, the result collector, the ring node and the register file's
@@ -67,13 +67,14 @@ None stands in tb/pending. Known weaknesses found in this release:
   gaps. The default draw meets both bars.
 - The bound at the ports has no slack: every measurement is 19 edges.
 - The ECO's equivalence needs the grade's routed top, so CI does not run it.
-- ``make signoff_1200`` alone has not run to its end (runs/release-1.2.rst).
-  The release run passed the same sign-offs and own checks.
 
 The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of commit 0762457, then ``make handoff`` (runs/release-1.2.rst):
 SIGNOFF PASS in all seven configurations, every own check passing, the six
 DEFs of releases 1.0 and 1.1 and the ECO's DEF as recorded.
+``make signoff_1200`` alone, from a clean checkout of commit efdf768, gave
+SIGNOFF PASS for the grade's partition, its top and the ECO'd top, every own
+check passing and the three DEFs as recorded.
 
 Release 1.1
 -----------

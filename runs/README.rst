@@ -279,3 +279,13 @@ table.
      - \-
      - 0
      - SIGNOFF PASS on all seven configurations; the six DEFs of releases 1.0 and 1.1 and the ECO's unchanged
+   * - release-1.2
+     - grade 1200 alone and its degraded-notice ECO
+     - efdf768
+     - make signoff_1200 from a clean checkout
+     - +25.9 / +23.4; +23.4
+     - 0
+     - +13.8 / +15.2; +15.2
+     - \-
+     - 0
+     - SIGNOFF PASS on the three configurations; the grade's two DEFs and the ECO's unchanged

@@ -115,11 +115,32 @@ collector, the ring node and the register file's dropped-event count). The
 released bench has the same gaps. They are listed in the release notes and
 have no better test yet.
 
-What was not run
-----------------
+The grade alone
+---------------
 
-- ``make signoff_1200`` alone, to its end. Its run from a clean checkout of
-  0762457 waited for the release run's frozen and ECO chains, rebuilt the
-  grade's two DEFs and the ECO's DEF byte for byte (b9ab66ec, b69e7b43,
-  0b350b41) and gave SIGNOFF PASS for ``lane_partition_1200``. It was stopped
-  during the grade top's sign-off, before the ECO's, to record the release.
+``make signoff_1200`` ran alone from a clean checkout of commit efdf768 (the
+same inputs as 0762457 for every layout and sign-off; the commits between
+them change only documents and records), with an empty build folder and an empty home
+folder, and nothing else running on the machine. It took 92 min 0 s and
+exited 0. It builds the grade's partition and top, runs the degraded
+notice's ECO, then signs off the partition, the top and the grade's own
+checks, and last the ECO'd top and its own checks.
+
+The three DEFs came out as recorded: the partition b9ab66ec, the top
+b69e7b43 (runs/release-1.1.sha256) and the ECO 0b350b41. The verdicts::
+
+    SIGNOFF PASS lane_partition_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mac_array_1200: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS mac_array_1200_eco: 32 passed; not applicable: antenna, faults
+
+Sign-off's slack: the partition +25.9 / +13.8 ps, the top +23.4 / +15.2 ps,
+the ECO'd top +23.4 / +15.2 ps with 112 cells added, 0 removed, 0 resized and
+0 moved. Every own check passed, on the grade's top with release 1.1's
+figures (flat +22.9 / +13.8 ps, 30,446 flops in 40 chains) and on the ECO'd
+top with the figures above (flat +19.3 / +13.8 ps, insertion 489.0 ps, summed
+drop 2.30%, 30,458 flops in 40 chains).
+
+An earlier run of ``make signoff_1200`` from a clean checkout of 0762457 had
+waited for the release run's frozen and ECO chains and was stopped during the
+grade top's sign-off, to record the release; it had rebuilt the same three
+DEFs and signed off ``lane_partition_1200``.
