@@ -8,13 +8,13 @@ TOP_PICTURES = $(call top_pictures,mac_array)
 GRADE_PICTURES = $(call top_pictures,$(GRADE_TOP))
 MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-build/%/reports/6_final_floorplan.png build/%/reports/5_1_congestion.png: build/%/6_final.gds build/%/reports/5_1_congestion.rpt flow/common/top_images.py
+build/%/reports/6_final_floorplan.png build/%/reports/5_1_congestion.png: build/%/6_final.gds build/%/reports/5_1_congestion.rpt flow/common/top_images.py flow/common/picture.py
 	$(PYTHON_EXE) flow/common/top_images.py build/$*/6_final.gds build/$*/reports/5_1_congestion.rpt $(call top_pictures,$*) $(MEMORY_LEFS)
 
 # The degraded notice's ECO against its start, new cells in red.
 DEGRADED_PICTURES = build/degraded_eco/reports/6_eco_changes.png build/degraded_eco/reports/6_eco_changes_window.png
 
-$(DEGRADED_PICTURES) &: build/degraded_eco/6_eco.def build/degraded_eco/start/6_final.def eco/degraded_image.py
+$(DEGRADED_PICTURES) &: build/degraded_eco/6_eco.def build/degraded_eco/start/6_final.def eco/degraded_image.py flow/common/picture.py
 	$(PYTHON_EXE) eco/degraded_image.py build/degraded_eco/start/6_final.def build/degraded_eco/6_eco.def $(DEGRADED_PICTURES) \
 	  $(SC_LEF) build/$(GRADE_PART)/abstract/lane_partition_routed.lef
 

@@ -1,19 +1,18 @@
+import os
 import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common"))
+from picture import draw, macro_sizes  # noqa: E402
 
 # The degraded notice's ECO against its start: start cells grey, new cells red, partitions blue, on the
 # whole die and on a window around the new cells.
 start_def, eco_def, whole_picture, window_picture = sys.argv[1:5]
 lefs = sys.argv[5:]
 
-sizes = {}
-for path in lefs:
-    text = open(path).read()
-    for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
-        sizes[name] = (float(width), float(height))
+sizes = macro_sizes(lefs)
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
 physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -59,30 +58,13 @@ for name, (master, x, y, width, height) in eco.items():
         canvas.shapes(layers["start cells"]).insert(box)
 canvas.shapes(layers["die"]).insert(db.Box(*die))
 colours = {"start cells": 0xBDBDBD, "new cells": 0xE41A1C, "partitions": 0x08519C, "die": 0x000000}
+SOLID = {"start cells", "new cells"}
 
-
-def draw(box, width, height, output):
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.show_layout(picture.dup(), False)
-    view.max_hier()
-    view.clear_layers()
-    for index in picture.layer_indexes():
-        info = picture.get_info(index)
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{info.layer}/{info.datatype}@1"
-        properties.fill_color = properties.frame_color = colours[info.name]
-        properties.dither_pattern = 0 if info.name in ("start cells", "new cells") else 1
-        properties.width = 2 if info.name == "new cells" else 1
-        view.insert_layer(view.end_layers(), properties)
-    view.zoom_box(db.DBox(box.left * picture.dbu, box.bottom * picture.dbu, box.right * picture.dbu, box.top * picture.dbu))
-    view.save_image(output, width, height)
-
-
-draw(db.Box(*die), 1200, 560, whole_picture)
+draw(picture, colours, 1200, 560, whole_picture, solid=SOLID, frame_width=1, bold={"new cells"}, box=db.Box(*die))
 window = db.Box()
 for master, x, y, width, height in new.values():
     window += db.Box(x, y, x + width, y + height)
 window = window.enlarged(10 * units, 10 * units)
-draw(window, 800, round(800 * window.height() / max(window.width(), 1)), window_picture)
+draw(picture, colours, 800, round(800 * window.height() / max(window.width(), 1)), window_picture, solid=SOLID, frame_width=1,
+     bold={"new cells"}, box=window)
 print(f"degraded_image: {len(new)} new cells in a window of {window.width() / units:.1f} x {window.height() / units:.1f} um")

@@ -2,7 +2,8 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import draw
 
 definition, picture = sys.argv[1:3]
 
@@ -33,17 +34,4 @@ for instance in top.each_inst():
 canvas.shapes(picture_layout.layer(101, 0, "die")).insert(top.bbox())
 colours.update({"memories": "#000000", "die": "#000000"})
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.show_layout(picture_layout, False)
-view.max_hier()
-view.clear_layers()
-for index in picture_layout.layer_indexes():
-    info = picture_layout.get_info(index)
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{info.layer}/{info.datatype}@1"
-    properties.fill_color = properties.frame_color = int(colours[info.name][1:], 16)
-    properties.dither_pattern = 1
-    view.insert_layer(view.end_layers(), properties)
-view.zoom_fit()
-view.save_image(picture, 900, 900)
+draw(picture_layout, {name: int(colour[1:], 16) for name, colour in colours.items()}, 900, 900, picture)

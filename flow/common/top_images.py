@@ -2,17 +2,14 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import draw, macro_sizes
 
 # The top from its merged GDS, with the partitions' own cells, and its congestion at global route.
 gds, congestion_report, floorplan_picture, congestion_picture = sys.argv[1:5]
 
 # The memories have no layout, so their outlines come from their LEF.
-memory_sizes = {}
-for path in sys.argv[5:]:
-    text = open(path).read()
-    for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S):
-        memory_sizes[name] = (float(width), float(height))
+memory_sizes = macro_sizes(sys.argv[5:])
 
 layout = db.Layout()
 layout.read(gds)
@@ -23,24 +20,6 @@ if partition_cell is None:
 
 standard = re.compile(r"_ASAP7_75t_")
 physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-
-
-def draw(picture, groups, colours, width, height, output):
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.show_layout(picture, False)
-    view.max_hier()
-    view.clear_layers()
-    for index in picture.layer_indexes():
-        info = picture.get_info(index)
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{info.layer}/{info.datatype}@1"
-        properties.fill_color = properties.frame_color = colours[info.name]
-        properties.dither_pattern = 0 if info.name in groups else 1
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.zoom_fit()
-    view.save_image(output, width, height)
 
 
 # FLOORPLAN
@@ -68,7 +47,7 @@ for instance in top.each_inst():
         canvas.shapes(layers["top cells"]).insert(instance.bbox())
 canvas.shapes(layers["die"]).insert(top.bbox())
 colours = {"top cells": 0xE41A1C, "partition cells": 0x9ECAE1, "memories": 0x000000, "partitions": 0x08519C, "die": 0x000000}
-draw(picture, {"top cells", "partition cells", "memories"}, colours, 1200, 560, floorplan_picture)
+draw(picture, colours, 1200, 560, floorplan_picture, solid={"top cells", "partition cells", "memories"}, frame_width=1)
 
 # CONGESTION
 # Each gcell that the global route reports over its layers' adjusted capacity, shaded by how far over.
@@ -90,5 +69,5 @@ for box in partition_boxes:
     map_cell.shapes(map_layers["partitions"]).insert(box)
 map_cell.shapes(map_layers["die"]).insert(top.bbox())
 colours = {levels[0]: 0xFDAE6B, levels[1]: 0xE6550D, levels[2]: 0x7F2704, "partitions": 0x08519C, "die": 0x000000}
-draw(map_layout, set(levels[:3]), colours, 1200, 560, congestion_picture)
+draw(map_layout, colours, 1200, 560, congestion_picture, solid=set(levels[:3]), frame_width=1)
 print(f"top_images: {len(entries)} congested gcells drawn")
