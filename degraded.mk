@@ -75,7 +75,7 @@ $(DEGRADED_ECO)/patch.tcl: $(DEGRADED_ECO)/patch.stamp
 
 # LAYOUT
 DEGRADED_OUTPUTS = $(DEGRADED_ECO)/6_eco.odb $(DEGRADED_ECO)/6_eco.def $(DEGRADED_ECO)/6_eco.v $(DEGRADED_ECO)/6_eco.spef
-DEGRADED_INPUTS = $(DEGRADED_START)/6_final.odb $(DEGRADED_ECO)/patch.tcl eco/degraded.tcl tools/eco_hooks.tcl $(SDC_FILE) \
+DEGRADED_INPUTS = $(DEGRADED_START)/6_final.odb $(DEGRADED_ECO)/patch.tcl eco/degraded.tcl eco/common.tcl tools/eco_hooks.tcl $(SDC_FILE) \
 	$(ECO_FLOW_COMMON) $(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl $(LEVEL_CONFIGS) tools/tools.mk $(PNR_HOOKS) \
 	$(KIT_FILES) $(LEVEL_VIEWS)
 

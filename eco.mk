@@ -63,7 +63,7 @@ endif
 # ECO
 ECO_OUTPUTS = $(ECO)/6_eco.odb $(ECO)/6_eco.def $(ECO)/6_eco.v $(ECO)/6_eco.spef
 ECO_FLOW_COMMON = flow/common/platform.tcl flow/common/parasitics.tcl flow/common/report.tcl
-ECO_INPUTS = $(ECO_FROZEN)/6_final.odb $(ECO_KIT_FILES) eco/eco.tcl tools/eco_hooks.tcl $(SDC_FILE) $(ECO_FLOW_COMMON) \
+ECO_INPUTS = $(ECO_FROZEN)/6_final.odb $(ECO_KIT_FILES) eco/eco.tcl eco/common.tcl tools/eco_hooks.tcl $(SDC_FILE) $(ECO_FLOW_COMMON) \
 	$(FLOW_LEVEL)/setup.tcl $(FLOW_LEVEL)/clock_report.tcl flow/$(LEVEL)/config.mk tools/tools.mk $(PNR_HOOKS) $(ECO_LEVEL_VIEWS)
 
 ifeq ($(PARTITIONS),)

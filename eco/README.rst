@@ -106,7 +106,9 @@ flow's stages:
 #. A DRC and a wiring check follow, then fill, ``global_connect`` and
    ``check_placement``. The script stops if any banned instance is left.
 #. ``6_eco.odb``, ``.def`` and ``.v`` are written, then ``6_eco.spef`` from
-   the derived rules, and the reports ``6_eco_*``.
+   the derived rules, and the reports ``6_eco_*``. The extraction and these
+   results are written by procedures in ``eco/common.tcl``, which the
+   degraded notice's ECO shares.
 #. The GDS is merged by the flow's KLayout script. At the partition, the
    flow's own ``flow/handoff/views.tcl`` writes the LEF and one Liberty view a
    corner, each in a session of its own, from the SDC without

@@ -1,6 +1,7 @@
 source $::env(FLOW_LEVEL)/setup.tcl
 source $::env(FLOW_LEVEL)/clock_report.tcl
 source $::env(ECO_HOOKS)
+source eco/common.tcl
 
 set rules $::env(RCX_RULES)
 
@@ -15,12 +16,6 @@ proc centre {inst} {
 
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc extract_for_timing {rules spef} {
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    read_spef $spef
 }
 
 # START DATABASE
@@ -297,14 +292,7 @@ dict for {name entry} $start {
 }
 
 # RESULTS
-# Written ahead of extraction, which drops the router's patches.
-write_db $build/6_eco.odb
-write_def $build/6_eco.def
-write_verilog $build/6_eco.v
-
-extract_for_timing $rules $build/6_eco.spef
-report_stage 6_eco
-report_clock_insertion 6_eco
+write_eco_results $build $rules
 set mode func
 read_sdc $::env(SDC_FILE)
 report_stage 6_eco_func

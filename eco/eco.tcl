@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 source flow/$level/setup.tcl
 source flow/$level/clock_report.tcl
 source $::env(ECO_HOOKS)
+source eco/common.tcl
 
 set kit $::env(ECO_KIT)
 set rules $kit/rcx_patterns.rules
@@ -24,12 +25,6 @@ proc banned_instances {banned} {
         }
     }
     return $found
-}
-
-proc extract_for_timing {rules spef} {
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-    read_spef $spef
 }
 
 # FROZEN DATABASE
@@ -106,14 +101,7 @@ if {[llength $after] > 0} {
 }
 
 # RESULTS
-# Written ahead of extraction, which drops the router's patches.
-write_db $build/6_eco.odb
-write_def $build/6_eco.def
-write_verilog $build/6_eco.v
-
-extract_for_timing $rules $build/6_eco.spef
-report_stage 6_eco
-report_clock_insertion 6_eco
+write_eco_results $build $rules
 if {$level eq "mac_array"} {
     set mode func
     read_sdc $::env(SDC_FILE)
