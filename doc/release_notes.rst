@@ -75,6 +75,9 @@ DEFs of releases 1.0 and 1.1 and the ECO's DEF as recorded.
 ``make signoff_1200`` alone, from a clean checkout of commit efdf768, gave
 SIGNOFF PASS for the grade's partition, its top and the ECO'd top, every own
 check passing and the three DEFs as recorded.
+The release run repeated from a clean checkout of commit 67f2b44, after the
+ECO scripts came to share their extraction and result writing, with the same
+verdicts, own checks and DEFs.
 
 Release 1.1
 -----------

@@ -289,3 +289,13 @@ table.
      - \-
      - 0
      - SIGNOFF PASS on the three configurations; the grade's two DEFs and the ECO's unchanged
+   * - release-1.2
+     - the final commit: all seven configurations
+     - 67f2b44
+     - make signoff from a clean checkout, --release, then make handoff
+     - +57.8 / +45.0; +25.9 / +23.4; +23.4
+     - 0
+     - +11.8 / +15.8; +13.8 / +15.2; +15.2
+     - \-
+     - 0
+     - SIGNOFF PASS on all seven configurations; the six DEFs of releases 1.0 and 1.1 and the ECO's unchanged after the ECO scripts' shared procedures

@@ -144,3 +144,22 @@ An earlier run of ``make signoff_1200`` from a clean checkout of 0762457 had
 waited for the release run's frozen and ECO chains and was stopped during the
 grade top's sign-off, to record the release; it had rebuilt the same three
 DEFs and signed off ``lane_partition_1200``.
+
+The final commit
+----------------
+
+Two commits after the release run changed scripts but no result: the
+layout pictures share one drawing routine (flow/common/picture.py; the five
+pictures drawn from the grade's layouts came out byte for byte as before),
+and the two ECO scripts share their extraction and result writing
+(eco/common.tcl, commit dff5753). The second is an input of all three ECOs,
+so ``make signoff SIGNOFF_FLAGS=--release`` ran again from a clean checkout
+of commit 67f2b44, with an empty build folder and an empty home folder, and
+``make handoff`` after it. It took 127 min 56 s and exited 0; the hand-off
+took 76 s and exited 0. The six DEFs of releases 1.0 and 1.1 checked OK
+against runs/release-1.0.sha256 and runs/release-1.1.sha256, and the ECO's
+DEF came out as 0b350b41. All seven configurations gave SIGNOFF PASS, with
+the verdict lines of the release run above, and every own check passed with
+the figures of the release run (flat timing +45.2 / +9.8 ps for release 1.0
+frozen, +37.1 / +10.4 ps after its ECO, +22.9 / +13.8 ps for the grade,
++19.3 / +13.8 ps after the degraded notice's ECO).
