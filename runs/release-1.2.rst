@@ -93,20 +93,20 @@ the new logic, so further draws were run with sign-off's ``--seed``, outside
 the release run, on the patched bench of commit 11b2fdf (the same bench as
 the release's):
 
-====== ============== ======= ===========================================
-Seed   All / control  Bars    Mutants in the new logic
-====== ============== ======= ===========================================
-default 96.7 / 95.0%  pass    none
-2      86.7 / 70.0%   pass    ``settle`` bit 0 of its increment stuck at 0:
-                              caught, ``test=resets``
-3      86.7 / 85.0%   pass    none
-4      80.0 / 85.0%   all low none
-5      86.7 / 90.0%   pass    none
-6      76.7 / 80.0%   all low none
-7      76.7 / 90.0%   all low ``settle[1]`` stuck at 0 and ``settled``
-                              stuck at 1: both caught, ``test=resets``
-8      83.3 / 85.0%   all low none
-====== ============== ======= ===========================================
+======= ============== ======= ===========================================
+Seed    All / control  Bars    Mutants in the new logic
+======= ============== ======= ===========================================
+default 96.7 / 95.0%   pass    none
+2       86.7 / 70.0%   pass    ``settle`` bit 0 of its increment stuck at 0:
+                               caught, ``test=resets``
+3       86.7 / 85.0%   pass    none
+4       80.0 / 85.0%   all low none
+5       86.7 / 90.0%   pass    none
+6       76.7 / 80.0%   all low none
+7       76.7 / 90.0%   all low ``settle[1]`` stuck at 0 and ``settled``
+                               stuck at 1: both caught, ``test=resets``
+8       83.3 / 85.0%   all low none
+======= ============== ======= ===========================================
 
 Every mutant in the new logic was caught. The draws that fall under the bar of
 85% over all modules do so on survivors in logic of release 1.1 (replay
@@ -119,12 +119,12 @@ The grade alone
 ---------------
 
 ``make signoff_1200`` ran alone from a clean checkout of commit efdf768 (the
-same inputs as 0762457 for every layout and sign-off; the commits between
-them change only documents and records), with an empty build folder and an empty home
-folder, and nothing else running on the machine. It took 92 min 0 s and
-exited 0. It builds the grade's partition and top, runs the degraded
-notice's ECO, then signs off the partition, the top and the grade's own
-checks, and last the ECO'd top and its own checks.
+same inputs as 0762457 for every layout and sign-off; the commits between them
+change only documents and records), with an empty build folder and an empty
+home folder, and nothing else running on the machine. It took 92 min 0 s and
+exited 0. It builds the grade's partition and top, runs the degraded notice's
+ECO, then signs off the partition, the top and the grade's own checks, and
+last the ECO'd top and its own checks.
 
 The three DEFs came out as recorded: the partition b9ab66ec, the top
 b69e7b43 (runs/release-1.1.sha256) and the ECO 0b350b41. The verdicts::
