@@ -7,7 +7,8 @@
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 
-.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco release_1_0_defs release_1_1_defs
+.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco release_1_0_defs release_1_1_defs \
+  release_1_2_defs
 
 # The own checks run even when a level's sign-off fails, and the target fails if anything did. A release
 # run is make signoff SIGNOFF_FLAGS=--release, after the figures have been recorded by runs of each
@@ -23,13 +24,17 @@ signoff_layouts:
 	$(MAKE) grade_layouts
 	$(MAKE) release_1_1_defs
 	$(MAKE) degraded_eco
+	$(MAKE) release_1_2_defs
 
-# Releases 1.0 and 1.1 are rebuilt exactly as released: their final DEFs must match their release runs'.
+# Releases 1.0 to 1.2 are rebuilt exactly as released: their final DEFs must match their release runs'.
 release_1_0_defs:
 	sha256sum -c runs/release-1.0.sha256
 
 release_1_1_defs:
 	sha256sum -c runs/release-1.1.sha256
+
+release_1_2_defs:
+	sha256sum -c runs/release-1.2.sha256
 
 signoff_frozen:
 	status=0; $(MAKE) signoff_top || status=1; $(MAKE) -k own_checks || status=1; exit $$status
