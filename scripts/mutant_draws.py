@@ -37,6 +37,29 @@ def read_draw(folder):
     return caught, survivors
 
 
+# A sorted survivor is keyed by level, seed and number, and its row names the file and line of the change,
+# so that a row can't silently stand for another mutant.
+def read_classes(path):
+    classes = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle):
+            if row["class"] not in ("port", "none") or (row["class"] == "none" and not row["key"]):
+                sys.exit("mutant_draws: %s: class %r, key %r of %s %s %s" % (path, row["class"], row["key"],
+                                                                             row["level"], row["seed"], row["mutant"]))
+            classes[(row["level"], row["seed"], int(row["mutant"]))] = row
+    return classes
+
+
+def sort_survivor(classes, level, seed, number, change):
+    row = classes.get((level, seed, number))
+    if row is None:
+        sys.exit("mutant_draws: no class for %s seed %s mutant %d (%s)" % (level, seed, number, change))
+    if not change.startswith(row["place"] + ":"):
+        sys.exit("mutant_draws: class of %s seed %s mutant %d is for %s, the draw has %s" % (level, seed, number,
+                                                                                            row["place"], change))
+    return row["class"], row["key"]
+
+
 # Patched copies of rtl/ are named by their build path; the record names the RTL file.
 def place(change):
     return re.sub(r"^(\.\./)*[^ :]*?/degraded/rtl/", "rtl/", change)
@@ -46,6 +69,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("draws", nargs="+", help="LEVEL:SEED:FOLDER, SEED 'default' for the configured draw")
     parser.add_argument("--survivors", action="store_true", help="list every survivor instead of the summary")
+    parser.add_argument("--classes", help="CSV of sorted survivors (level,seed,mutant,place,class,key,note)")
     options = parser.parse_args()
 
     rows = []
@@ -54,22 +78,34 @@ def main():
         caught, survivors = read_draw(folder)
         rows.append((level, seed, caught, survivors))
 
+    classes = read_classes(options.classes) if options.classes else None
     if options.survivors:
-        print("%-18s %-7s %-6s %-7s %s" % ("Level", "Seed", "Mutant", "Draw", "Change"))
+        if classes is None:
+            print("%-18s %-7s %-6s %-7s %s" % ("Level", "Seed", "Mutant", "Draw", "Change"))
+        else:
+            print("%-18s %-7s %-6s %-7s %-5s %-16s %s" % ("Level", "Seed", "Mutant", "Draw", "Class", "Key", "Change"))
         for level, seed, _, survivors in rows:
             for number, draw, change in survivors:
-                print("%-18s %-7s %-6d %-7s %s" % (level, seed, number, draw, change))
+                if classes is None:
+                    print("%-18s %-7s %-6d %-7s %s" % (level, seed, number, draw, change))
+                else:
+                    kind, key = sort_survivor(classes, level, seed, number, change)
+                    print("%-18s %-7s %-6d %-7s %-5s %-16s %s" % (level, seed, number, draw, kind, key or "-", change))
         return 0
 
-    rule = "=================== ======= ======= ======= ======================= ====================="
+    rule = "=================== ======= ======= ======= ============================= ====================="
     print(rule)
-    print("%-19s %-7s %-7s %-7s %-23s %s" % ("Level", "Seed", "All", "Control", "Bars", "Survivors"))
+    print("%-19s %-7s %-7s %-7s %-29s %s" % ("Level", "Seed", "All", "Control", "Bars", "Survivors"))
     print(rule)
     for level, seed, caught, survivors in rows:
         low = [draw for draw in DRAWS if caught[draw] < BARS[draw]]
         verdict = "pass" if not low else " and ".join(low) + " low"
+        # A draw under a bar whose survivors all have an argument is told apart from one with a port-visible one.
+        if low and classes is not None:
+            kinds = {sort_survivor(classes, level, seed, number, change)[0] for number, _, change in survivors}
+            verdict += ", argued" if kinds == {"none"} else ""
         numbers = ", ".join(str(number) for number, _, _ in survivors) or "none"
-        print("%-19s %-7s %-7s %-7s %-23s %s" % (level, seed, "%d/30" % caught["all"], "%d/20" % caught["control"],
+        print("%-19s %-7s %-7s %-7s %-29s %s" % (level, seed, "%d/30" % caught["all"], "%d/20" % caught["control"],
                                                verdict, numbers))
     print(rule)
     return 0
