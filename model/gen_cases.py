@@ -271,6 +271,19 @@ class Case:
             self.model.read(REG_FAULT_LOG)
         self.events_from = len(self.model.events)
 
+    def log_total_all(self, settle=200):
+        """As log_total, for a stretch in which the queues of several partitions overflow at once. Every
+        event of the stretch must be of one class, and only the valid bit and the class are compared."""
+        self.quiet(settle)
+        events = self.model.events[self.events_from:]
+        if not events or any(event.cls != events[0].cls for event in events):
+            raise RuntimeError("no events, or events of several classes, in case " + self.name)
+        self.emit(OP_LOG_TOTAL, len(events), events[0].value(), (1 << 31) | (3 << 21))
+        self.model.read(REG_FAULT_LOST)
+        while self.model.log:
+            self.model.read(REG_FAULT_LOG)
+        self.events_from = len(self.model.events)
+
     def start_total(self):
         """Start a stretch for log_total; the log and FAULT_LOST must be empty in the model."""
         if self.model.log or self.model.lost:
@@ -1327,7 +1340,461 @@ def all_cases():
         case_random("random2", 22, 28),
         case_sweep(),
         case_drain(),
+        case_lanes0(),
+        case_lanes1(),
+        case_lanes2(),
+        case_lanes3(),
+        case_lanes4(),
+        case_events(),
+        case_counts(),
+        case_lanes5(),
     ]
+
+
+# FOLLOW-ON CASES
+# The bench runs these after a released run's own case, each from a main reset.
+ROUND_LENGTH = 6
+WIDE_BITS = (0, 31, 5, 26, 10, 21, 15, 16)
+
+
+def spare_order(spare, reverse):
+    """Every lane but the spare in slot order, with the lanes of each pair exchanged when reverse is set."""
+    lanes = [lane for lane in range(LANES) if lane != spare][:SLOTS]
+    if reverse:
+        lanes = [lanes[slot ^ 1] for slot in range(SLOTS)]
+    return lanes
+
+
+def clear_faults(case):
+    case.read(REG_UNCORRECTABLE)
+    case.write(REG_UNCORRECTABLE, CHANNEL_MASK, quiet=False)
+    case.read(REG_FAULT_STICKY, quiet=False)
+    case.write(REG_FAULT_STICKY, 0xFF, quiet=False)
+    case.write(REG_IRQ_STATUS, 0x6, quiet=False)
+
+
+def read_maps(case, partitions=range(PARTITIONS)):
+    for index, partition in enumerate(partitions):
+        case.read(REG_LANE_MAP + partition, quiet=index == 0)
+
+
+def lane_round(case, round_index, length):
+    """One round in every partition at once, from a main reset: a new spare and lane order, a fault on the
+    lane in one slot, and beside it an armed injector on the spare at the same word, a fault of the
+    partner at the same word (no majority), or a fault in the other pair at a later word."""
+    if round_index:
+        case.main_reset(30)
+        case.write(REG_CTRL, length - 1)
+    for partition in range(PARTITIONS):
+        spare = (partition + round_index) % LANES
+        slots = spare_order(spare, (partition + round_index) % 2)
+        case.lane_map(partition, slots)
+        slot = (round_index + partition) % SLOTS
+        word = (round_index + 2 * partition) % length
+        bit = (7 * round_index + 3 * partition) % 32
+        case.inject(0, partition, slots[slot], bit, INJECT_ONCE, word)
+        kind = (round_index + partition) % 3
+        if kind == 0:
+            case.inject(1, partition, spare, (bit + 9) % 32, INJECT_ONCE, word)
+        elif kind == 1:
+            case.inject(1, partition, slots[slot ^ 1], (bit + 13) % 32, INJECT_ONCE, word)
+        else:
+            case.inject(1, partition, slots[(slot + 3) % SLOTS], (bit + 5) % 32, INJECT_ONCE, (word + 3) % length)
+    case.vectors(2)
+    case.check_log()
+    read_maps(case)
+
+
+def case_lanes0():
+    case = Case("lanes0", 31)
+    case.setup(ROUND_LENGTH)
+    case.vectors(1)
+    for round_index in range(LANES):
+        lane_round(case, round_index, ROUND_LENGTH)
+    clear_faults(case)
+    case.check_irq()
+    return case
+
+
+def retire_round(case, slot_of, spare_of, word, length):
+    """Retire the lane in slot slot_of(p) of each partition p, with spare_of(p) as the spare: a lane is
+    outvoted at two steps in a row, and the spare keeps its slot from then on."""
+    for partition in range(PARTITIONS):
+        case.lane_map(partition, spare_order(spare_of(partition), partition % 2))
+    for partition in range(PARTITIONS):
+        target = case.model.partitions[partition].map[slot_of(partition)]
+        case.inject(0, partition, target, (partition * 5 + 3) % 32, INJECT_ONCE, word)
+        case.inject(1, partition, target, (partition * 3 + 17) % 32, INJECT_ONCE, (word + 1) % length)
+    case.vectors(2)
+    case.check_log()
+    read_maps(case)
+
+
+def reexec_round(case, plans, round_index, length):
+    """Faults with the spare in a slot, so that each mismatch is re-executed on the pair. Partition p takes
+    plan p + round_index, two injector settings (slot, mode, word, bit)."""
+    stuck = []
+    for partition in range(PARTITIONS):
+        slots = case.model.partitions[partition].map
+        plan = plans[(partition + round_index) % len(plans)]
+        for injector, (slot, mode, word, bit) in enumerate(plan):
+            lane = slots[slot % SLOTS]
+            case.inject(injector, partition, lane, (bit + partition) % 32, mode, word % length)
+            if mode == INJECT_STUCK:
+                stuck.append((injector, partition, lane))
+    case.vectors(1)
+    for injector, partition, lane in stuck:
+        case.inject(injector, partition, lane, 0, INJECT_OFF)
+    case.vectors(1)
+    case.check_log()
+
+
+def reorder_round(case, round_index):
+    """A new order of the lanes that are not retired, pairs and lanes exchanged in turn."""
+    for partition in range(PARTITIONS):
+        part = case.model.partitions[partition]
+        free = [lane for lane in range(LANES) if lane not in part.retired][:SLOTS]
+        step = (round_index + partition) % SLOTS
+        slots = free[step:] + free[:step]
+        if (round_index + partition) % 2:
+            slots = [slots[slot ^ 1] for slot in range(SLOTS)]
+        case.lane_map(partition, slots)
+
+
+# re-executions on the pair: one lane, both lanes of a pair at one word, both pairs at one word, a lane
+# at the first and at the last word
+REEXEC_PLANS = [
+    [(0, INJECT_ONCE, 3, 4), (3, INJECT_OFF, 0, 0)],
+    [(1, INJECT_ONCE, 0, 9), (0, INJECT_ONCE, 0, 22)],
+    [(0, INJECT_ONCE, 7, 30), (3, INJECT_ONCE, 7, 1)],
+    [(3, INJECT_ONCE, 5, 13), (2, INJECT_ONCE, 1, 2)],
+    [(2, INJECT_ONCE, 0, 27), (1, INJECT_ONCE, 6, 18)],
+    [(1, INJECT_ONCE, 7, 6), (2, INJECT_ONCE, 7, 25)],
+    [(2, INJECT_ONCE, 2, 8), (3, INJECT_ONCE, 3, 19)],
+    [(0, INJECT_ONCE, 4, 29), (1, INJECT_ONCE, 5, 12)],
+    [(1, INJECT_ONCE, 1, 3), (1, INJECT_ONCE, 2, 24)],
+    [(3, INJECT_ONCE, 6, 15), (3, INJECT_ONCE, 7, 0)],
+]
+
+# upsets while idle, which a re-execution answers with a bubble
+IDLE_PLANS = [
+    [(0, INJECT_IDLE, 0, 5), (3, INJECT_IDLE, 0, 26)],
+    [(1, INJECT_IDLE, 0, 10), (2, INJECT_IDLE, 0, 21)],
+    [(2, INJECT_IDLE, 0, 31), (1, INJECT_OFF, 0, 0)],
+    [(3, INJECT_IDLE, 0, 16), (0, INJECT_OFF, 0, 0)],
+]
+
+# a stuck lane in the lower and in the upper slot, whose re-executions disagree: the lower slot's value
+# is kept, so a stuck lower lane shows in the result
+STUCK_PLANS = [
+    [(0, INJECT_STUCK, 0, 11), (3, INJECT_OFF, 0, 0)],
+    [(1, INJECT_STUCK, 0, 20), (2, INJECT_OFF, 0, 0)],
+    [(2, INJECT_STUCK, 0, 7), (0, INJECT_OFF, 0, 0)],
+    [(3, INJECT_STUCK, 0, 28), (1, INJECT_OFF, 0, 0)],
+]
+
+
+def case_lanes1():
+    case = Case("lanes1", 32)
+    length = 8
+    case.setup(length)
+    case.vectors(1)
+    retire_round(case, lambda p: p % SLOTS, lambda p: (p + 2) % LANES, 2, length)
+    for round_index in range(4):
+        if round_index % 2 == 0:
+            reorder_round(case, round_index)
+        reexec_round(case, REEXEC_PLANS, 3 * round_index, length)
+        if round_index % 2:
+            reexec_round(case, IDLE_PLANS, round_index // 2, length)
+    case.write(REG_CTRL, 0)
+    reexec_round(case, STUCK_PLANS, 0, 1)
+    reorder_round(case, 1)
+    reexec_round(case, STUCK_PLANS, 1, 1)
+    clear_faults(case)
+    read_maps(case)
+
+    # requests that are dropped: the retired lane, a lane twice, a lane past the last
+    for partition in range(PARTITIONS):
+        part = case.model.partitions[partition]
+        slots = list(part.map)
+        slots[partition % SLOTS] = sorted(part.retired)[0]
+        case.lane_map(partition, slots, quiet=False, flags=RING_TIMED | RING_NOWAIT)
+        slots = list(part.map)
+        slots[(partition + 1) % SLOTS] = slots[(partition + 2) % SLOTS]
+        case.lane_map(partition, slots, quiet=False, flags=RING_TIMED | RING_NOWAIT)
+        case.lane_map(partition, replaced(partition % SLOTS, LANES + partition % (8 - LANES)), quiet=False,
+                      flags=RING_TIMED | RING_NOWAIT)
+    case.emit(OP_RING_WAIT, 4000)
+    read_maps(case)
+    case.vectors(2)
+    case.check_irq()
+    return case
+
+
+def case_lanes2():
+    """Retirements: each slot and each lane as the spare, at the first, a middle and the last word, with
+    K = 1 through an upset while idle, and with later steps of the vector right behind."""
+    case = Case("lanes2", 33)
+    case.setup(16)
+    for round_index, (length, word) in enumerate(((16, 15), (4, 0), (1, 0), (8, 5), (16, 9))):
+        if round_index:
+            case.main_reset(30)
+        case.write(REG_CTRL, length - 1)
+        for partition in range(PARTITIONS):
+            spare = (partition + 2 * round_index + 1) % LANES
+            case.lane_map(partition, spare_order(spare, (partition + round_index) % 2))
+        for partition in range(PARTITIONS):
+            slots = case.model.partitions[partition].map
+            target = slots[(partition + round_index) % SLOTS]
+            first_bit = (partition + 7 * round_index) % 32
+            if length == 1:
+                case.inject(0, partition, target, first_bit, INJECT_IDLE)
+            else:
+                case.inject(0, partition, target, first_bit, INJECT_ONCE, (word + length - 1) % length)
+            case.inject(1, partition, target, (first_bit + 16) % 32, INJECT_ONCE, word)
+        case.vectors(3)
+        case.check_log()
+        read_maps(case)
+    case.vectors(2)
+    case.check_irq()
+    return case
+
+
+def case_lanes3():
+    """Votes with no majority on a stuck spare in every partition, then two stuck lanes in different pairs
+    of two partitions at a time: both are outvoted, the lower pair's lane retires, the other is logged
+    PERMANENT and keeps its slot, and its re-executions disagree from then on."""
+    case = Case("lanes3", 34)
+    length = 4
+    case.setup(length)
+    for partition in range(PARTITIONS):
+        spare = (3 * partition + 1) % LANES
+        case.lane_map(partition, spare_order(spare, partition % 2))
+    for partition in range(PARTITIONS):
+        part = case.model.partitions[partition]
+        case.inject(0, partition, part.map[(partition + 1) % SLOTS], (partition + 4) % 32, INJECT_ONCE,
+                    partition % length)
+        case.inject(1, partition, part.spare(), WIDE_BITS[partition % len(WIDE_BITS)], INJECT_STUCK)
+    case.vectors(2)
+    for partition in range(PARTITIONS):
+        case.inject(1, partition, case.model.partitions[partition].spare(), 0, INJECT_OFF)
+    case.check_log()
+    clear_faults(case)
+
+    for group in range(PARTITIONS // 2):
+        if group:
+            case.main_reset(30)
+            case.write(REG_CTRL, length - 1)
+        chosen = (2 * group, 2 * group + 1)
+        for index, partition in enumerate(chosen):
+            spare = (group + 3 * index) % LANES
+            case.lane_map(partition, spare_order(spare, (group + index) % 2))
+        for index, partition in enumerate(chosen):
+            slots = case.model.partitions[partition].map
+            lower = slots[(group + index) % 2]
+            upper = slots[2 * (LANE_PAIRS - 1) + (group + index + 1) % 2]
+            case.inject(0, partition, lower, (group * 3 + 5) % 32, INJECT_STUCK)
+            case.inject(1, partition, upper, (group * 5 + 22) % 32, INJECT_STUCK)
+        case.vectors(1)
+        for partition in chosen:
+            case.inject(0, partition, 0, 0, INJECT_OFF)
+            case.inject(1, partition, 0, 0, INJECT_OFF)
+        case.vectors(1)
+        case.check_log()
+        read_maps(case, chosen)
+    case.check_irq()
+    return case
+
+
+def case_lanes4():
+    """Injector fields with the spare in a slot: a stuck lane in the lower slot shows its bit in the result,
+    and each injector is turned off alone while the other stays stuck."""
+    case = Case("lanes4", 35)
+    case.setup(4)
+    case.vectors(1)
+    retire_round(case, lambda p: (p + 1) % SLOTS, lambda p: (p + 3) % LANES, 1, 4)
+    case.write(REG_CTRL, 0)
+    for round_index in range(4):
+        for partition in range(PARTITIONS):
+            slots = case.model.partitions[partition].map
+            pair = (partition + round_index) % LANE_PAIRS
+            other = (pair + 1) % LANE_PAIRS
+            bit = WIDE_BITS[(partition + 2 * round_index) % len(WIDE_BITS)]
+            case.inject(round_index % 2, partition, slots[2 * pair], bit, INJECT_STUCK)
+            case.inject(1 - round_index % 2, partition, slots[2 * other + 1], (bit + 3) % 32, INJECT_STUCK)
+        case.vectors(1)
+        case.check_log()
+        for partition in range(PARTITIONS):
+            case.inject((partition + round_index) % 2, partition, 0, 0, INJECT_OFF)
+        case.vectors(1)
+        for partition in range(PARTITIONS):
+            case.inject(1 - (partition + round_index) % 2, partition, 0, 0, INJECT_OFF)
+        case.check_log()
+        case.read(REG_UNCORRECTABLE)
+        case.write(REG_UNCORRECTABLE, CHANNEL_MASK, quiet=False)
+    case.check_irq()
+
+    # The upper lane of every pair stuck in every partition at once: every queue overflows and the log
+    # fills, and each event is logged or counted in FAULT_LOST.
+    case.write(REG_CTRL, 15)
+    case.write(REG_IRQ_ENABLE, 0x4)
+    case.start_total()
+    for partition in range(PARTITIONS):
+        slots = case.model.partitions[partition].map
+        case.inject(0, partition, slots[1], (partition + 6) % 32, INJECT_STUCK)
+        case.inject(1, partition, slots[2 * LANE_PAIRS - 1], (partition + 23) % 32, INJECT_STUCK)
+    case.vectors(1)
+    for partition in range(PARTITIONS):
+        case.inject(0, partition, 0, 0, INJECT_OFF)
+        case.inject(1, partition, 0, 0, INJECT_OFF)
+    case.log_total_all()
+    case.read(REG_FAULT_STICKY)
+    case.read(REG_UNCORRECTABLE)
+    case.read(REG_FAULT_LOST)
+    case.check_irq()
+    case.write(REG_IRQ_STATUS, 0x4)
+    case.check_irq()
+    return case
+
+
+LOST_TRANSIENT = (0, 2, 5, 7)
+LOST_UNCORRECTABLE = (1, 6)
+
+
+def case_events():
+    """Events lost to a full log still set their sticky bits: FAULT_STICKY per partition and, for an
+    uncorrectable step, the channel's bit in UNCORRECTABLE."""
+    case = Case("events", 36)
+    length = 4
+    case.setup(length)
+    case.write(REG_IRQ_ENABLE, 0x6)
+    for partition in range(PARTITIONS):
+        case.inject(0, partition, 0, partition, INJECT_ONCE, partition % length)
+        case.inject(1, partition, fit_lane(2), 31 - partition, INJECT_ONCE, (partition + 1) % length)
+    case.vectors(1)
+    case.quiet()
+    case.read(REG_FAULT_LOST)
+    case.write(REG_FAULT_STICKY, 0xFF)
+    case.write(REG_IRQ_STATUS, 0x6)
+    case.check_irq()
+    for partition in LOST_TRANSIENT:
+        case.inject(0, partition, 1, partition + 8, INJECT_ONCE, 1)
+    for partition in LOST_UNCORRECTABLE:
+        pair = partition % LANE_PAIRS
+        case.inject(0, partition, 2 * pair + 1, 3, INJECT_ONCE, 2)
+        case.inject(1, partition, SPARE, 12, INJECT_STUCK)
+    case.vectors(1)
+    for partition in LOST_UNCORRECTABLE:
+        case.inject(1, partition, SPARE, 12, INJECT_OFF)
+    case.read(REG_FAULT_STICKY)
+    case.read(REG_UNCORRECTABLE)
+    case.read(REG_IRQ_STATUS)
+    case.check_irq()
+    case.read(REG_FAULT_LOST)
+    case.check_log()
+    case.vectors(2)
+    return case
+
+
+def case_counts():
+    """Vector counts past 1024 and 2048 in the log entries."""
+    case = Case("counts", 37)
+    case.setup(2)
+    case.write(REG_CTRL, 0)
+
+    # Partitions fall behind by their replays while the stream runs on and results wait, first with
+    # K = 1, then with K = 2.
+    case.res_mode(1, 6, 4, 40)
+    for round_index in range(4):
+        for partition in range(round_index % 2, PARTITIONS, 2):
+            lane = case.model.partitions[partition].map[(partition + round_index) % SLOTS]
+            case.inject(round_index // 2, partition, lane, (partition + 5 * round_index) % 32, INJECT_ONCE,
+                        (partition + round_index) % case.model.vector_length())
+        case.vectors(60)
+        case.check_log()
+        if round_index == 1:
+            case.write(REG_CTRL, 1)
+    case.quiet()
+    case.res_mode(0)
+    case.write(REG_CTRL, 0)
+
+    for total in (1030, 2060):
+        case.vectors(total - case.model.partitions[0].vectors - 1)
+        for partition in range(PARTITIONS):
+            case.inject(partition % 2, partition, (partition + total) % SLOTS, partition, INJECT_ONCE, 0)
+        case.vectors(1)
+        case.check_log()
+    return case
+
+
+def case_lanes5():
+    """Requests that meet, in every partition at once: a retirement against a waiting map request, a map
+    request waiting behind a replay on the last word, and two pairs whose second outvotes fall in one
+    step, where only the lower pair's lane retires."""
+    case = Case("lanes5", 38)
+    length = 8
+    case.setup(length)
+    case.vectors(1)
+
+    # Retirement wins over a waiting request. Each request leaves out the lane that retires, so it would
+    # still be good after the retirement.
+    retiring = {}
+    for partition in range(PARTITIONS):
+        retiring[partition] = case.model.partitions[partition].map[(partition + 2) % SLOTS]
+        case.inject(partition % 2, partition, retiring[partition], (partition + 17) % 32, INJECT_STUCK)
+    case.send(case.words(1))
+    case.quiet()
+    for partition in range(PARTITIONS):
+        case.lane_map(partition, spare_order(retiring[partition], partition % 2 == 0), quiet=False)
+    case.send(case.words(1))
+    case.quiet()
+    read_maps(case)
+    for partition in range(PARTITIONS):
+        case.inject(partition % 2, partition, 0, 0, INJECT_OFF, 0)
+    case.send(case.words(length - 2))
+    case.check_log()
+    read_maps(case)
+
+    # map request behind a replay on the last word
+    for partition in range(PARTITIONS):
+        part = case.model.partitions[partition]
+        case.inject(0, partition, part.map[(partition + 1) % SLOTS], partition % 32, INJECT_ONCE, length - 1)
+    case.send(case.words(length // 2))
+    case.quiet()
+    for partition in range(PARTITIONS):
+        part = case.model.partitions[partition]
+        free = [lane for lane in range(LANES) if lane not in part.retired][:SLOTS]
+        case.lane_map(partition, free[::-1], quiet=False)
+    case.send(case.words(length - length // 2))
+    case.quiet()
+    read_maps(case)
+    case.vectors(1)
+    case.check_log()
+
+    # second outvotes of both pairs in one step
+    case.main_reset(30)
+    case.write(REG_CTRL, length - 1)
+    for partition in range(PARTITIONS):
+        case.lane_map(partition, spare_order((partition + 1) % LANES, partition % 2))
+    chosen = {}
+    for partition in range(PARTITIONS):
+        slots = case.model.partitions[partition].map
+        lower = slots[partition % 2]
+        upper = slots[2 * (LANE_PAIRS - 1) + (partition // 2) % 2]
+        chosen[partition] = (lower, upper)
+        case.inject(0, partition, lower, partition, INJECT_ONCE, partition % length)
+        case.inject(1, partition, upper, 31 - partition, INJECT_ONCE, (partition + 3) % length)
+    case.vectors(1)
+    case.check_log()
+    for partition in range(PARTITIONS):
+        lower, upper = chosen[partition]
+        word = (2 * partition + 1) % length
+        case.inject(0, partition, lower, (partition + 8) % 32, INJECT_ONCE, word)
+        case.inject(1, partition, upper, (partition + 20) % 32, INJECT_ONCE, word)
+    case.vectors(2)
+    case.check_log()
+    read_maps(case)
+    return case
 
 
 def write_cases(folder):

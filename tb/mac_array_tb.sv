@@ -49,6 +49,8 @@ module mac_array_tb;
   // rst_n falling at least this far (in thousandths of a period) from both clk edges is well clear of an edge:
   // the ready outputs then fall right after the second rising edge, neither the first nor the third.
   localparam int READY_CLEAR_PHASE = 100;
+  localparam int FOLLOW_ON_PHASE = 300;            // rst_n falls this far into the period before a follow-on case
+  localparam int QUIET_CYCLES = 20000;
 
   // MAIN RESET FLAGS
   localparam int RESET_RING_AFTER = 1;             // a ring access raised right after the release
@@ -118,6 +120,8 @@ module mac_array_tb;
 
   // CASE DATA
   string test_name;
+  string case_name;                                // the released case, then each follow-on case
+  realtime case_start_ns = 0.0;
   logic [191:0] cmd_mem [CMD_DEPTH];
   logic [WORD_BITS-1:0] act_mem [ACT_DEPTH];
   logic [WORD_BITS-1:0] wgt_mem [WGT_DEPTH];
@@ -726,6 +730,7 @@ module mac_array_tb;
     $readmemh({"tests/cases/", test_name, ".wgt.hex"}, wgt_mem);
     $readmemh({"tests/cases/", test_name, ".res.hex"}, res_mem);
     $display("test %s, clk %0.3f ns, ring_clk 10 ns", test_name, period_ns);
+    case_name = test_name;
 
     // CASE FILE CHECK
     // A missing or short file leaves zeros, which the first command catches.
@@ -767,7 +772,11 @@ module mac_array_tb;
         break;
       end
       case (op[7:0])
-        OP_END: break;
+        OP_END: begin
+          if (follow_on(case_name) == "") break;
+          start_case(follow_on(case_name));
+          pc = 0;
+        end
 
         OP_START: ;
 
@@ -888,6 +897,57 @@ module mac_array_tb;
     $finish;
   end
 
+  // FOLLOW-ON CASES
+  // A run goes on with cases of its own after its released case, each from a main reset, so that the
+  // number of runs stays as it is. The workload run has none.
+  function automatic string follow_on(input string name);
+    case (name)
+      "transient": return "lanes0";
+      "permanent": return "lanes1";
+      "resets": return "lanes2";
+      "drain": return "lanes3";
+      "short": return "lanes4";
+      "random2": return "events";
+      "random1": return "counts";
+      "sweep": return "lanes5";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic start_case(input string name);
+    wait_sources(QUIET_CYCLES);
+    wait_results(QUIET_CYCLES);
+    wait_ring_idle(2000);
+    repeat (20) @(posedge clk);
+
+    // A missing file leaves the last case's data, so the words that the file check reads are cleared first.
+    cmd_mem[0] = '0;
+    $readmemh({"tests/cases/", name, ".cmd.hex"}, cmd_mem);
+    if (cmd_mem[0][167:160] !== OP_START) fail({"no command list for case ", name});
+    if (cmd_mem[0][159:128] != 0) act_mem[cmd_mem[0][159:128] - 1] = '0;
+    if (cmd_mem[0][95:64] != 0) res_mem[cmd_mem[0][95:64] - 1] = '0;
+    $readmemh({"tests/cases/", name, ".act.hex"}, act_mem);
+    $readmemh({"tests/cases/", name, ".wgt.hex"}, wgt_mem);
+    $readmemh({"tests/cases/", name, ".res.hex"}, res_mem);
+    $display("case %s at %0.1f ns", name, $realtime);
+    if (cmd_mem[0][159:128] != 0 && act_mem[cmd_mem[0][159:128] - 1][31:0] !== cmd_mem[0][127:96])
+      fail({"activation file does not match the command list of case ", name});
+    if (cmd_mem[0][95:64] != 0 && res_mem[cmd_mem[0][95:64] - 1][31:0] !== cmd_mem[0][63:32])
+      fail({"result file does not match the command list of case ", name});
+    if (errors > 0) begin
+      $display("BENCH FAIL: case files of %s", name);
+      $finish;
+    end
+    case_name = name;
+    case_start_ns = $realtime;
+    res_mode = 0;
+    foreign_gap = 0;
+    foreign_lead = 0;
+    foreign_due = 0;
+    main_reset(30, 0, 0, FOLLOW_ON_PHASE);
+    repeat (4) @(posedge ring_clk);
+  endtask
+
   // WATCHDOG
   initial begin
     int last;
@@ -904,8 +964,8 @@ module mac_array_tb;
         $display("BENCH FAIL: watchdog, no progress for 5 us at %0.1f ns", $realtime);
         $finish;
       end
-      if ($realtime > 80.0e3) begin
-        $display("BENCH FAIL: watchdog, 80 us of simulated time");
+      if ($realtime - case_start_ns > 80.0e3) begin
+        $display("BENCH FAIL: watchdog, 80 us of simulated time in case %s", case_name);
         $finish;
       end
     end

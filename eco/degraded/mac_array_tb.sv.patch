@@ -19,7 +19,7 @@
  
    // RING ACCESS FLAGS
    localparam int RING_NOWAIT = 1 << 16;
-@@ -55,6 +60,7 @@
+@@ -57,6 +62,7 @@
    localparam int RESET_RING_DURING = 2;            // ring accesses while rst_n is low
    localparam int RESET_ACT_HIGH = 4;               // act_ready is high when rst_n falls and stays so at edge 1
    localparam int RESET_WGT_HIGH = 8;               // wgt_ready is high when rst_n falls and stays so at edge 1
@@ -27,7 +27,7 @@
  
    // CLOCKS AND RESETS
    real period_ns;
-@@ -346,6 +352,7 @@
+@@ -350,6 +356,7 @@
    logic [31:0] out_mask;
    int out_flags;
    int out_edge;
@@ -35,7 +35,7 @@
    int response_state = 0;
    int response_status;
    int chain_edge = -1;
-@@ -458,6 +465,7 @@
+@@ -462,6 +469,7 @@
            out_mask = own_mask.pop_front();
            out_flags = own_flags.pop_front();
            out_edge = m + 1;
@@ -43,7 +43,7 @@
            outstanding = 1'b1;
            foreign_due = foreign_lead;
            word = out_header;
-@@ -661,6 +669,10 @@
+@@ -665,6 +673,10 @@
      #(period_ns * phase / 1000.0);
      if ((flags & RESET_ACT_HIGH) && act_ready !== 1'b1) fail("act_ready not high when rst_n falls");
      if ((flags & RESET_WGT_HIGH) && wgt_ready !== 1'b1) fail("wgt_ready not high when rst_n falls");
@@ -54,7 +54,7 @@
      rst_n = 1'b0;
      fork
        check_ready_fall(flags, phase);
-@@ -700,6 +712,172 @@
+@@ -704,6 +716,172 @@
      ring_hold_until = ring_edge + RING_RELEASE_EDGES - 1;
    endtask
  
@@ -227,7 +227,7 @@
    // COMMAND INTERPRETER
    initial begin
      int pc;
-@@ -721,10 +899,10 @@
+@@ -725,10 +903,10 @@
      clk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
      clk_low_ns = period_ns - clk_high_ns;
  
@@ -240,9 +240,9 @@
 +    $readmemh({CASES, test_name, ".wgt.hex"}, wgt_mem);
 +    $readmemh({CASES, test_name, ".res.hex"}, res_mem);
      $display("test %s, clk %0.3f ns, ring_clk 10 ns", test_name, period_ns);
+     case_name = test_name;
  
-     // CASE FILE CHECK
-@@ -873,6 +1051,19 @@
+@@ -882,6 +1060,19 @@
  
          OP_MARK: $display("step %0d at %0.1f ns", a, $realtime);
  
@@ -262,3 +262,21 @@
          default: fail($sformatf("unknown command %h", op));
        endcase
      end
+@@ -922,13 +1113,13 @@
+ 
+     // A missing file leaves the last case's data, so the words that the file check reads are cleared first.
+     cmd_mem[0] = '0;
+-    $readmemh({"tests/cases/", name, ".cmd.hex"}, cmd_mem);
++    $readmemh({CASES, name, ".cmd.hex"}, cmd_mem);
+     if (cmd_mem[0][167:160] !== OP_START) fail({"no command list for case ", name});
+     if (cmd_mem[0][159:128] != 0) act_mem[cmd_mem[0][159:128] - 1] = '0;
+     if (cmd_mem[0][95:64] != 0) res_mem[cmd_mem[0][95:64] - 1] = '0;
+-    $readmemh({"tests/cases/", name, ".act.hex"}, act_mem);
+-    $readmemh({"tests/cases/", name, ".wgt.hex"}, wgt_mem);
+-    $readmemh({"tests/cases/", name, ".res.hex"}, res_mem);
++    $readmemh({CASES, name, ".act.hex"}, act_mem);
++    $readmemh({CASES, name, ".wgt.hex"}, wgt_mem);
++    $readmemh({CASES, name, ".res.hex"}, res_mem);
+     $display("case %s at %0.1f ns", name, $realtime);
+     if (cmd_mem[0][159:128] != 0 && act_mem[cmd_mem[0][159:128] - 1][31:0] !== cmd_mem[0][127:96])
+       fail({"activation file does not match the command list of case ", name});
