@@ -306,6 +306,23 @@ class Case:
         self.quiet()
         self.emit(OP_LATENCY, first, index, self.model.vector_length() + FIRST_RESULT_SLACK + slack)
 
+    def fault_latency(self, count=1):
+        """Vectors whose first may hold mismatches. A mismatch holds its partition for at most nine cycles
+        before the next dispatch, so the first result's bound grows by that for each event of the
+        partition that logs the most."""
+        self.quiet()
+        events_before = len(self.model.events)
+        first = self.vectors(1)
+        index = len(self.res) - 1
+        logged = {}
+        for event in self.model.events[events_before:]:
+            logged[event.partition] = logged.get(event.partition, 0) + 1
+        slack = REPLAY_SLACK * max(logged.values(), default=0)
+        self.quiet()
+        self.emit(OP_LATENCY, first, index, self.model.vector_length() + FIRST_RESULT_SLACK + slack)
+        if count > 1:
+            self.vectors(count - 1)
+
     # RESETS
 
     def main_reset(self, low_cycles=30, flags=0, phase=RESET_PHASE):
@@ -1348,6 +1365,7 @@ def all_cases():
         case_events(),
         case_counts(),
         case_lanes5(),
+        case_queues(),
     ]
 
 
@@ -1363,6 +1381,16 @@ def spare_order(spare, reverse):
     if reverse:
         lanes = [lanes[slot ^ 1] for slot in range(SLOTS)]
     return lanes
+
+
+def varied(slots, variant):
+    """A lane order with the lanes of each pair exchanged (variant bit 0) and the pairs moved on by one
+    (bit 1)."""
+    if variant & 1:
+        slots = [slots[slot ^ 1] for slot in range(SLOTS)]
+    if variant & 2:
+        slots = slots[2:] + slots[:2]
+    return slots
 
 
 def clear_faults(case):
@@ -1386,10 +1414,10 @@ def lane_round(case, round_index, length):
         case.main_reset(30)
         case.write(REG_CTRL, length - 1)
     for partition in range(PARTITIONS):
-        spare = (partition + round_index) % LANES
-        slots = spare_order(spare, (partition + round_index) % 2)
+        slots = varied(rotated((partition + round_index) % LANES), round_index + 2 * partition)
+        spare = [lane for lane in range(LANES) if lane not in slots][0]
         case.lane_map(partition, slots)
-        slot = (round_index + partition) % SLOTS
+        slot = (round_index + 2 * partition) % SLOTS
         word = (round_index + 2 * partition) % length
         bit = (7 * round_index + 3 * partition) % 32
         case.inject(0, partition, slots[slot], bit, INJECT_ONCE, word)
@@ -1400,7 +1428,7 @@ def lane_round(case, round_index, length):
             case.inject(1, partition, slots[slot ^ 1], (bit + 13) % 32, INJECT_ONCE, word)
         else:
             case.inject(1, partition, slots[(slot + 3) % SLOTS], (bit + 5) % 32, INJECT_ONCE, (word + 3) % length)
-    case.vectors(2)
+    case.fault_latency(2)
     case.check_log()
     read_maps(case)
 
@@ -1425,7 +1453,7 @@ def retire_round(case, slot_of, spare_of, word, length):
         target = case.model.partitions[partition].map[slot_of(partition)]
         case.inject(0, partition, target, (partition * 5 + 3) % 32, INJECT_ONCE, word)
         case.inject(1, partition, target, (partition * 3 + 17) % 32, INJECT_ONCE, (word + 1) % length)
-    case.vectors(2)
+    case.fault_latency(2)
     case.check_log()
     read_maps(case)
 
@@ -1442,7 +1470,7 @@ def reexec_round(case, plans, round_index, length):
             case.inject(injector, partition, lane, (bit + partition) % 32, mode, word % length)
             if mode == INJECT_STUCK:
                 stuck.append((injector, partition, lane))
-    case.vectors(1)
+    case.fault_latency()
     for injector, partition, lane in stuck:
         case.inject(injector, partition, lane, 0, INJECT_OFF)
     case.vectors(1)
@@ -1552,7 +1580,7 @@ def case_lanes2():
             else:
                 case.inject(0, partition, target, first_bit, INJECT_ONCE, (word + length - 1) % length)
             case.inject(1, partition, target, (first_bit + 16) % 32, INJECT_ONCE, word)
-        case.vectors(3)
+        case.fault_latency(3)
         case.check_log()
         read_maps(case)
     case.vectors(2)
@@ -1575,7 +1603,7 @@ def case_lanes3():
         case.inject(0, partition, part.map[(partition + 1) % SLOTS], (partition + 4) % 32, INJECT_ONCE,
                     partition % length)
         case.inject(1, partition, part.spare(), WIDE_BITS[partition % len(WIDE_BITS)], INJECT_STUCK)
-    case.vectors(2)
+    case.fault_latency(2)
     for partition in range(PARTITIONS):
         case.inject(1, partition, case.model.partitions[partition].spare(), 0, INJECT_OFF)
     case.check_log()
@@ -1595,7 +1623,7 @@ def case_lanes3():
             upper = slots[2 * (LANE_PAIRS - 1) + (group + index + 1) % 2]
             case.inject(0, partition, lower, (group * 3 + 5) % 32, INJECT_STUCK)
             case.inject(1, partition, upper, (group * 5 + 22) % 32, INJECT_STUCK)
-        case.vectors(1)
+        case.fault_latency()
         for partition in chosen:
             case.inject(0, partition, 0, 0, INJECT_OFF)
             case.inject(1, partition, 0, 0, INJECT_OFF)
@@ -1771,6 +1799,18 @@ def case_lanes5():
     case.vectors(1)
     case.check_log()
 
+    # map request in mid-vector with no fault, applied once the vector's last steps are through
+    case.send(case.words(length - 3))
+    case.quiet()
+    for partition in range(PARTITIONS):
+        part = case.model.partitions[partition]
+        free = [lane for lane in range(LANES) if lane not in part.retired][:SLOTS]
+        case.lane_map(partition, free[1:] + free[:1], quiet=False)
+    case.send(case.words(3))
+    case.quiet()
+    read_maps(case)
+    case.vectors(1)
+
     # second outvotes of both pairs in one step
     case.main_reset(30)
     case.write(REG_CTRL, length - 1)
@@ -1784,16 +1824,47 @@ def case_lanes5():
         chosen[partition] = (lower, upper)
         case.inject(0, partition, lower, partition, INJECT_ONCE, partition % length)
         case.inject(1, partition, upper, 31 - partition, INJECT_ONCE, (partition + 3) % length)
-    case.vectors(1)
+    case.fault_latency()
     case.check_log()
     for partition in range(PARTITIONS):
         lower, upper = chosen[partition]
         word = (2 * partition + 1) % length
         case.inject(0, partition, lower, (partition + 8) % 32, INJECT_ONCE, word)
         case.inject(1, partition, upper, (partition + 20) % 32, INJECT_ONCE, word)
-    case.vectors(2)
+    case.fault_latency(2)
     case.check_log()
     read_maps(case)
+    return case
+
+
+def case_queues():
+    """The depth of each partition's queue with vectors of two words. With the spare in a slot, the upper
+    lane of every pair is stuck for three vectors, so the pairs re-execute and log at every step, faster
+    than the top takes them: entries of several vector counts pass through the whole queue and the last
+    ones are lost (model: end_burst)."""
+    case = Case("queues", 39)
+    length = 2
+    case.setup(4)
+    case.vectors(1)
+    retire_round(case, lambda p: (p + 3) % SLOTS, lambda p: (p + 4) % LANES, 0, 4)
+    case.write(REG_CTRL, length - 1)
+    case.vectors(1)
+    for partition in range(PARTITIONS):
+        part = case.model.partitions[partition]
+        upper = [part.map[2 * pair + 1] for pair in range(min(2, LANE_PAIRS))]
+        case.inject(0, partition, upper[0], (partition + 8) % 32, INJECT_STUCK)
+        case.inject(1, partition, upper[-1], (partition + 21) % 32, INJECT_STUCK)
+        case.model.start_burst()
+        case.vectors(5)
+        case.model.end_burst()
+        case.inject(0, partition, upper[0], 0, INJECT_OFF)
+        case.inject(1, partition, upper[-1], 0, INJECT_OFF)
+        case.vectors(1)
+        case.quiet(200)
+        case.read(REG_FAULT_LOST)
+        case.check_log()
+    case.read(REG_FAULT_STICKY)
+    case.read(REG_UNCORRECTABLE)
     return case
 
 

@@ -910,17 +910,20 @@ module mac_array_tb;
       "random2": return "events";
       "random1": return "counts";
       "sweep": return "lanes5";
+      "log": return "queues";
       default: return "";
     endcase
   endfunction
 
   task automatic start_case(input string name);
+    int errors_before;
     wait_sources(QUIET_CYCLES);
     wait_results(QUIET_CYCLES);
     wait_ring_idle(2000);
     repeat (20) @(posedge clk);
 
     // A missing file leaves the last case's data, so the words that the file check reads are cleared first.
+    errors_before = errors;
     cmd_mem[0] = '0;
     $readmemh({"tests/cases/", name, ".cmd.hex"}, cmd_mem);
     if (cmd_mem[0][167:160] !== OP_START) fail({"no command list for case ", name});
@@ -934,7 +937,7 @@ module mac_array_tb;
       fail({"activation file does not match the command list of case ", name});
     if (cmd_mem[0][95:64] != 0 && res_mem[cmd_mem[0][95:64] - 1][31:0] !== cmd_mem[0][63:32])
       fail({"result file does not match the command list of case ", name});
-    if (errors > 0) begin
+    if (errors > errors_before) begin
       $display("BENCH FAIL: case files of %s", name);
       $finish;
     end

@@ -71,7 +71,7 @@
          return start
  
      def vectors(self, count, gap=0):
-@@ -318,6 +334,28 @@
+@@ -335,6 +351,28 @@
      def ring_reset(self, low_cycles, offset=RING_RESET_OFFSET):
          self.emit(OP_RING_RESET, low_cycles, offset)
  
@@ -100,7 +100,7 @@
  
  # LANE MAPS
  PAIRS_EXCHANGED = [2, 3, 0, 1] + IDENTITY_MAP[4:]
-@@ -638,6 +676,7 @@
+@@ -655,6 +693,7 @@
      case.check_log()
      case.check_irq()
      case.read(REG_UNCORRECTABLE)
@@ -108,7 +108,7 @@
      case.read(REG_IRQ_STATUS)
      case.write(REG_IRQ_STATUS, 0x1)
      case.read(REG_UNCORRECTABLE)
-@@ -821,6 +860,10 @@
+@@ -838,6 +877,10 @@
          case.inject(1, 3, part.map[2 * pair], 27, INJECT_ONCE, 5)
          case.vectors(2)
          case.check_log()
@@ -119,7 +119,7 @@
      return case
  
  
-@@ -918,6 +961,8 @@
+@@ -935,6 +978,8 @@
      case.log_total()
      case.read(REG_UNCORRECTABLE)
      case.read(REG_FAULT_STICKY)
@@ -128,7 +128,7 @@
      case.read(REG_IRQ_STATUS)
      case.check_irq()
      case.write(REG_IRQ_STATUS, 0x4)
-@@ -966,6 +1011,9 @@
+@@ -983,6 +1028,9 @@
      case.read(REG_FAULT_STICKY)
      case.read(REG_UNCORRECTABLE)
      case.check_irq()
@@ -138,7 +138,7 @@
      return case
  
  
-@@ -981,6 +1029,7 @@
+@@ -998,6 +1046,7 @@
      # writes of all ones and read-only registers
      case.write(REG_CTRL, 0xFFFFFF07)
      case.read(REG_CTRL)
@@ -146,7 +146,7 @@
      case.write(REG_IRQ_ENABLE, 0xFFFFFFF8)
      case.read(REG_IRQ_ENABLE)
      case.write(REG_IRQ_ENABLE, 0xFFFFFFFF)
-@@ -1200,6 +1249,9 @@
+@@ -1217,6 +1266,9 @@
      case.main_reset(30, flags=RESET_WGT_HIGH, phase=READY_PHASE)
      case.write(REG_CTRL, 7)
      case.vectors(2)
@@ -156,7 +156,7 @@
      return case
  
  
-@@ -1287,6 +1339,9 @@
+@@ -1304,6 +1356,9 @@
      for partition in range(PARTITIONS):
          case.read(REG_LANE_MAP + partition, quiet=partition == 0)
      case.read(REG_FAULT_LOST)
@@ -166,7 +166,7 @@
      return case
  
  
-@@ -1326,6 +1381,236 @@
+@@ -1343,6 +1398,236 @@
      return case
  
  

@@ -262,9 +262,9 @@
          default: fail($sformatf("unknown command %h", op));
        endcase
      end
-@@ -922,13 +1113,13 @@
- 
+@@ -925,13 +1116,13 @@
      // A missing file leaves the last case's data, so the words that the file check reads are cleared first.
+     errors_before = errors;
      cmd_mem[0] = '0;
 -    $readmemh({"tests/cases/", name, ".cmd.hex"}, cmd_mem);
 +    $readmemh({CASES, name, ".cmd.hex"}, cmd_mem);
