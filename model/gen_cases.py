@@ -1441,6 +1441,18 @@ def case_lanes0():
         lane_round(case, round_index, ROUND_LENGTH)
     clear_faults(case)
     case.check_irq()
+
+    # every lane in every slot of every partition, in both orders of each pair, read back and run once
+    case.main_reset(30)
+    case.write(REG_CTRL, ROUND_LENGTH - 1)
+    for step in range(LANES):
+        for variant in (0, 1):
+            for partition in range(PARTITIONS):
+                case.lane_map(partition, varied(rotated((step + partition) % LANES), variant), quiet=False,
+                              flags=RING_TIMED | RING_NOWAIT)
+            read_maps(case)
+            case.vectors(1)
+    case.check_log()
     return case
 
 
@@ -1504,6 +1516,15 @@ REEXEC_PLANS = [
     [(3, INJECT_ONCE, 6, 15), (3, INJECT_ONCE, 7, 0)],
 ]
 
+# a fault of one lane and, one word later, of its partner, whose step is still in the pipeline when the
+# re-execution starts
+ADJACENT_PLANS = [
+    [(0, INJECT_ONCE, 2, 7), (1, INJECT_ONCE, 3, 26)],
+    [(1, INJECT_ONCE, 4, 13), (0, INJECT_ONCE, 5, 2)],
+    [(2, INJECT_ONCE, 1, 30), (3, INJECT_ONCE, 2, 17)],
+    [(3, INJECT_ONCE, 5, 9), (2, INJECT_ONCE, 6, 20)],
+]
+
 # upsets while idle, which a re-execution answers with a bubble
 IDLE_PLANS = [
     [(0, INJECT_IDLE, 0, 5), (3, INJECT_IDLE, 0, 26)],
@@ -1534,6 +1555,24 @@ def case_lanes1():
         reexec_round(case, REEXEC_PLANS, 3 * round_index, length)
         if round_index % 2:
             reexec_round(case, IDLE_PLANS, round_index // 2, length)
+    for round_index in range(4, 8):
+        reorder_round(case, round_index)
+        reexec_round(case, ADJACENT_PLANS, round_index, length)
+
+    # A stuck lane beside the first or second lane of a pair with the stream in gaps, half the partitions
+    # at a time, so that the log holds every event.
+    case.write(REG_CTRL, 3)
+    for half in range(2):
+        chosen = range(half, PARTITIONS, 2)
+        for partition in chosen:
+            slots = case.model.partitions[partition].map
+            case.inject(0, partition, slots[(partition // 2 + half) % SLOTS], (partition + 9) % 32, INJECT_STUCK)
+        case.vectors(1, gap=40)
+        for partition in chosen:
+            case.inject(0, partition, 0, 0, INJECT_OFF)
+        case.vectors(2, gap=40)
+        case.check_log()
+
     case.write(REG_CTRL, 0)
     reexec_round(case, STUCK_PLANS, 0, 1)
     reorder_round(case, 1)
@@ -1640,7 +1679,7 @@ def case_lanes4():
     case = Case("lanes4", 35)
     case.setup(4)
     case.vectors(1)
-    retire_round(case, lambda p: (p + 1) % SLOTS, lambda p: (p + 3) % LANES, 1, 4)
+    retire_round(case, lambda p: 2 * (p % LANE_PAIRS) + 1, lambda p: SPARE, 1, 4)
     case.write(REG_CTRL, 0)
     for round_index in range(4):
         for partition in range(PARTITIONS):
