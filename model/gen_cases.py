@@ -319,7 +319,7 @@ class Case:
             logged[event.partition] = logged.get(event.partition, 0) + 1
         slack = REPLAY_SLACK * max(logged.values(), default=0)
         self.quiet()
-        self.emit(OP_LATENCY, first, index, self.model.vector_length() + FIRST_RESULT_SLACK + slack)
+        self.emit(OP_LATENCY, first, index, self.model.vector_length() + FIRST_RESULT_SLACK + slack, 1)
         if count > 1:
             self.vectors(count - 1)
 

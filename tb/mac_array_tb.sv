@@ -135,9 +135,35 @@ module mac_array_tb;
   int progress = 0;
   int dropped_words = 0;
 
+  bit case_named = 1'b0;                           // the failing follow-on case has been named
+
+  // Interface sections that the expected values of each follow-on case rest on
+  function automatic string case_sections(input string name);
+    case (name)
+      "lanes0": return "Lanes and pairs, Replay and vote, Timing of a replay, Fault events and the log, Fault injection, Lane map writes";
+      "lanes1": return "Lanes and pairs, Replay and vote, Timing of a replay, Fault events and the log, Fault injection, Lane map writes, Registers";
+      "lanes2": return "Replay and vote, Timing of a replay, Fault events and the log, Fault injection, Lane map writes, Registers";
+      "lanes3": return "Replay and vote, Timing of a replay, Fault events and the log, Fault injection, Lane map writes, Registers";
+      "lanes4": return "Replay and vote, Timing of a replay, Fault events and the log, Fault injection, Registers";
+      "lanes5": return "Lane map writes, Requests that meet, Replay and vote, Timing of a replay, Fault events and the log";
+      "events": return "Fault events and the log, Replay and vote, Fault injection, Registers";
+      "counts": return "Vectors and results, Fault events and the log, Replay and vote, Fault injection";
+      "queues": return "Fault events and the log, Replay and vote, Fault injection, Registers";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic name_case();
+    if (!case_named && case_sections(case_name) != "") begin
+      case_named = 1'b1;
+      $display("BENCH FAIL: case %s (interface: %s)", case_name, case_sections(case_name));
+    end
+  endtask
+
   task automatic fail(input string message);
     errors++;
     $display("BENCH FAIL at %0.1f ns (cycle %0d): %s", $realtime, cycle, message);
+    name_case();
     if (errors >= 4) begin
       $display("BENCH FAIL: stopped after %0d errors", errors);
       $finish;
@@ -871,8 +897,9 @@ module mac_array_tb;
 
         OP_LATENCY: begin
           if (res_cycle[b] - accept_cycle[a] > int'(c))
-            fail($sformatf("result %0d left %0d cycles after the first word, more than %0d",
-                           b, res_cycle[b] - accept_cycle[a], c));
+            fail($sformatf("result %0d left %0d cycles after the first word, more than %0d%s",
+                           b, res_cycle[b] - accept_cycle[a], c,
+                           d == 1 ? " (interface, Timing of a replay)" : ""));
         end
 
         OP_ARM: begin
@@ -924,6 +951,7 @@ module mac_array_tb;
 
     // A missing file leaves the last case's data, so the words that the file check reads are cleared first.
     errors_before = errors;
+    case_named = 1'b1;
     cmd_mem[0] = '0;
     $readmemh({"tests/cases/", name, ".cmd.hex"}, cmd_mem);
     if (cmd_mem[0][167:160] !== OP_START) fail({"no command list for case ", name});
@@ -942,6 +970,7 @@ module mac_array_tb;
       $finish;
     end
     case_name = name;
+    case_named = 1'b0;
     case_start_ns = $realtime;
     res_mode = 0;
     foreign_gap = 0;
@@ -965,10 +994,12 @@ module mac_array_tb;
       last = progress;
       if (idle >= 5) begin
         $display("BENCH FAIL: watchdog, no progress for 5 us at %0.1f ns", $realtime);
+        name_case();
         $finish;
       end
       if ($realtime - case_start_ns > 80.0e3) begin
         $display("BENCH FAIL: watchdog, 80 us of simulated time in case %s", case_name);
+        name_case();
         $finish;
       end
     end
