@@ -1366,6 +1366,8 @@ def all_cases():
         case_counts(),
         case_lanes5(),
         case_queues(),
+        case_maps(),
+        case_slots(),
     ]
 
 
@@ -1904,6 +1906,65 @@ def case_queues():
         case.check_log()
     case.read(REG_FAULT_STICKY)
     case.read(REG_UNCORRECTABLE)
+    return case
+
+
+def twice_requests(case):
+    """Requests that name one lane in two slots, for every lane and pair of slots in every partition. Each
+    is dropped, so the map reads back unchanged."""
+    case.quiet()
+    for lane in range(LANES):
+        others = [other for other in range(LANES) if other != lane]
+        for first in range(SLOTS):
+            for second in range(first + 1, SLOTS):
+                for partition in range(PARTITIONS):
+                    step = partition % len(others)
+                    rest = iter(others[step:] + others[:step])
+                    slots = [lane if slot in (first, second) else next(rest) for slot in range(SLOTS)]
+                    case.lane_map(partition, slots, quiet=False, flags=RING_TIMED | RING_NOWAIT)
+    case.emit(OP_RING_WAIT, 4000)
+    read_maps(case)
+
+
+def slot_faults(case, round_index, length):
+    """From a main reset, lane map rotated(round + p) in partition p, so that over LANES rounds each slot
+    holds every lane, and an outvote in every slot over two vectors."""
+    case.main_reset(30)
+    case.write(REG_CTRL, length - 1)
+    for partition in range(PARTITIONS):
+        case.lane_map(partition, rotated((round_index + partition) % LANES))
+    for half in range(2):
+        for partition in range(PARTITIONS):
+            slots = case.model.partitions[partition].map
+            first = (half + round_index + partition) % 2
+            word = (round_index + 2 * partition + half) % (length - 2)
+            bit = (5 * round_index + 3 * partition + 16 * half) % 32
+            case.inject(0, partition, slots[first], bit, INJECT_ONCE, word)
+            case.inject(1, partition, slots[(first + 3) % SLOTS], (bit + 11) % 32, INJECT_ONCE, word + 2)
+        case.fault_latency()
+        case.check_log()
+    read_maps(case)
+
+
+def case_maps():
+    """Lane map requests that name one lane twice, in every partition at once."""
+    case = Case("maps", 40)
+    length = 6
+    case.setup(length)
+    case.vectors(1)
+    twice_requests(case)
+    case.vectors(1)
+    return case
+
+
+def case_slots():
+    """Every lane outvoted in every slot of every partition."""
+    case = Case("slots", 41)
+    length = 6
+    case.setup(length)
+    case.vectors(1)
+    for round_index in range(LANES):
+        slot_faults(case, round_index, length)
     return case
 
 

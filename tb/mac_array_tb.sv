@@ -149,6 +149,8 @@ module mac_array_tb;
       "events": return "Fault events and the log, Replay and vote, Fault injection, Registers";
       "counts": return "Vectors and results, Fault events and the log, Replay and vote, Fault injection";
       "queues": return "Fault events and the log, Replay and vote, Fault injection, Registers";
+      "maps": return "Lane map writes, Vectors and results";
+      "slots": return "Lanes and pairs, Replay and vote, Timing of a replay, Fault events and the log, Fault injection";
       default: return "";
     endcase
   endfunction
@@ -938,6 +940,8 @@ module mac_array_tb;
       "random1": return "counts";
       "sweep": return "lanes5";
       "log": return "queues";
+      "events": return "maps";
+      "maps": return "slots";
       default: return "";
     endcase
   endfunction
