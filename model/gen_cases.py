@@ -1368,6 +1368,7 @@ def all_cases():
         case_queues(),
         case_maps(),
         case_slots(),
+        case_rerun(),
     ]
 
 
@@ -1472,9 +1473,10 @@ def retire_round(case, slot_of, spare_of, word, length):
     read_maps(case)
 
 
-def reexec_round(case, plans, round_index, length):
+def reexec_round(case, plans, round_index, length, timed=True):
     """Faults with the spare in a slot, so that each mismatch is re-executed on the pair. Partition p takes
-    plan p + round_index, two injector settings (slot, mode, word, bit)."""
+    plan p + round_index, two injector settings (slot, mode, word, bit). Untimed, the vector follows the
+    injector writes at once, behind the last one's words."""
     stuck = []
     for partition in range(PARTITIONS):
         slots = case.model.partitions[partition].map
@@ -1484,7 +1486,10 @@ def reexec_round(case, plans, round_index, length):
             case.inject(injector, partition, lane, (bit + partition) % 32, mode, word % length)
             if mode == INJECT_STUCK:
                 stuck.append((injector, partition, lane))
-    case.fault_latency()
+    if timed:
+        case.fault_latency()
+    else:
+        case.vectors(1)
     for injector, partition, lane in stuck:
         case.inject(injector, partition, lane, 0, INJECT_OFF)
     case.vectors(1)
@@ -1965,6 +1970,23 @@ def case_slots():
     case.vectors(1)
     for round_index in range(LANES):
         slot_faults(case, round_index, length)
+    return case
+
+
+def case_rerun():
+    """Re-executions with the stream running on from the vector before, so that a first word can sit in
+    the history when a mismatch is re-executed."""
+    case = Case("rerun", 42)
+    length = 8
+    case.setup(length)
+    case.vectors(1)
+    retire_round(case, lambda p: p % SLOTS, lambda p: (p + 2) % LANES, 2, length)
+    for round_index in range(4):
+        if round_index % 2 == 0:
+            reorder_round(case, round_index)
+        reexec_round(case, REEXEC_PLANS, 3 * round_index, length, timed=False)
+        if round_index % 2:
+            reexec_round(case, IDLE_PLANS, round_index // 2, length, timed=False)
     return case
 
 

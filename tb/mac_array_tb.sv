@@ -151,6 +151,7 @@ module mac_array_tb;
       "queues": return "Fault events and the log, Replay and vote, Fault injection, Registers";
       "maps": return "Lane map writes, Vectors and results";
       "slots": return "Lanes and pairs, Replay and vote, Timing of a replay, Fault events and the log, Fault injection";
+      "rerun": return "Replay and vote, Fault injection, Fault events and the log, Lane map writes";
       default: return "";
     endcase
   endfunction
@@ -942,6 +943,7 @@ module mac_array_tb;
       "log": return "queues";
       "events": return "maps";
       "maps": return "slots";
+      "slots": return "rerun";
       default: return "";
     endcase
   endfunction
