@@ -11,7 +11,8 @@ faults of the first full pass that the closure at two lane pairs found. Rows
 S1 to S6 come from the review of the speed grade 1200 plan, made against the
 requirements, the grade's section of the plan, its limits and release 1.0's
 records. Rows D1 to D5 come from the review of the degraded notice's plan
-(release 1.2). Each row names the failing case, its severity, the fix, and the
+(release 1.2), and rows B1 to B5 from the review of the bench-strength plan
+(release 1.3). Each row names the failing case, its severity, the fix, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
 
@@ -403,3 +404,66 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
        and marked not to be touched, so none is resized at all.
      - ``[frozen]`` placement in the ECO's sign-off, with goals of no start
        cell moved or removed (cells_moved 0, cells_resized 0)
+   * - B1
+     - A new lane-map check fails in ``test=regs`` on released RTL and stays
+       in the bench as a listed miss. Every mutant run needs all runs passing
+       with no mutant on, so every draw at every level fails, CI's mutant
+       chains go red, and no configuration can pass at a release.
+     - serious
+     - A new check that fails on released or patched RTL, not by the bench's
+       fault, leaves the twelve runs and is kept as a failing own test,
+       listed in signoff/pending under a key without a colon with its case.
+       Its fix is a later ECO.
+     - No new check failed on the released or the patched RTL, so no such
+       test exists. Sign-off's bench passes with no mutant on at
+       ``lane_partition``, ``mac_array`` and ``mac_array_1200_eco`` on every
+       bench commit, and every draw in runs/bench-draws.rst passed its
+       twelve runs with no mutant on, as sign-off's mutants check requires
+   * - B2
+     - A survivor changes ``res_data`` only while ``res_valid`` is low, or
+       moves a ring answer by a cycle inside its stated bound. A check
+       written to catch it comes from the RTL, fails a legal design, and is
+       then locked.
+     - serious
+     - Each new check cites the interface statement it enforces. A survivor
+       in unspecified data or inside a stated bound gets a written argument,
+       not a check.
+     - A failing follow-on case prints the interface sections its expected
+       values rest on, and the replay-time bound names Timing of a replay;
+       doc/bench_survivors.rst holds the arguments
+   * - B3
+     - A new check that ``scan_out`` stays low, or on ``res_data`` before
+       the first result, passes on RTL but fails on every stitched or
+       reset-less netlist in gate simulation, which CI does not run. It is
+       filed as a design fault and found only in the release run, after the
+       held-out draws.
+     - serious
+     - Sign-off's gate simulation runs the new bench on the netlists of all
+       seven configurations before the bench is called final. Failures seen
+       only on netlists are diagnosed first.
+     - Sign-off's gatesim of the final bench (b6fd371) on the synthesized
+       and final netlists of all seven configurations, 24 of 24 items each
+       (runs/bench-draws.rst)
+   * - B4
+     - A draw at ``lane_partition`` holds five survivors on logic no port can
+       reach. With the RTL frozen the bar can't be met, and the plan gave no
+       outcome. Seeds 1 and 9 to 12, and the partition beyond its default
+       draw, had never been drawn.
+     - serious
+     - Measure first: all 39 draws on the released bench, survivors sorted
+       into those a port can tell and those it can't. The outcome is every
+       reachable survivor caught, and each draw meeting the bars or holding
+       only argued survivors, reported draw by draw.
+     - runs/bench-draws.rst: the 39 draws on the released bench with every
+       survivor sorted (runs/bench-survivors.csv), the same 39 after the
+       first three bench commits, and the held-out draws of seeds 13 to 20
+   * - B5
+     - The first new bench command takes code 0x15, where the degraded
+       patches put their commands. The patches no longer apply, and the ECO's
+       rebuild (DEF 0b350b41) and CI's degraded chain break.
+     - serious
+     - Commands 0x15 to 0x18 stay reserved. The patches are carried onto the
+       new bench in the same commit as each bench change.
+     - The bench adds no command. ``make degraded`` and sign-off's bench and
+       coverage of ``mac_array_1200_eco`` passed on every bench commit, and
+       ``make signoff_layouts`` rebuilt the ECO's DEF 0b350b41 as recorded
