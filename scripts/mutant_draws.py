@@ -43,7 +43,7 @@ def read_classes(path):
     classes = {}
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            if row["class"] not in ("port", "none") or (row["class"] == "none" and not row["key"]):
+            if row["class"] not in ("port", "none", "open") or (row["class"] == "none" and not row["key"]):
                 sys.exit("mutant_draws: %s: class %r, key %r of %s %s %s" % (path, row["class"], row["key"],
                                                                              row["level"], row["seed"], row["mutant"]))
             classes[(row["level"], row["seed"], int(row["mutant"]))] = row
@@ -69,7 +69,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("draws", nargs="+", help="LEVEL:SEED:FOLDER, SEED 'default' for the configured draw")
     parser.add_argument("--survivors", action="store_true", help="list every survivor instead of the summary")
-    parser.add_argument("--classes", help="CSV of sorted survivors (level,seed,mutant,place,class,key,note)")
+    parser.add_argument("--classes", help="CSV of sorted survivors (level,seed,mutant,place,class,key,note); "
+                        "class port, none (with its key) or open (not yet sorted)")
     options = parser.parse_args()
 
     rows = []
@@ -101,9 +102,9 @@ def main():
         low = [draw for draw in DRAWS if caught[draw] < BARS[draw]]
         verdict = "pass" if not low else " and ".join(low) + " low"
         # A draw under a bar whose survivors all have an argument is told apart from one with a port-visible one.
-        if low and classes is not None:
+        if classes is not None:
             kinds = {sort_survivor(classes, level, seed, number, change)[0] for number, _, change in survivors}
-            verdict += ", argued" if kinds == {"none"} else ""
+            verdict += ", argued" if low and kinds == {"none"} else ""
         numbers = ", ".join(str(number) for number, _, _ in survivors) or "none"
         print("%-19s %-7s %-7s %-7s %-29s %s" % (level, seed, "%d/30" % caught["all"], "%d/20" % caught["control"],
                                                verdict, numbers))
