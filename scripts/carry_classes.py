@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from mutant_draws import read_draw  # noqa: E402
+from mutant_draws import place_of, read_draw  # noqa: E402
 
 LINE = re.compile(r"^ {4}(lane_partition|mac_array\S*) +(\S+) +(\d+) +(all|control) +(rtl/.*)$")
 
@@ -51,8 +51,8 @@ def main():
         level, seed, folder = spec.split(":", 2)
         _, survivors = read_draw(folder)
         for number, _, change in survivors:
-            place = change.split(": ", 1)[0]
-            module = os.path.splitext(os.path.basename(place.split(":")[0]))[0]
+            place = place_of(change)
+            module = os.path.splitext(os.path.basename(place.split(":")[0]))[0] if place != "-" else "-"
             row = known.get(text_of(change))
             if row is None:
                 writer.writerow([level, seed, number, module, place, "open", "", "not sorted yet"])

@@ -50,11 +50,17 @@ def read_classes(path):
     return classes
 
 
+# A change names its file and line first, except for a few of the synthesizer's memory ports.
+def place_of(change):
+    match = re.match(r"(\S+:\d+): ", change)
+    return match.group(1) if match else "-"
+
+
 def sort_survivor(classes, level, seed, number, change):
     row = classes.get((level, seed, number))
     if row is None:
         sys.exit("mutant_draws: no class for %s seed %s mutant %d (%s)" % (level, seed, number, change))
-    if not change.startswith(row["place"] + ":"):
+    if row["place"] != place_of(change):
         sys.exit("mutant_draws: class of %s seed %s mutant %d is for %s, the draw has %s" % (level, seed, number,
                                                                                             row["place"], change))
     return row["class"], row["key"]
