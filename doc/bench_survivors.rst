@@ -20,7 +20,10 @@ survivors, 181 distinct mutants. We sorted every one into two classes:
 
 Below, a survivor is named by level, seed and its number in that draw (for
 example ``mac_array 9/4``). The same mutant at the same seed at both tops has
-the same class.
+the same class. The held-out draws of seeds 13 to 20 hold 19 survivors that
+are mutants argued here, under saturate, fresh_zero, slot_swap, credit_max and
+buffer_clock (runs/bench-survivors-heldout.csv). Their other survivors are
+either port-visible ones already known or not yet sorted.
 
 ========================= ========== ==================
 Kind                      Survivors  Distinct mutants

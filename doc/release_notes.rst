@@ -1,6 +1,61 @@
 Cuxhaven-MAC release notes
 ==========================
 
+Release 1.3 (open)
+------------------
+
+Release 1.3 strengthens the top bench against sign-off's mutant draws. At
+release 1.2 only the default draw met both bars for certain, and ten of the
+twelve further seeds missed one at some level. rtl/, every layout input and
+the seven final DEFs of releases 1.0 to 1.2 stay as released. The release is
+not yet made: the draws on the final bench and the release run are still to
+come.
+
+What is new so far:
+
+- Follow-on cases in eight of the twelve bench runs, each from a main reset
+  after the run's released case, with no run added and the workload run
+  unchanged. They exercise every partition at once: lane maps with every lane
+  in every slot and map requests that must be dropped, spare replays and
+  votes in every slot, retirements of each slot with each lane as the spare,
+  re-execution in both lane orders with faults one word apart and with the
+  stream running, event queues filled to loss in every partition, and a
+  replay-time bound on the first vector of each fault round (the interface's
+  section Timing of a replay). The released cases are unchanged, and the
+  degraded notice's patches carry every change.
+- A failing follow-on case names the interface sections that its expected
+  values rest on.
+- The sort of every survivor of the 39 draws on the released bench
+  (runs/bench-survivors.csv) and the arguments for those no port can tell
+  (doc/bench_survivors.rst).
+- A further mutant draw of the top (seed 1) in CI.
+- Release 1.2's final DEF hashed in runs/release-1.2.sha256 and checked by
+  ``make signoff`` beside releases 1.0 and 1.1.
+
+Mutant draws at the three levels (runs/bench-draws.rst): on the released bench
+23 of the 39 draws of the default seed and seeds 1 to 12 met both bars, and
+after the first three bench commits 35 did. Of the held-out seeds 13 to 20,
+drawn once on the final bench, 22 of 24 draws met both bars, and seed 15
+missed the bar of 26 of 30 at both tops.
+
+The bench's twelve runs took 24.4 s at the top and 29.0 s at the patched top
+with the machine fully loaded (7.6 s before), within sign-off's 40 s.
+Coverage is as at release 1.2. Sign-off's gatesim of the new bench passed on
+all seven configurations.
+
+What the bench does not yet check:
+
+- 88 survivors that no port can tell, each argued in doc/bench_survivors.rst.
+- The port-visible survivors still standing (86 after the first three bench
+  commits, fewer after the last three), among them ``lane_partition`` seed
+  12's mutants 10 and 17, which keep that draw at 24 of 30.
+- Three equal values at a vote, the cycle in which the stream reopens after
+  a change, and the lane of deep event-queue entries, which the interface
+  leaves open.
+- ``STATUS`` bit 2 reads idle while a weight load is running, which the
+  register table's "loaders empty" does not clearly allow. No check was
+  written, and the RTL stays as released.
+
 Release 1.2
 -----------
 

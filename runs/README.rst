@@ -299,3 +299,43 @@ table.
      - \-
      - 0
      - SIGNOFF PASS on all seven configurations; the six DEFs of releases 1.0 and 1.1 and the ECO's unchanged after the ECO scripts' shared procedures
+   * - bench-draws
+     - lane_partition, mac_array, mac_array_1200_eco
+     - 3cf50c0
+     - mutant draws, default and seeds 1 to 12, released bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23 of 39 draws meet both bars; 286 survivors, 198 port-visible, 88 argued
+   * - bench-draws
+     - lane_partition, mac_array, mac_array_1200_eco
+     - a7ae940
+     - the same 39 draws after the first three bench commits
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 35 of 39 meet both bars; 174 survivors, 86 port-visible, 88 argued
+   * - bench-draws
+     - all seven configurations
+     - b6fd371
+     - gatesim of the final bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24 of 24 items in every configuration
+   * - bench-draws
+     - lane_partition, mac_array, mac_array_1200_eco
+     - b6fd371
+     - held-out draws, seeds 13 to 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22 of 24 meet both bars; seed 15 low at both tops (22 and 23 of 30); 95 of 118 survivors not yet sorted
