@@ -1,29 +1,35 @@
 # CONTINUOUS INTEGRATION
-# Five independent chains run side by side: the function checks of the top (bench, coverage and mutants
-# over the whole RTL), those of the partition with the four-state check, those of the degraded notice's
-# patched top with its four-state check, and for release 1.0 and speed grade 1200 each the flow of both
-# levels through placement with the floorplan checks, the partition's proof against the RTL and the early
-# sign-off of each level. The grade has release 1.0's RTL, so its function is not checked again. The ECO's
-# equivalence needs the grade's routed top, which CI does not build. Each chain stops on its first failure,
-# and so does the run.
+# Six independent chains run side by side: the function checks of the top (bench, coverage and mutants
+# over the whole RTL), a further mutant draw of the top, those of the partition with the four-state check,
+# those of the degraded notice's patched top with its four-state check, and for release 1.0 and speed grade
+# 1200 each the flow of both levels through placement with the floorplan checks, the partition's proof
+# against the RTL and the early sign-off of each level. The grade has release 1.0's RTL, so its function is
+# not checked again. The ECO's equivalence needs the grade's routed top, which CI does not build. Each chain
+# stops on its first failure, and so does the run.
 CI_OUT = build/ci
 CI_TOP_CORES = 6
 CI_PART_CORES = 1
 CI_DEGRADED_CORES = 4
 CI_FLOW_THREADS = 4
+CI_SEED_CORES = 3
+# Seed 1 missed both bars on the released bench of release 1.2.
+CI_TOP_SEED = 1
 
-.PHONY: ci ci_top_function ci_part_function ci_degraded_function ci_flow ci_flow_1200 xprop
+.PHONY: ci ci_top_function ci_top_seed ci_part_function ci_degraded_function ci_flow ci_flow_1200 xprop
 
 # pairs (about 75 s on 4 cores) runs first. The memory views and the updated kit follow, since several
 # chains read them and two flows would write them.
 ci: pairs
 	$(MAKE) views
 	$(MAKE) eco_kit
-	$(MAKE) -j 5 ci_top_function ci_part_function ci_degraded_function ci_flow ci_flow_1200
+	$(MAKE) -j 6 ci_top_function ci_top_seed ci_part_function ci_degraded_function ci_flow ci_flow_1200
 
 ci_top_function:
 	python3 model/gen_cases.py --check
 	signoff run signoff/mac_array.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(CI_OUT)/mac_array_function
+
+ci_top_seed:
+	signoff run signoff/mac_array.toml --only mutants --seed $(CI_TOP_SEED) -j $(CI_SEED_CORES) --out $(CI_OUT)/mac_array_seed
 
 ci_part_function: xprop
 	signoff run signoff/lane_partition.toml --only lock,design,bench -j $(CI_PART_CORES) --out $(CI_OUT)/lane_partition_function
