@@ -6,10 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from mutant_draws import place_of, read_draw  # noqa: E402
-
-LINE = re.compile(r"^ {4}(lane_partition|mac_array\S*) +(\S+) +(\d+) +(all|control) +(rtl/.*)$")
-
+from mutant_draws import place_of, read_draw, read_listing  # noqa: E402
 
 # The same mutant in another partition copy of the top is the same mutant.
 def text_of(change):
@@ -28,22 +25,15 @@ def main():
         for row in csv.DictReader(handle):
             sorted_rows[(row["level"], row["seed"], row["mutant"])] = row
     known = {}
-    with open(options.listing) as handle:
-        for line in handle:
-            match = LINE.match(line)
-            if not match:
-                continue
-            level, seed, number, _, change = match.groups()
-            row = sorted_rows.get((level, seed, number))
-            if row is None:
-                sys.exit("carry_classes: %s %s %s is listed but not sorted" % (level, seed, number))
-            # A mutant text that was sorted twice must have one class.
-            key = text_of(change)
-            if key in known and (known[key]["class"], known[key]["key"]) != (row["class"], row["key"]):
-                sys.exit("carry_classes: %r sorted both %s and %s" % (key, known[key]["class"], row["class"]))
-            known.setdefault(key, row)
-    if not known:
-        sys.exit("carry_classes: no survivor listed in %s" % options.listing)
+    for (level, seed, number), (_, change) in read_listing(options.listing).items():
+        row = sorted_rows.get((level, seed, str(number)))
+        if row is None:
+            sys.exit("carry_classes: %s %s %s is listed but not sorted" % (level, seed, number))
+        # A mutant text that was sorted twice must have one class.
+        key = text_of(change)
+        if key in known and (known[key]["class"], known[key]["key"]) != (row["class"], row["key"]):
+            sys.exit("carry_classes: %r sorted both %s and %s" % (key, known[key]["class"], row["class"]))
+        known.setdefault(key, row)
 
     writer = csv.writer(sys.stdout, lineterminator="\n")
     writer.writerow(["level", "seed", "mutant", "module", "place", "class", "key", "note"])

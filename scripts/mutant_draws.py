@@ -50,6 +50,23 @@ def read_classes(path):
     return classes
 
 
+# A survivor as --survivors prints it without classes, indented in a record
+LISTING = re.compile(r"^ {4}(lane_partition|mac_array\S*) +(\S+) +(\d+) +(all|control) +(rtl/.*)$")
+
+
+def read_listing(path):
+    survivors = {}
+    with open(path) as handle:
+        for line in handle:
+            match = LISTING.match(line)
+            if match:
+                level, seed, number, draw, change = match.groups()
+                survivors[(level, seed, int(number))] = (draw, change)
+    if not survivors:
+        sys.exit("mutant_draws: no survivor listed in %s" % path)
+    return survivors
+
+
 # A change names its file and line first, except for a few of the synthesizer's memory ports.
 def place_of(change):
     match = re.match(r"(\S+:\d+): ", change)

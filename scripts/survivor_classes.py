@@ -2,24 +2,11 @@
 import argparse
 import collections
 import csv
-import re
+import os
 import sys
 
-LINE = re.compile(r"^ {4}(lane_partition|mac_array\S*) +(\S+) +(\d+) +(all|control) +(rtl/[^ :]+:\d+):")
-
-
-def read_listing(path):
-    survivors = {}
-    with open(path) as handle:
-        for line in handle:
-            match = LINE.match(line)
-            if match:
-                level, seed, number, draw, place = match.groups()
-                survivors[(level, seed, int(number))] = (draw, place)
-    if not survivors:
-        sys.exit("survivor_classes: no survivor listed in %s" % path)
-    return survivors
-
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from mutant_draws import place_of, read_listing  # noqa: E402
 
 def main():
     parser = argparse.ArgumentParser()
@@ -39,7 +26,8 @@ def main():
             classes[key] = row
 
     # Every listed survivor is sorted once, at the same file and line, and nothing else is sorted.
-    for key, (_, place) in survivors.items():
+    for key, (_, change) in survivors.items():
+        place = place_of(change)
         if key not in classes:
             sys.exit("survivor_classes: %s %s %s is not sorted" % key)
         if classes[key]["place"] != place:
