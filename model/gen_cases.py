@@ -1380,10 +1380,7 @@ WIDE_BITS = (0, 31, 5, 26, 10, 21, 15, 16)
 
 def spare_order(spare, reverse):
     """Every lane but the spare in slot order, with the lanes of each pair exchanged when reverse is set."""
-    lanes = [lane for lane in range(LANES) if lane != spare][:SLOTS]
-    if reverse:
-        lanes = [lanes[slot ^ 1] for slot in range(SLOTS)]
-    return lanes
+    return varied([lane for lane in range(LANES) if lane != spare][:SLOTS], 1 if reverse else 0)
 
 
 def varied(slots, variant):
@@ -1502,9 +1499,7 @@ def reorder_round(case, round_index):
         part = case.model.partitions[partition]
         free = [lane for lane in range(LANES) if lane not in part.retired][:SLOTS]
         step = (round_index + partition) % SLOTS
-        slots = free[step:] + free[:step]
-        if (round_index + partition) % 2:
-            slots = [slots[slot ^ 1] for slot in range(SLOTS)]
+        slots = varied(free[step:] + free[:step], (round_index + partition) % 2)
         case.lane_map(partition, slots)
 
 
