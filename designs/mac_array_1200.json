@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/main_reset_sync.sv",
     "rtl/lane.sv",
     "rtl/operand_crossbar.sv",
     "rtl/pair_checker.sv",

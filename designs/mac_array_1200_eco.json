@@ -5,6 +5,7 @@
     "build/degraded/rtl/clock_gate.sv",
     "build/degraded/rtl/sync_cell.sv",
     "build/degraded/rtl/reset_sync.sv",
+    "build/degraded/rtl/main_reset_sync.sv",
     "build/degraded/rtl/lane.sv",
     "build/degraded/rtl/operand_crossbar.sv",
     "build/degraded/rtl/pair_checker.sv",

@@ -11,10 +11,10 @@ SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 # inverted values; an old D net is the one on the register's D pin before the stage is put in front of it.
 FILE = "u_register_file."
 RING = "u_ring_node."
-RESET = "u_reset_main.stages[1]$_DFF_P_"
+RESET = "u_reset_main.top_stage$_DFF_P_"
 
-# The main reset's last stage also drives act_ready's path, which has little slack at the top, so the new
-# cells read it through a buffer of their own.
+# The main reset's stage of the top's units drives a large tree, so the new cells read it through a buffer
+# of their own.
 RESET_BUFFER = ("degraded_reset_buffer", "BUFx2_ASAP7_75t_R", "degraded_reset_n")
 
 

@@ -38,6 +38,7 @@ module mac_array
 
   // RESETS
   logic rst_n_main;
+  logic rst_n_top;
   logic ring_rst_n_sync;
   logic main_rst_n_ring;
 
@@ -130,10 +131,13 @@ module mac_array
   /* verilator lint_on UNUSEDSIGNAL */
 
   // RESET SYNCHRONIZERS
-  reset_sync u_reset_main (
+  // The activation loader and the partitions take rst_n_main, every other unit of the main domain
+  // rst_n_top, which stays low for at least two cycles (main_reset_sync).
+  main_reset_sync u_reset_main (
     .clk          (clk),
     .reset_n      (rst_n),
-    .reset_n_sync (rst_n_main)
+    .reset_n_sync (rst_n_main),
+    .reset_n_top  (rst_n_top)
   );
 
   reset_sync u_reset_ring (
@@ -168,7 +172,7 @@ module mac_array
   // WEIGHTS
   weight_loader u_weight_loader (
     .clk         (clk),
-    .rst_n       (rst_n_main),
+    .rst_n       (rst_n_top),
     .wgt_valid   (wgt_valid),
     .wgt_ready   (wgt_ready),
     .wgt_data    (wgt_data),
@@ -185,7 +189,7 @@ module mac_array
   // RESULTS
   result_collector u_result_collector (
     .clk         (clk),
-    .rst_n       (rst_n_main),
+    .rst_n       (rst_n_top),
     .part_valid  (part_res_valid),
     .part_data   (part_res_data),
     .part_credit (res_credit),
@@ -197,7 +201,7 @@ module mac_array
   // REGISTERS
   register_file u_register_file (
     .clk            (clk),
-    .rst_n          (rst_n_main),
+    .rst_n          (rst_n_top),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -244,7 +248,7 @@ module mac_array
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .clk             (clk),
-    .rst_n           (rst_n_main),
+    .rst_n           (rst_n_top),
     .access_valid    (access_valid),
     .access_write    (access_write),
     .access_addr     (access_addr),
@@ -272,7 +276,7 @@ module mac_array
       .DATA_BITS    (WORD_BITS)
     ) u_act (
       .clk         (clk),
-      .rst_n       (rst_n_main),
+      .rst_n       (rst_n_top),
       .control_in  (broadcast_valid),
       .data_in     (broadcast_data),
       .control_out (column_act_valid[c]),
@@ -284,7 +288,7 @@ module mac_array
       .DATA_BITS    (2 + BANK_ADDR_BITS + WORD_BITS)
     ) u_weight (
       .clk         (clk),
-      .rst_n       (rst_n_main),
+      .rst_n       (rst_n_top),
       .control_in  ({write_valid[c + COLUMNS], write_valid[c]}),
       .data_in     ({write_bank, write_addr, write_data}),
       .control_out (column_wgt_valid[c]),
@@ -296,7 +300,7 @@ module mac_array
       .DATA_BITS    (CONFIG_BITS)
     ) u_config (
       .clk         (clk),
-      .rst_n       (rst_n_main),
+      .rst_n       (rst_n_top),
       .control_in  ({cfg_map_valid[c + COLUMNS], cfg_map_valid[c], cfg_inj_valid[c + COLUMNS], cfg_inj_valid[c],
                      flt_taken[c + COLUMNS], flt_taken[c], res_credit[c + COLUMNS], res_credit[c]}),
       .data_in     ({vector_last, cfg_map_data, cfg_inj_slot, cfg_inj_lane, cfg_inj_bit, cfg_inj_mode, cfg_inj_word}),
@@ -339,7 +343,7 @@ module mac_array
     .DATA_BITS    (PARTITIONS * RETURN_BITS)
   ) u_centre_return (
     .clk         (clk),
-    .rst_n       (rst_n_main),
+    .rst_n       (rst_n_top),
     .control_in  ({spine_drop_uncorrectable_by_pair, spine_drop_by_pair, spine_act_credit, spine_res_valid, spine_flt_valid, spine_idle}),
     .data_in     (spine_return_data),
     .control_out ({part_drop_uncorrectable_by_pair, part_drop_by_pair, credit_return, part_res_valid, part_flt_valid, part_idle}),

@@ -143,6 +143,10 @@ module register_file
   logic                    load_busy;
   logic [INJECT_BITS-1:0]  inject_value [2];
   logic [1:0]              inject_pending;
+  // Order of the latest writes: ctrl_first[n] is set when CTRL's latest write came before INJECTn's,
+  // and inject0_first when INJECT0's came before INJECT1's.
+  logic [1:0]              ctrl_first;
+  logic                    inject0_first;
 
   // SEQUENCER
   phase_t                  phase;
@@ -182,7 +186,23 @@ module register_file
 
   // CTRL AND INJECT
   // Writes are held as pending changes and reach the partitions only while
-  // the stream is closed. A second write before the send replaces the first.
+  // the stream is closed. A second write before the send replaces the first
+  // and takes its place in the order of writes, in which the changes are sent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_first <= 2'b11;
+      inject0_first <= 1'b1;
+    end else if (write_strobe && access_addr == REG_CTRL) begin
+      ctrl_first <= 2'b00;
+    end else if (write_strobe && access_addr == REG_INJECT0) begin
+      ctrl_first[0] <= 1'b1;
+      inject0_first <= 1'b0;
+    end else if (write_strobe && access_addr == REG_INJECT1) begin
+      ctrl_first[1] <= 1'b1;
+      inject0_first <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_value <= 8'd0;
@@ -245,9 +265,13 @@ module register_file
   assign drained = quiet == DRAIN_CYCLES;
 
   // SEQUENCER
-  assign send_ctrl = (phase == SEND) & ctrl_pending;
-  assign send_inject[0] = (phase == SEND) & ~ctrl_pending & inject_pending[0];
-  assign send_inject[1] = (phase == SEND) & ~ctrl_pending & ~inject_pending[0] & inject_pending[1];
+  // One change a cycle, the earliest written first.
+  assign send_ctrl = (phase == SEND) & ctrl_pending & (~inject_pending[0] | ctrl_first[0])
+                     & (~inject_pending[1] | ctrl_first[1]);
+  assign send_inject[0] = (phase == SEND) & inject_pending[0] & (~ctrl_pending | ~ctrl_first[0])
+                          & (~inject_pending[1] | inject0_first);
+  assign send_inject[1] = (phase == SEND) & inject_pending[1] & (~ctrl_pending | ~ctrl_first[1])
+                          & (~inject_pending[0] | ~inject0_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

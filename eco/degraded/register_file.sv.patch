@@ -1,6 +1,6 @@
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -180,6 +180,14 @@
+@@ -184,6 +184,14 @@
    logic [4:0]              drop_count;
    logic [16:0]             lost_sum;
  
@@ -14,8 +14,8 @@
 +
    // CTRL AND INJECT
    // Writes are held as pending changes and reach the partitions only while
-   // the stream is closed. A second write before the send replaces the first.
-@@ -498,7 +506,48 @@
+   // the stream is closed. A second write before the send replaces the first
+@@ -522,7 +530,47 @@
          lost_count <= lost_count + 16'(lost_sum);
        end
  
@@ -26,10 +26,9 @@
 +
 +  // DEGRADED NOTICE
 +  // A partition is degraded once any of its lanes is retired, which only rst_n undoes. The retired lanes
-+  // come back from the partitions through registers without a reset, and a partition leaves its reset
-+  // one cycle after the top, so after a short reset pulse a partition's map from before the reset can
-+  // reach the status stage up to three cycles after the top's release. The retired lanes are therefore
-+  // taken only from the fourth cycle after the release on.
++  // come back from the partitions through registers without a reset, so a partition's map from before
++  // a reset can stand in the status stage in the first cycle after the top's release. The retired
++  // lanes are taken only from the fourth cycle after the release on.
 +  always_comb begin
 +    for (int p = 0; p < PARTITIONS; p++) begin
 +      retired_any[p] = |map_retired_q[p];
@@ -65,7 +64,7 @@
      end
    end
  
-@@ -518,9 +567,12 @@
+@@ -542,9 +590,12 @@
      read_value = 32'd0;
      case (access_addr)
        REG_CTRL: read_value[7:0] = ctrl_value;
