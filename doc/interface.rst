@@ -14,7 +14,11 @@ pair ``c mod LANE_PAIRS`` of partition ``c div LANE_PAIRS``. With
 
 Every figure below is for ``LANE_PAIRS`` = 2, the value that the
 requirements plan (see the plan's sizing). The widths that follow it are written with the
-parameter ``LP``.
+parameter ``LP``. With other values of ``LP`` there are ``2 x LP + 1`` lanes,
+lane ``2 x LP`` the spare at reset. ``LANE_MAP`` holds the live map in bits
+``6 x LP - 1:0`` and the retired lanes in ``24 + 2 x LP:24``,
+``UNCORRECTABLE`` uses bits ``8 x LP - 1:0``, and a weight load takes
+``8 x LP x L`` words.
 
 Ports of ``mac_array``
 ----------------------
@@ -152,8 +156,9 @@ When the two accumulators of a pair differ and the spare is free (not
 retired), the partition stalls and replays the step on the spare: the spare
 recomputes the pair's last accumulation from the pair's last agreed value (its
 checkpoint, or zero when the step was the first word of a vector). If no step
-has accumulated since the checkpoint, the checkpoint itself is the third value.
-The three values are voted two of three:
+has accumulated since the checkpoint, the spare adds a zero step to it (a STUCK
+injector on the spare acts on that step), and a re-execution reloads the
+checkpoint alone. The three values are voted two of three:
 
 ========================= ======================================================
 Vote                      Outcome
@@ -164,6 +169,7 @@ spare equals one lane     the other lane is outvoted and takes the majority
                           lane is retired: the spare takes its slot until the
                           next main reset
 no two agree              UNCORRECTABLE: both lanes take the spare's value
+all three equal           TRANSIENT with lane 7, no outvote counted
 ========================= ======================================================
 
 When the spare is retired, or already holds a slot, a mismatch re-executes the
@@ -196,11 +202,12 @@ buffers absorb the difference (128 words each).
 Fault events and the log
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each logged outcome is one event: partition, pair, physical lane, class and
-vector count (the number of vectors that partition completed before the one
-with the step, modulo 65536). Each partition queues its events in the order in
-which they occurred, six at most; events of several pairs in one cycle enter
-in pair order. The top takes at most one event per cycle, the lowest partition
+Each logged outcome is one event: partition, pair, physical lane (7 for
+UNCORRECTABLE and for an agreeing re-execution), class and vector count (the
+number of vectors that partition completed before the one with the step,
+modulo 65536; for an IDLE flip, the vectors completed before the flip). Each
+partition queues its events in the order in which they occurred, six at most;
+events of several pairs in one cycle enter in pair order. The top takes at most one event per cycle, the lowest partition
 first among those waiting, and at most one from the same partition in eight
 cycles, and appends it to the 16-entry fault log. While a partition's queue
 holds events and no other partition's event is waiting, the top takes one of
@@ -215,9 +222,9 @@ bit in ``UNCORRECTABLE``. An event lost to a full queue sets them within
 eight cycles of its vote. The events of one partition that enter the log keep
 the order in which they occurred. Between partitions the order is free.
 
-A queue overflows only when faults persist in several pairs of a partition
-faster than the top takes their events. The steps themselves are still
-corrected, re-executed or flagged as above.
+A queue overflows when a partition logs faster than the top takes its events,
+one in eight cycles, as a single pair that mismatches at every step does. The
+steps themselves are still corrected, re-executed or flagged as above.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -237,6 +244,8 @@ Mode         Effect
 3 IDLE       flips the bit of the accumulator once, in the cycle after the
              write reaches the partition, then turns itself off
 ============ ==============================================================
+
+A lane number that the partition does not have selects nothing.
 
 Lane map writes
 ~~~~~~~~~~~~~~~
@@ -287,11 +296,12 @@ on unchanged with two cycles of latency: a word that the node samples at edge
 over the node's own response, which waits for two free cycles on the ring and
 is then sent whole, so a response is never cut by a passed frame.
 
-The ring master keeps one access outstanding and waits for its response. An
-access to this node is answered within 12 ``ring_clk`` cycles of its header,
-so the master may send the next request in the cycle after a response
-arrives. A second request for this node before the response is a protocol
-error and is dropped.
+The ring master keeps one access outstanding and waits for its response. For
+an access to this node, the next node samples the response's header at most
+12 ``ring_clk`` edges after this node sampled the request's header, so the
+master may send the next request in the cycle after a response arrives. A
+second request for this node before the response is a protocol error and is
+dropped.
 
 Crossing
 ~~~~~~~~
@@ -308,10 +318,16 @@ Addresses are word addresses. Reserved bits read zero and ignore writes.
 ======= ============== ====== ======== =============================================
 Addr    Name           Access Reset    Fields
 ======= ============== ====== ======== =============================================
-0x000   CTRL           RW     0        7:0 vector_length (K - 1)
-0x001   STATUS         RO     \-       0 weight load busy, 1 change pending,
-                                       2 idle (every activation credit back,
-                                       loaders empty, every partition idle)
+0x000   CTRL           RW     0        7:0 vector_length (K - 1). Reads back the
+                                       value last written, also while it waits
+                                       to be sent
+0x001   STATUS         RO     \-       0 weight load busy, 1 change pending (a
+                                       ``CTRL`` or ``INJECTn`` write not yet
+                                       sent; lane-map requests are not
+                                       counted), 2 idle (every activation
+                                       credit back, activation loader empty,
+                                       every partition idle). A weight load
+                                       shows in bit 0 alone
 0x002   IRQ_ENABLE     RW     0x1      0 uncorrectable, 1 any event, 2 lost event
 0x003   IRQ_STATUS     RW1C   0        0 uncorrectable (OR of UNCORRECTABLE, read
                                        only here), 1 any event, 2 lost event
@@ -327,7 +343,9 @@ Addr    Name           Access Reset    Fields
 0x008   WEIGHT_LOAD    RW     0        7:0 start address, 15:8 length - 1,
                                        31 busy (read only)
 0x009   INJECT0        RW     0        2:0 partition, 5:3 lane, 10:6 bit,
-                                       12:11 mode, 20:13 word
+                                       12:11 mode, 20:13 word. Reads back the
+                                       value last written. The injector's own
+                                       state is not visible
 0x00A   INJECT1        RW     0        as INJECT0, for the second injector
 0x010+p LANE_MAP[p]    RW     0x688    11:0 live map, three bits per slot, slot 0
                                        in 2:0. 28:24 retired lanes (read only)
@@ -438,7 +456,7 @@ Requests that meet
    * - map write naming a retired lane, or a lane twice
      - dropped, map unchanged
    * - several pairs mismatch in one cycle
-     - pair 0 replays first and the others one cycle apart in pair order. Every vote uses the spare's replay. If several votes retire a lane, the lowest pair's retirement takes the spare, and the other pairs' lanes are logged PERMANENT and stay in their slots
+     - pair 0 replays first and the others one cycle apart in pair order. Every vote uses the spare's replay. If several votes retire a lane, the lowest pair's retirement takes the spare, and the other pairs' lanes are logged PERMANENT, stay in their slots and are not marked retired
    * - second outvote while the spare holds a slot
      - not possible: with the spare in a slot there is no vote
    * - events of several partitions in one cycle
@@ -459,7 +477,7 @@ Requests that meet
      - the map waits in the partition and the load's ``act_ready`` stays high until the vector's last word; both apply only between vectors
    * - ``CTRL`` written while partitions are on different words (one behind after a replay)
      - the stream closes at the next vector boundary and every partition drains before the new length is sent, so all partitions change at the same vector
-   * - ``UNCORRECTABLE`` cleared and set in one cycle
+   * - a bit of ``UNCORRECTABLE``, ``FAULT_STICKY`` or ``IRQ_STATUS`` cleared and set in one cycle
      - the bit stays set
 
 Resets
@@ -503,4 +521,6 @@ low pulse of any width is captured.
    node passes and takes frames normally.
 
 A reset of one domain never changes a register of the other, except that an
-access pending across the crossing is dropped as above.
+access pending across the crossing is dropped as above. The main domain needs
+no ``ring_clk`` edges. The node's reset and release count ``ring_clk`` edges
+from when the clock runs.
