@@ -97,11 +97,6 @@ module = "register_file"
 text = ["if (map_hit) begin"]
 reason = "the ring node answers every address outside the register map with status 2, so only LANE_MAP addresses reach the default read arm"
 
-[[coverage.exclude]]
-module = "ring_node"
-text = ["if (in_valid && in_second) begin"]
-reason = "a frame is a header and its data word in consecutive cycles, so a request header is never followed by a free cycle"
-
 # POWER
 # Written by scripts/gen_bumps.py from the top's floorplan (make bumps). Bumps of 16 um stand on the
 # M9 straps, each over two straps of its rail, which it feeds at three points 6 um apart. A rail's bumps
