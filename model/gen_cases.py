@@ -59,6 +59,8 @@ RESET_RING_AFTER = 1                  # main reset flags, as the bench reads the
 RESET_RING_DURING = 2
 RESET_ACT_HIGH = 4                    # act_ready high and steady when rst_n falls
 RESET_WGT_HIGH = 8                    # wgt_ready high and steady when rst_n falls
+RESET_PULSE = 32                      # rst_n low between two clk edges
+PULSE_PHASE = 430                     # a pulse falls 0.4 ns after the edge at 0.937 ns, rises halfway to the next
 
 # RATE FIGURES
 FIGURE_NONE = 0
@@ -332,8 +334,16 @@ class Case:
         self.words_since_reset = 0
         self.emit(OP_RESET, low_cycles, len(self.res), flags, phase)
 
-    def ring_reset(self, low_cycles, offset=RING_RESET_OFFSET):
-        self.emit(OP_RING_RESET, low_cycles, offset)
+    def main_pulse(self, edges, flags=RESET_ACT_HIGH):
+        """A main reset pulse that spans no clk edge, edges after the one that takes the last word sent."""
+        self.model.reset_main()
+        self.waiting_weights = []
+        self.held_back = None
+        self.words_since_reset = 0
+        self.emit(OP_RESET, edges, len(self.res), flags | RESET_PULSE, PULSE_PHASE)
+
+    def ring_reset(self, low_cycles, offset=RING_RESET_OFFSET, lead=0, words=(0, 0)):
+        self.emit(OP_RING_RESET, low_cycles, offset, lead, words[0], words[1])
 
 
 # LANE MAPS
@@ -1369,6 +1379,9 @@ def all_cases():
         case_maps(),
         case_slots(),
         case_rerun(),
+        case_pulses(),
+        case_order(),
+        case_frames(),
     ]
 
 
@@ -1982,6 +1995,127 @@ def case_rerun():
         reexec_round(case, REEXEC_PLANS, 3 * round_index, length, timed=False)
         if round_index % 2:
             reexec_round(case, IDLE_PLANS, round_index // 2, length, timed=False)
+    return case
+
+
+# Main reset pulses that no clk edge samples, swept over the 24 edges after a word whose step replays.
+PULSE_EDGES = 25
+PULSE_SETTLE = 60                     # clk cycles after a pulse, for the ring node to see the release
+PULSE_LIMIT = 2000                    # cycles that the stream may take to give both vectors' results
+
+def case_pulses():
+    case = Case("pulses", 43)
+    case.setup(1)
+    case.vectors(1)
+    for edges in range(PULSE_EDGES):
+        case.mark()
+        case.inject(0, 0, fit_lane(2), 11, INJECT_ONCE, 0)
+        case.send(case.words(1))
+        case.main_pulse(edges)
+        case.emit(OP_WAIT, PULSE_SETTLE)
+        case.write(REG_CTRL, 0)
+        case.vectors(2)
+        case.emit(OP_QUIET, 20, PULSE_LIMIT)
+        case.read(REG_FAULT_LOG)
+        case.read(REG_FAULT_STICKY, quiet=False)
+        case.read(REG_INJECT0, quiet=False)
+
+    # outvote count and credits from the last pulse
+    case.inject(0, 0, fit_lane(2), 11, INJECT_ONCE, 0)
+    case.vectors(1)
+    case.check_log()
+    case.read(REG_LANE_MAP)
+    stated = 2.0 / CREDIT_ROUND_TRIP
+    case.rate(8 * ACT_DEPTH, minimum=stated * (1 - RATE_TOLERANCE), window=400)
+    return case
+
+
+# Changes that wait together: INJECT1 flips pair 0's lane, INJECT0 pair 1's, written in that order.
+ORDER_LENGTH = 8
+
+def order_writes(case, partition, bit, rewrite=False, ctrl=None):
+    lower = case.model.partitions[partition].map[0]
+    upper = case.model.partitions[partition].map[2 * (LANE_PAIRS - 1)]
+    if rewrite:
+        case.inject(0, partition, case.model.partitions[partition].map[2 * LANE_PAIRS - 1], bit + 1, INJECT_IDLE)
+    case.inject(1, partition, lower, bit, INJECT_IDLE)
+    if ctrl is not None:
+        case.write(REG_CTRL, ctrl)
+    case.inject(0, partition, upper, bit + 1, INJECT_IDLE)
+
+
+def order_behind_load(case, partition, bit, rewrite=False, ctrl=None, open_second=False):
+    """With open_second, the second entry's lane and class are not compared. Its pair mismatches while the
+    first pair's retirement takes the spare, so whether it votes on the spare or re-executes depends on
+    how far apart the two flips reach the partition."""
+    case.load(0, ORDER_LENGTH, early=False)
+    events_before = len(case.model.events)
+    order_writes(case, partition, bit, rewrite, ctrl)
+    case.release_weights()
+    if open_second:
+        case.model.events[events_before + 1].loose = (7 << 23) | (3 << 21)
+    case.vectors(1)
+    case.check_log()
+
+
+def case_order():
+    case = Case("order", 44)
+    case.setup(ORDER_LENGTH)
+    case.vectors(1)
+
+    # behind a load, then both lanes at their second outvote
+    order_behind_load(case, 5, 5)
+    for partition in range(PARTITIONS):
+        case.read(REG_LANE_MAP + partition, quiet=partition == 0)
+    upset_lanes = case.model.partitions[2].map[0], case.model.partitions[2].map[2 * (LANE_PAIRS - 1)]
+    for lane in upset_lanes:
+        case.inject(0, 2, lane, 9, INJECT_IDLE)
+    case.check_log()
+    order_behind_load(case, 2, 3, open_second=True)
+    case.read(REG_LANE_MAP + 2)
+    case.vectors(1)
+
+    # behind an open vector
+    case.send(case.words(3))
+    case.quiet()
+    order_writes(case, 3, 14)
+    case.send(case.words(ORDER_LENGTH - 3))
+    case.vectors(1)
+    case.check_log()
+
+    # with CTRL in the same drain, and a rewritten INJECT0
+    order_behind_load(case, 6, 20, ctrl=3)
+    case.read(REG_CTRL)
+    order_behind_load(case, 1, 26, rewrite=True)
+    case.read(REG_INJECT0)
+    case.write(REG_CTRL, ORDER_LENGTH - 1)
+    case.vectors(2)
+    return case
+
+
+# A frame for another node sent across the end of a ring reset. Its data word reads as a write of INJECT0
+# for this node, and a free cycle follows it.
+FRAME_DATA = (1 << 30) | (NODE_ID << 24) | REG_INJECT0
+FRAME_LEADS = (2, 3, 4)
+
+def case_frames():
+    case = Case("frames", 45)
+    case.setup(8)
+    case.vectors(2)
+    for lead in FRAME_LEADS:
+        case.emit(OP_FOREIGN, 20, 40)
+        case.emit(OP_WAIT, 60)
+        case.ring_reset(3, lead=lead, words=(header(1, REG_CTRL, node=5), FRAME_DATA))
+        case.emit(OP_RING_WAIT, 2000)
+        case.read(REG_INJECT0)
+        case.emit(OP_FOREIGN, 6, 0, 2)
+        case.write(REG_IRQ_ENABLE, 0x3, quiet=False)
+        case.read(REG_IRQ_ENABLE, quiet=False)
+        case.write(REG_IRQ_ENABLE, 0x1, quiet=False)
+        case.emit(OP_RING_WAIT, 2000)
+    case.vectors(4)
+    case.read(REG_INJECT0)
+    case.check_log()
     return case
 
 

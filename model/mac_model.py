@@ -527,7 +527,7 @@ class MacArray:
             return RING_BAD_ADDRESS, 0
         if address == REG_CTRL:
             self.ctrl = data & 0xFF
-            self.changes.append(("ctrl", self.ctrl))
+            self.queue_change("ctrl", self.ctrl)
         elif address == REG_IRQ_ENABLE:
             self.irq_enable = data & 0x7
         elif address == REG_IRQ_STATUS:
@@ -546,7 +546,7 @@ class MacArray:
         elif address in (REG_INJECT0, REG_INJECT1):
             slot = address - REG_INJECT0
             self.inject_regs[slot] = data & 0x1FFFFF
-            self.changes.append(("inject", (slot, self.inject_regs[slot])))
+            self.queue_change("inject", (slot, self.inject_regs[slot]))
         elif REG_LANE_MAP <= address < REG_LANE_MAP + PARTITIONS:
             part = self.partitions[address - REG_LANE_MAP]
             part.map_request = data & MAP_MASK
@@ -554,6 +554,13 @@ class MacArray:
                 part.apply_map_request()
         self.run()
         return RING_OK, data
+
+    def queue_change(self, kind, value):
+        # A register written again while its change waits moves to the end of the queue with its new value.
+        def register(change):
+            return (change[0], change[1][0]) if change[0] == "inject" else change[0]
+        self.changes = [change for change in self.changes if register(change) != register((kind, value))]
+        self.changes.append((kind, value))
 
     def read(self, address):
         """Ring read; returns (status, data, mask of the bits the interface defines)."""

@@ -57,6 +57,7 @@ module mac_array_tb;
   localparam int RESET_RING_DURING = 2;            // ring accesses while rst_n is low
   localparam int RESET_ACT_HIGH = 4;               // act_ready is high when rst_n falls and stays so at edge 1
   localparam int RESET_WGT_HIGH = 8;               // wgt_ready is high when rst_n falls and stays so at edge 1
+  localparam int RESET_PULSE = 32;                 // rst_n low between two clk edges, after the last word sent
 
   // CLOCKS AND RESETS
   real period_ns;
@@ -152,6 +153,9 @@ module mac_array_tb;
       "maps": return "Lane map writes, Vectors and results";
       "slots": return "Lanes and pairs, Replay and vote, Timing of a replay, Fault events and the log, Fault injection";
       "rerun": return "Replay and vote, Fault injection, Fault events and the log, Lane map writes";
+      "pulses": return "Resets, Vectors and results, Fault events and the log, Fault injection, Throughput";
+      "order": return "Requests that meet, Phases, Fault injection, Replay and vote, Fault events and the log";
+      "frames": return "Resets, Register ring, Frames";
       default: return "";
     endcase
   endfunction
@@ -397,6 +401,9 @@ module mac_array_tb;
   bit in_foreign [HISTORY];
   logic [31:0] in_word [HISTORY];
   int ring_hold_until = 0;
+  logic [31:0] release_words [$];                  // a frame sent across the end of a ring reset
+  int release_edge = 0;
+  int ring_open_until = -1;                        // ring output not judged up to this edge
   int ring_window_words = 0;
   bit ring_trace = 1'b0;
 
@@ -445,7 +452,7 @@ module mac_array_tb;
           fail($sformatf("frame word %h for another node not passed at edge %0d (got %b %h)", in_word[slot], m + 1, ring_out_valid, ring_out_data));
         else foreign_passed++;
         if (response_state == 1) fail("own response frame split by a passed frame");
-      end else if (ring_out_valid) begin
+      end else if (ring_out_valid && m + 1 > ring_open_until) begin
         if (response_state == 0) begin
           if (!outstanding) begin
             fail($sformatf("spurious ring word %h at edge %0d", ring_out_data, m + 1));
@@ -478,7 +485,10 @@ module mac_array_tb;
       end
 
       // INPUT FOR EDGE m+1
-      if (m + 1 > ring_hold_until) begin
+      if (release_words.size() > 0 && m + 1 >= release_edge) begin
+        word = release_words.pop_front();
+        present = 1'b1;
+      end else if (m + 1 > ring_hold_until) begin
         if (send_word.size() > 0) begin
           word = send_word.pop_front();
           foreign = send_foreign.pop_front();
@@ -596,7 +606,8 @@ module mac_array_tb;
   task automatic wait_ring_idle(input int limit);
     int waited;
     waited = 0;
-    while (outstanding || own_header.size() > 0 || send_word.size() > 0 || foreign_header.size() > 0) begin
+    while (outstanding || own_header.size() > 0 || send_word.size() > 0 || foreign_header.size() > 0
+           || release_words.size() > 0) begin
       @(posedge ring_clk);
       waited++;
       if (waited > limit) begin
@@ -690,6 +701,10 @@ module mac_array_tb;
 
   // phase is the fall's delay after a clk edge, in thousandths of a period.
   task automatic main_reset(input int low_cycles, input int next_result, input int flags, input int phase);
+    if (flags & RESET_PULSE) begin
+      main_pulse(low_cycles, next_result, flags, phase);
+      return;
+    end
     @(posedge clk);
     #(period_ns * phase / 1000.0);
     if ((flags & RESET_ACT_HIGH) && act_ready !== 1'b1) fail("act_ready not high when rst_n falls");
@@ -721,8 +736,49 @@ module mac_array_tb;
     check_release();
   endtask
 
-  // offset_ns is the fall's delay after a ring_clk edge.
-  task automatic ring_reset(input int low_cycles, input real offset_ns);
+  // A pulse that spans no clk edge, edges after the edge that took the last word sent. Results that leave
+  // up to the third edge after the fall may still be from before the reset, later ones must be new.
+  task automatic main_pulse(input int edges, input int next_result, input int flags, input int phase);
+    while (act_queue.size() > 0 || (act_valid && !act_taken)) begin
+      @(posedge clk);
+      #(EDGE_DELTA_NS);
+    end
+    if (edges == 0) begin
+      #(period_ns * phase / 1000.0 - EDGE_DELTA_NS);
+    end else begin
+      repeat (edges) @(posedge clk);
+      #(period_ns * phase / 1000.0);
+    end
+    if ((flags & RESET_ACT_HIGH) && act_ready !== 1'b1) fail("act_ready not high when rst_n falls");
+    rst_n = 1'b0;
+    fork
+      check_ready_fall(flags, phase);
+    join_none
+    load_remaining = 0;
+    act_fence = -1;
+    rate_on = 1'b0;
+    act_flush = 1'b1;
+    wgt_flush = 1'b1;
+    #(period_ns * (1000 - phase) / 2000.0);
+    rst_n = 1'b1;
+    fork
+      begin
+        repeat (READY_FALL_EDGES) @(posedge clk);
+        #(EDGE_DELTA_NS);
+        res_index = next_result;
+        res_total = next_result;
+        act_count = 0;
+      end
+    join_none
+    check_release();
+  endtask
+
+  // offset_ns is the fall's delay after a ring_clk edge. With lead above zero, a frame of header and data
+  // goes out from that edge after the rise, inside the window in which the node may still be in reset,
+  // so that the data word can be read as a header. The master then stays quiet for a cycle, and the output
+  // up to the frame's last passing edge is not judged.
+  task automatic ring_reset(input int low_cycles, input real offset_ns, input int lead, input logic [31:0] header,
+                            input logic [31:0] data);
     @(posedge ring_clk);
     #(offset_ns);
     ring_rst_n = 1'b0;
@@ -731,6 +787,13 @@ module mac_array_tb;
     #(1.0);
     ring_rst_n = 1'b1;
     ring_hold_until = ring_edge + RING_RELEASE_EDGES - 1;
+    if (lead > 0) begin
+      release_edge = ring_edge + lead;
+      release_words.push_back(header);
+      release_words.push_back(data);
+      if (ring_hold_until < release_edge + 2) ring_hold_until = release_edge + 2;
+      ring_open_until = release_edge + 3;
+    end
   endtask
 
   // COMMAND INTERPRETER
@@ -849,7 +912,7 @@ module mac_array_tb;
 
         OP_RESET: main_reset(int'(a), int'(b), int'(c), int'(d));
 
-        OP_RING_RESET: ring_reset(int'(a), real'(b) / 1000.0);
+        OP_RING_RESET: ring_reset(int'(a), real'(b) / 1000.0, int'(c), d, e);
 
         OP_IRQ: begin
           wait_clk(4);
@@ -944,6 +1007,9 @@ module mac_array_tb;
       "events": return "maps";
       "maps": return "slots";
       "slots": return "rerun";
+      "lanes2": return "pulses";
+      "lanes3": return "order";
+      "regs": return "frames";
       default: return "";
     endcase
   endfunction

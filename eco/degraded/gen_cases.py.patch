@@ -31,10 +31,10 @@
  RESET_ACT_HIGH = 4                    # act_ready high and steady when rst_n falls
  RESET_WGT_HIGH = 8                    # wgt_ready high and steady when rst_n falls
 +RESET_SHORT = 16                      # rst_n low for 0.4 of a period, between two clk edges
+ RESET_PULSE = 32                      # rst_n low between two clk edges
+ PULSE_PHASE = 430                     # a pulse falls 0.4 ns after the edge at 0.937 ns, rises halfway to the next
  
- # RATE FIGURES
- FIGURE_NONE = 0
-@@ -66,6 +71,12 @@
+@@ -68,6 +73,12 @@
  FIGURE_SHORT = 2
  RATE_TOLERANCE = 0.03
  
@@ -47,7 +47,7 @@
  
  class Rng:
      """Random numbers from getrandbits alone, so every Python 3 gives the same cases."""
-@@ -154,7 +165,8 @@
+@@ -156,7 +167,8 @@
      def words(self, count):
          return [self.rng.bits(64) for _ in range(count)]
  
@@ -57,7 +57,7 @@
          start = len(self.act)
          self.act += words
          count = 0
-@@ -162,8 +174,12 @@
+@@ -164,8 +176,12 @@
              self.model.held_words.append(word)
              self.model.run()
              count += self.settle(announce=False)
@@ -71,9 +71,9 @@
          return start
  
      def vectors(self, count, gap=0):
-@@ -335,6 +351,28 @@
-     def ring_reset(self, low_cycles, offset=RING_RESET_OFFSET):
-         self.emit(OP_RING_RESET, low_cycles, offset)
+@@ -345,6 +361,28 @@
+     def ring_reset(self, low_cycles, offset=RING_RESET_OFFSET, lead=0, words=(0, 0)):
+         self.emit(OP_RING_RESET, low_cycles, offset, lead, words[0], words[1])
  
 +    # DEGRADED NOTICE
 +
@@ -100,7 +100,7 @@
  
  # LANE MAPS
  PAIRS_EXCHANGED = [2, 3, 0, 1] + IDENTITY_MAP[4:]
-@@ -655,6 +693,7 @@
+@@ -665,6 +703,7 @@
      case.check_log()
      case.check_irq()
      case.read(REG_UNCORRECTABLE)
@@ -108,7 +108,7 @@
      case.read(REG_IRQ_STATUS)
      case.write(REG_IRQ_STATUS, 0x1)
      case.read(REG_UNCORRECTABLE)
-@@ -838,6 +877,10 @@
+@@ -848,6 +887,10 @@
          case.inject(1, 3, part.map[2 * pair], 27, INJECT_ONCE, 5)
          case.vectors(2)
          case.check_log()
@@ -119,7 +119,7 @@
      return case
  
  
-@@ -935,6 +978,8 @@
+@@ -945,6 +988,8 @@
      case.log_total()
      case.read(REG_UNCORRECTABLE)
      case.read(REG_FAULT_STICKY)
@@ -128,7 +128,7 @@
      case.read(REG_IRQ_STATUS)
      case.check_irq()
      case.write(REG_IRQ_STATUS, 0x4)
-@@ -983,6 +1028,9 @@
+@@ -993,6 +1038,9 @@
      case.read(REG_FAULT_STICKY)
      case.read(REG_UNCORRECTABLE)
      case.check_irq()
@@ -138,7 +138,7 @@
      return case
  
  
-@@ -998,6 +1046,7 @@
+@@ -1008,6 +1056,7 @@
      # writes of all ones and read-only registers
      case.write(REG_CTRL, 0xFFFFFF07)
      case.read(REG_CTRL)
@@ -146,7 +146,7 @@
      case.write(REG_IRQ_ENABLE, 0xFFFFFFF8)
      case.read(REG_IRQ_ENABLE)
      case.write(REG_IRQ_ENABLE, 0xFFFFFFFF)
-@@ -1217,6 +1266,9 @@
+@@ -1227,6 +1276,9 @@
      case.main_reset(30, flags=RESET_WGT_HIGH, phase=READY_PHASE)
      case.write(REG_CTRL, 7)
      case.vectors(2)
@@ -156,7 +156,7 @@
      return case
  
  
-@@ -1304,6 +1356,9 @@
+@@ -1314,6 +1366,9 @@
      for partition in range(PARTITIONS):
          case.read(REG_LANE_MAP + partition, quiet=partition == 0)
      case.read(REG_FAULT_LOST)
@@ -166,7 +166,7 @@
      return case
  
  
-@@ -1343,6 +1398,236 @@
+@@ -1353,6 +1408,236 @@
      return case
  
  

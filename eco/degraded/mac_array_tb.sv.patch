@@ -24,10 +24,10 @@
    localparam int RESET_ACT_HIGH = 4;               // act_ready is high when rst_n falls and stays so at edge 1
    localparam int RESET_WGT_HIGH = 8;               // wgt_ready is high when rst_n falls and stays so at edge 1
 +  localparam int RESET_SHORT = 16;                 // rst_n low for 0.4 of a period, between two clk edges
+   localparam int RESET_PULSE = 32;                 // rst_n low between two clk edges, after the last word sent
  
    // CLOCKS AND RESETS
-   real period_ns;
-@@ -379,6 +385,7 @@
+@@ -383,6 +389,7 @@
    logic [31:0] out_mask;
    int out_flags;
    int out_edge;
@@ -35,7 +35,7 @@
    int response_state = 0;
    int response_status;
    int chain_edge = -1;
-@@ -491,6 +498,7 @@
+@@ -501,6 +508,7 @@
            out_mask = own_mask.pop_front();
            out_flags = own_flags.pop_front();
            out_edge = m + 1;
@@ -43,7 +43,7 @@
            outstanding = 1'b1;
            foreign_due = foreign_lead;
            word = out_header;
-@@ -694,6 +702,10 @@
+@@ -709,6 +717,10 @@
      #(period_ns * phase / 1000.0);
      if ((flags & RESET_ACT_HIGH) && act_ready !== 1'b1) fail("act_ready not high when rst_n falls");
      if ((flags & RESET_WGT_HIGH) && wgt_ready !== 1'b1) fail("wgt_ready not high when rst_n falls");
@@ -54,8 +54,8 @@
      rst_n = 1'b0;
      fork
        check_ready_fall(flags, phase);
-@@ -733,6 +745,172 @@
-     ring_hold_until = ring_edge + RING_RELEASE_EDGES - 1;
+@@ -796,6 +808,172 @@
+     end
    endtask
  
 +  // A pulse that no clk edge samples low. The case keeps the sources idle, so no word meets it.
@@ -227,7 +227,7 @@
    // COMMAND INTERPRETER
    initial begin
      int pc;
-@@ -754,10 +932,10 @@
+@@ -817,10 +995,10 @@
      clk_high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
      clk_low_ns = period_ns - clk_high_ns;
  
@@ -242,7 +242,7 @@
      $display("test %s, clk %0.3f ns, ring_clk 10 ns", test_name, period_ns);
      case_name = test_name;
  
-@@ -912,6 +1090,19 @@
+@@ -975,6 +1153,19 @@
  
          OP_MARK: $display("step %0d at %0.1f ns", a, $realtime);
  
@@ -262,7 +262,7 @@
          default: fail($sformatf("unknown command %h", op));
        endcase
      end
-@@ -959,13 +1150,13 @@
+@@ -1025,13 +1216,13 @@
      errors_before = errors;
      case_named = 1'b1;
      cmd_mem[0] = '0;

@@ -41,7 +41,7 @@
          # a burst is timed (start_burst).
 @@ -529,9 +546,9 @@
              self.ctrl = data & 0xFF
-             self.changes.append(("ctrl", self.ctrl))
+             self.queue_change("ctrl", self.ctrl)
          elif address == REG_IRQ_ENABLE:
 -            self.irq_enable = data & 0x7
 +            self.irq_enable = data & 0xF
@@ -51,7 +51,7 @@
          elif address == REG_UNCORRECTABLE:
              self.uncorrectable &= ~(data & CHANNEL_MASK)
          elif address == REG_FAULT_STICKY:
-@@ -565,6 +582,7 @@
+@@ -572,6 +589,7 @@
          elif address == REG_STATUS:
              pending = 1 if any(kind != "load" for kind, _ in self.changes) else 0
              value = (1 if self.load_busy else 0) | (pending << 1) | ((1 if self.idle() else 0) << 2)
