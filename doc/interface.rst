@@ -91,9 +91,11 @@ array then:
 4. lowers ``wgt_ready`` after the last one, waits until the last word is
    written into its bank, and raises ``act_ready`` again.
 
-A write to ``CTRL``, ``INJECT0`` or ``INJECT1`` takes the same route: the activation stream closes at the next vector boundary, the
-array drains to idle, the change is sent to the partitions, and the stream
-reopens. The change applies to every vector that starts after the stream
+A write to ``CTRL``, ``INJECT0`` or ``INJECT1`` takes the same route: the
+activation stream closes at the next vector boundary, the array drains to
+idle, the change is sent to the partitions, and the stream reopens. Changes
+that wait together are sent in the order written, a rewritten register in the
+place of its latest write. The change applies to every vector that starts after the stream
 reopens and to none before. A vector that the source never completes keeps the
 stream open, and the change waits for it.
 
@@ -491,7 +493,8 @@ Each reset is captured at once by a register that it clears, and reaches
 the logic of each clock that it resets through two more registers of that
 clock, when it falls as when it rises. No running register samples a reset
 pin, so the outputs and the ring node change only at their clock's edges. A
-low pulse of any width is captured.
+low pulse of any width is captured and resets its domain as a pulse of the
+stated width does.
 
 ``rst_n`` (main domain)
    Asserted: ``act_ready`` and ``wgt_ready`` fall right after the second rising
