@@ -254,6 +254,8 @@ Unit                 Function
 ``reset_sync``       capture register cleared by the pin, then two plain
                      stages, so assertion and release reach the logic at
                      clock edges
+``main_reset_sync``  ``reset_sync`` for ``rst_n``, with a third stage for
+                     the top's units that stays low for two cycles or more
 ``sync_cell``        two-flop synchronizer
 ``mac_array``        top: the units above and eight ``lane_partition``
 ==================== ======================================================
@@ -496,11 +498,10 @@ RTL
 
 The register file gains twelve registers: DEGRADED (8), the status and
 enable bits, and a two-bit settle count. A partition's retired lanes reach
-the status stage through registers without a reset, and a partition leaves
-its reset one cycle after the top, so after a short reset pulse a map from
-before the reset can arrive up to three cycles after the top's release. The
-retired lanes are taken only once the count has run out, so a retirement from
-before a reset never sets DEGRADED. The bits are sticky until ``rst_n``,
+the status stage through registers without a reset, so a map from before a
+reset can stand there in the first cycle after the top's release. The
+retired lanes are taken only once the count has run out, three cycles after
+the release, so a retirement from before a reset never sets DEGRADED. The bits are sticky until ``rst_n``,
 which keeps them true to "while the partition has a retired lane", since a
 retirement also ends only with ``rst_n``.
 
@@ -515,14 +516,14 @@ ECO
   ``mac_array_1200_eco``, synthesis only). Its netlist is the reference for
   equivalence.
 - ``eco/degraded_patch.py`` compares it with the released netlist. It takes
-  the twelve new registers and their fan-in cones (66 cells, copied with the
+  the twelve new registers and their fan-in cones (65 cells, copied with the
   cells that synthesis chose), and adds the read stage of
-  eco/degraded/read_stage.v (30 cells): one AND-OR term in front of the D pins
+  eco/degraded/read_stage.v (29 cells): one AND-OR term in front of the D pins
   of ``read_data`` 3 and 15:8 and of ``fault_irq``, so that the read
   multiplexer, which reaches the whole register file and sits beside the
-  event pick, stays as placed. The new cells read the main reset's last stage
-  through a buffer of their own, because that stage also drives
-  ``act_ready``'s path.
+  event pick, stays as placed. The new cells read the reset stage of the
+  top's units through a buffer of their own, because that stage drives a
+  large tree.
 - ``eco/degraded.tcl`` applies the patch to a copy of release 1.1's final top
   and locks every start cell but the fill. New registers take their clock
   from the nearest leaf buffer and join the end of the nearest chain of the
@@ -531,9 +532,13 @@ ECO
   since every start cell is marked as not to be touched, and fill is laid
   again around the new cells.
 
-The read path had the least slack to give: ``read_data``'s D pins met by
-74 ps at SS in the start layout and ``fault_irq``'s by 289 ps, against about
-25 ps for an OR gate.
+The read path has the least slack to give. In the grade's start layout the
+register file's worst path, from the log's count to ``read_data``, meets by
+25.2 ps at SS in the flow's own timing (``make path_classes``), and
+``fault_irq`` by far more. The OR gates in front of ``read_data`` are
+therefore SLVT two-input gates, and the two terms of bit 3 are joined ahead
+of the late D net. After the ECO, sign-off's worst setup path ends at
+``read_data[3]``, with +11.6 ps.
 
 Late change
 -----------
@@ -596,3 +601,14 @@ Changes after the freeze:
   degraded notice, as a patch in eco/degraded (see Degraded notice). rtl/
   keeps the released file, which releases 1.0 and 1.1 and the grade before
   the ECO are built from.
+- ``main_reset_sync`` and ``mac_array``: every top unit but the activation
+  loader takes a reset that stays low for at least two cycles. A pin pulse
+  between two edges left the synchronized reset low for one cycle, and the
+  top then ran in the edge in which the partitions reset, taking their
+  results, events, drops, credits and idle from before the reset into the
+  collector, the log and the loader. The activation loader keeps the
+  synchronized reset, so the ready outputs assert and release as before.
+- ``register_file``: changes that wait together are sent in the order of
+  their latest writes. Before, ``CTRL`` went first, then ``INJECT0``, then
+  ``INJECT1``, which could retire the wrong lane of two at their second
+  outvote.

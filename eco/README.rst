@@ -346,7 +346,7 @@ Steps
    one and writes the netlist patch: the new registers with their fan-in
    cones as synthesis made them, the read stage of
    ``eco/degraded/read_stage.v`` in front of the D pins of ``read_data`` 3 and
-   15:8 and ``fault_irq``, and a buffer for the main reset's last stage.
+   15:8 and ``fault_irq``, and a buffer for the reset stage of the top's units.
    Register names match the reference. The script stops on a cone that reaches
    a constant, a macro or a net that no cell drives.
 #. ``eco/degraded.tcl`` applies it to a copy of release 1.1's final top. New
@@ -376,8 +376,7 @@ ports, pins, pin order, outline, placement and clock tree against the start
 DEF. Its exceptions are the twelve new registers, which join the clock tree as
 sinks. Fill is not counted, so the fillers that made room for the new cells
 need no entry. The goals hold ``cells_moved`` and ``cells_removed`` at 0 and
-``cells_added`` between the patch's 109 cells and the 112 of the run (the
-patch and three setup buffers on the read path). Repair runs with a hold
+``cells_added`` at the patch's 107 cells, to which repair adds none. Repair runs with a hold
 margin just under zero (``DEGRADED_HOLD_MARGIN``), because with the flow's
 10 ps it padded 28 start nets across the die that the edit had not touched.
 

@@ -11,7 +11,7 @@ SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 # inverted values; an old D net is the one on the register's D pin before the stage is put in front of it.
 FILE = "u_register_file."
 RING = "u_ring_node."
-RESET = "u_reset_main.top_stage$_DFF_P_"
+RESET = "u_reset_main.top_stage$_SDFF_PP0_"
 
 # The main reset's stage of the top's units drives a large tree, so the new cells read it through a buffer
 # of their own.

@@ -20,8 +20,8 @@ except = ["u_register_file.degraded*", "u_register_file.irq_degraded*", "u_regis
 reason = "the degraded notice is a functional ECO on grade 1200's routed top: new registers and their logic placed in free sites, every start cell locked, routed incrementally"
 
 # ECO GOALS
-# No start cell is moved or removed. The patch gives 109 cells (twelve registers, their cones, the read
-# stage and the reset buffer), and repair adds three buffers on the read path to them.
+# No start cell is moved or removed. The patch gives 107 cells (twelve registers, 65 cells of their cones,
+# the read stage's 29 and the reset buffer), and repair adds none.
 [[goal]]
 figure = "cells_moved"
 max = 0.0
@@ -32,8 +32,8 @@ max = 0.0
 
 [[goal]]
 figure = "cells_added"
-min = 109.0
-max = 112.0
+min = 107.0
+max = 107.0
 
 # KIT UPDATE
 # Wire capacitance on M1 to M7 is 10% above the kit's in the rules derived by make eco_kit.

@@ -24,8 +24,7 @@ module degraded_read_stage (
   logic enable_read_n;
   logic irq_status_read_n;
   logic [7:0] degraded_term;
-  logic enable_term;
-  logic irq_status_term;
+  logic bit3_term;
   logic fault_term;
 
   // DECODE
@@ -42,15 +41,17 @@ module degraded_read_stage (
   NAND3x1_ASAP7_75t_R u_irq_status (.A(read_low), .B(access_addr_low[1]), .C(access_addr_low[0]), .Y(irq_status_read_n));
 
   // STATUS 15:8
+  // The OR gates in front of read_data are SLVT, since the read multiplexer leaves them little slack.
   for (genvar p = 0; p < 8; p++) begin : g_degraded
     NOR2x1_ASAP7_75t_R u_term (.A(status_read_n), .B(degraded_n[p]), .Y(degraded_term[p]));
-    OR2x2_ASAP7_75t_R u_or (.A(read_data_degraded_old[p]), .B(degraded_term[p]), .Y(read_data_degraded_new[p]));
+    OR2x2_ASAP7_75t_SL u_or (.A(read_data_degraded_old[p]), .B(degraded_term[p]), .Y(read_data_degraded_new[p]));
   end
 
   // IRQ BIT 3
-  NOR2x1_ASAP7_75t_R u_enable_term (.A(enable_read_n), .B(irq_degraded_enable_n), .Y(enable_term));
-  NOR2x1_ASAP7_75t_R u_irq_status_term (.A(irq_status_read_n), .B(irq_degraded_n), .Y(irq_status_term));
-  OR3x1_ASAP7_75t_R u_bit3 (.A(read_data_3_old), .B(enable_term), .C(irq_status_term), .Y(read_data_3_new));
+  // Both terms are joined ahead of the old D net, which is late, so that it passes one two-input gate.
+  OAI22x1_ASAP7_75t_R u_bit3_term (.A1(enable_read_n), .A2(irq_degraded_enable_n), .B1(irq_status_read_n),
+                                   .B2(irq_degraded_n), .Y(bit3_term));
+  OR2x2_ASAP7_75t_SL u_bit3 (.A(read_data_3_old), .B(bit3_term), .Y(read_data_3_new));
 
   // INTERRUPT
   NOR3x1_ASAP7_75t_R u_fault_term (.A(reset_n_n), .B(irq_degraded_enable_n), .C(irq_degraded_n), .Y(fault_term));
