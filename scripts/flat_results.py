@@ -3,8 +3,8 @@ import argparse
 import pathlib
 import sys
 
-KEYS = {"mode", "corner", "check", "parasitics", "clocks", "period", "wns", "tns", "unannotated", "sinks",
-        "insertion_max", "insertion_min", "skew", "partition_skew", "clock_tree"}
+KEYS = {"mode", "corner", "check", "parasitics", "clocks", "period", "wns", "tns", "unannotated", "unannotated_kinds",
+        "partially_unannotated", "sinks", "insertion_max", "insertion_min", "skew", "partition_skew", "clock_tree"}
 
 
 class Unread(Exception):
@@ -37,11 +37,20 @@ def timing(arguments):
     for path in arguments.results:
         found = read(path)
         wns, tns = number(found, "wns", path), number(found, "tns", path)
+        unannotated, partial = number(found, "unannotated", path), number(found, "partially_unannotated", path)
+        try:
+            constant, port, unloaded, loaded = (int(word) for word in found["unannotated_kinds"][0])
+        except (KeyError, ValueError):
+            raise Unread(f"{path}: no kinds of unannotated drivers") from None
+        if constant + port + unloaded + loaded != unannotated:
+            raise Unread(f"{path}: {unannotated:g} unannotated drivers, {constant + port + unloaded + loaded} sorted")
         label = f"{found['mode'][0][0]} {found['corner'][0][0]} {found['check'][0][0]}"
-        words.append(f"{label} WNS {wns:.1f} TNS {tns:.1f}")
+        words.append(f"{label} WNS {wns:.1f} TNS {tns:.1f}, {unannotated:g} drivers unannotated "
+                     f"({loaded} with a load, {partial:g} partly)")
         notes.add(" ".join(found["parasitics"][0]))
         notes.add(f"clocks {found['clocks'][0][0]}")
-        failed |= wns < 0
+        # A driver with a load but no parasitics is timed as if its wires were not there.
+        failed |= wns < 0 or loaded > 0 or partial > 0
         if arguments.period is not None and found["mode"][0][0] == "func":
             period = number(found, "period", path)
             if abs(period - arguments.period) > 0.01:

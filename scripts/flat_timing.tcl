@@ -41,16 +41,53 @@ set check [expr {$side eq "min" ? "hold" : "setup"}]
 report_checks -path_delay $side -group_path_count 20 -digits 1 > $out/paths.rpt
 with_output_to_variable worst {report_worst_slack -$side -digits 1}
 with_output_to_variable total {report_tns -$side -digits 1}
-with_output_to_variable annotation {report_parasitic_annotation}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {worst slack \S+ (-?[0-9.]+)} $worst -> wns]} {
     error "flat timing: no worst slack in '$worst'"
 }
 if {![regexp {tns \S+ (-?[0-9.]+)} $total -> tns]} {
     error "flat timing: no total negative slack in '$total'"
 }
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
-    error "flat timing: no annotation count in '$annotation'"
+
+# PARASITIC ANNOTATION
+# A driver without parasitics is timed with no wire. Only tie cells, ports and outputs that drive nothing
+# (the adders' unused sum and carry outputs) may be left so. Any other driver, or a partly annotated one,
+# means a SPEF that did not match the netlist, and fails the check.
+if {![regexp {Found ([0-9]+) unannotated drivers\.\n(.*)\nFound ([0-9]+) partially unannotated drivers} $annotation \
+        -> unannotated listing partial]} {
+    error "flat timing: no annotation counts in '[string range $annotation 0 200]'"
 }
+set names [regexp -all -inline {\S+} $listing]
+if {[llength $names] != $unannotated} {
+    error "flat timing: $unannotated unannotated drivers counted, [llength $names] listed"
+}
+set kinds [dict create constant 0 port 0 unloaded 0 loaded 0]
+set loaded_names {}
+foreach name $names {
+    if {![string match */* $name]} {
+        if {![llength [get_ports -quiet $name]]} {
+            error "flat timing: unannotated driver '$name' is neither a pin nor a port"
+        }
+        dict incr kinds port
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "flat timing: unannotated driver '$name' names [llength $pin] pins"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict incr kinds constant
+    } elseif {![llength $net] || [llength [get_pins -quiet -of_objects $net]] < 2} {
+        dict incr kinds unloaded
+    } else {
+        dict incr kinds loaded
+        lappend loaded_names $name
+    }
+}
+set listing_file [open $out/unannotated.rpt w]
+puts $listing_file [join $loaded_names \n]
+close $listing_file
 
 set result [open $out/result.txt w]
 puts $result "mode $::env(CHECK_MODE)"
@@ -62,6 +99,8 @@ puts $result "period [get_property [get_clocks clk] period]"
 puts $result "wns $wns"
 puts $result "tns $tns"
 puts $result "unannotated $unannotated"
+puts $result "unannotated_kinds [dict get $kinds constant] [dict get $kinds port] [dict get $kinds unloaded] [dict get $kinds loaded]"
+puts $result "partially_unannotated $partial"
 
 # CLOCK INSERTION
 # Latency of the rising edge of clk at every register and memory clock pin, late and early. Pins that
