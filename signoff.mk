@@ -7,8 +7,7 @@
 SIGNOFF_CORES = 8
 SIGNOFF_FLAGS =
 
-.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco release_1_0_defs release_1_1_defs \
-  release_1_2_defs
+.PHONY: signoff signoff_layouts signoff_frozen signoff_partition signoff_top signoff_eco release_defs
 
 # The own checks run even when a level's sign-off fails, and the target fails if anything did. A release
 # run is make signoff SIGNOFF_FLAGS=--release, after the figures have been recorded by runs of each
@@ -20,21 +19,14 @@ signoff_layouts:
 	$(MAKE) LEVEL=lane_partition gds views_routed abstract
 	$(MAKE) LEVEL=mac_array gds
 	$(MAKE) eco LEVEL=mac_array
-	$(MAKE) release_1_0_defs
 	$(MAKE) grade_layouts
-	$(MAKE) release_1_1_defs
 	$(MAKE) degraded_eco
-	$(MAKE) release_1_2_defs
+	$(MAKE) release_defs
 
-# Releases 1.0 to 1.2 are rebuilt exactly as released: their final DEFs must match their release runs'.
-release_1_0_defs:
-	sha256sum -c runs/release-1.0.sha256
-
-release_1_1_defs:
-	sha256sum -c runs/release-1.1.sha256
-
-release_1_2_defs:
-	sha256sum -c runs/release-1.2.sha256
+# The seven final DEFs must match release 1.3's run. The hashes of earlier releases in runs/ hold at their
+# own release commits.
+release_defs:
+	sha256sum -c runs/release-1.3.sha256
 
 signoff_frozen:
 	status=0; $(MAKE) signoff_top || status=1; $(MAKE) -k own_checks || status=1; exit $$status
