@@ -47,7 +47,8 @@ DEGRADED_START_NAMES = 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef 
 DEGRADED_START_FILES = $(addprefix $(DEGRADED_START)/,$(DEGRADED_START_NAMES))
 # The top's chains of the main clock, which the new registers join.
 export DEGRADED_SCAN_CHAINS = 32 33 34 35 36 37 38
-# Hold margin of the ECO's repair, in ps.
+# Setup and hold margins of the ECO's repair, in ps.
+export DEGRADED_SETUP_MARGIN = 0
 export DEGRADED_HOLD_MARGIN = -1
 
 $(DEGRADED_START)/start.stamp: FORCE
@@ -82,7 +83,7 @@ DEGRADED_INPUTS = $(DEGRADED_START)/6_final.odb $(DEGRADED_ECO)/patch.tcl eco/de
 degraded_layout: $(DEGRADED_OUTPUTS)
 
 $(DEGRADED_ECO)/eco.stamp: $(DEGRADED_START)/6_final.odb $(DEGRADED_ECO)/patch.tcl FORCE
-	$(call stamp,$(DEGRADED_INPUTS),$(PLATFORM_DIR) $(DEGRADED_HOLD_MARGIN))
+	$(call stamp,$(DEGRADED_INPUTS),$(PLATFORM_DIR) $(DEGRADED_SETUP_MARGIN) $(DEGRADED_HOLD_MARGIN))
 
 $(DEGRADED_OUTPUTS) &: $(DEGRADED_ECO)/eco.stamp
 	@mkdir -p $(DEGRADED_ECO)/logs $(DEGRADED_ECO)/reports

@@ -524,10 +524,11 @@ ECO
   event pick, stays as placed. The new cells read the reset stage of the
   top's units through a buffer of their own, because that stage drives a
   large tree.
-- ``eco/degraded.tcl`` applies the patch to a copy of release 1.1's final top
+- ``eco/degraded.tcl`` applies the patch to a copy of the grade's final top
   and locks every start cell but the fill. New registers take their clock
-  from the nearest leaf buffer and join the end of the nearest chain of the
-  main clock. The router places the new cells in fill sites and routes the
+  from the nearest leaf buffer and join the nearest chain of the main clock
+  ahead of its last register, so that the chain's path to ``scan_out`` stays
+  as placed. The router places the new cells in fill sites and routes the
   changed nets incrementally. Repair may add buffers and size new cells only,
   since every start cell is marked as not to be touched, and fill is laid
   again around the new cells.

@@ -349,10 +349,11 @@ Steps
    15:8 and ``fault_irq``, and a buffer for the reset stage of the top's units.
    Register names match the reference. The script stops on a cone that reaches
    a constant, a macro or a net that no cell drives.
-#. ``eco/degraded.tcl`` applies it to a copy of release 1.1's final top. New
+#. ``eco/degraded.tcl`` applies it to a copy of the grade's final top. New
    registers are scan flops, take their clock from the nearest leaf buffer of
-   the register tree and join the end of the nearest chain of ``clk`` (all
-   twelve went to chain 32, which now has 773). Every start cell but the fill
+   the register tree and join the nearest chain of ``clk`` just ahead of its
+   last register, which keeps driving ``scan_out`` (all twelve went to chain
+   32, which now has 773). Every start cell but the fill
    is then locked and marked not to be touched, and the router places the new
    cells into fill sites and routes the changed nets. Repair may only add
    buffers and size new cells. Fill is laid again, and the script stops if
@@ -376,8 +377,11 @@ ports, pins, pin order, outline, placement and clock tree against the start
 DEF. Its exceptions are the twelve new registers, which join the clock tree as
 sinks. Fill is not counted, so the fillers that made room for the new cells
 need no entry. The goals hold ``cells_moved`` and ``cells_removed`` at 0 and
-``cells_added`` at the patch's 107 cells, to which repair adds none. Repair runs with a hold
-margin just under zero (``DEGRADED_HOLD_MARGIN``), because with the flow's
-10 ps it padded 28 start nets across the die that the edit had not touched.
+``cells_added`` at the patch's 107 cells, to which repair adds none. Repair
+runs with a setup margin of zero and a hold margin just under zero
+(``DEGRADED_SETUP_MARGIN``, ``DEGRADED_HOLD_MARGIN``). With the flow's 30 and
+10 ps it buffered or padded start nets across the die that the edit had not
+touched (33 setup buffers on the mended grade top, 28 hold buffers on release
+1.1's).
 
 The record of the run is runs/degraded-eco.rst.

@@ -172,8 +172,9 @@ foreach flop $new_flops {
 }
 
 # SCAN
-# Each new register joins the end of the nearest chain of the main clock, ahead of the chain's output
-# inverter or buffer, and takes scan_en from the nearest register on that chain.
+# Each new register joins the nearest chain of the main clock just ahead of the chain's last register,
+# and takes scan_en from that register. The last register keeps driving the output port, so that the
+# chain's path to scan_out stays as placed.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -184,45 +185,44 @@ proc driver_of {net} {
 }
 
 # The chain's last register drives the output port through buffers and inverters, the stitch's and
-# repair's. The new registers go in at the input of the first of them.
-proc chain_tail {index} {
+# repair's.
+proc chain_last {index} {
     set term [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
     set driver [driver_of [$term getNet]]
     while {![string match SDF* [[$driver getMaster] getName]]} {
         if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
             eco_error "chain $index reaches [$driver getName] on its way back from scan_out\[$index\]"
         }
-        set tail [$driver findITerm A]
-        set driver [driver_of [$tail getNet]]
+        set driver [driver_of [[$driver findITerm A] getNet]]
     }
-    return [list $tail $driver]
+    return $driver
 }
 
 set chains {}
 foreach index $::env(DEGRADED_SCAN_CHAINS) {
     lappend chains $index
-    set tails($index) [chain_tail $index]
+    set lasts($index) [chain_last $index]
     set appended($index) 0
 }
 set ordered [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $new_flops]
 foreach flop $ordered {
     set best {}
     foreach index $chains {
-        set gap [distance [centre [lindex $tails($index) 1]] [centre $flop]]
+        set gap [distance [centre $lasts($index)] [centre $flop]]
         if {$best eq "" || $gap < [lindex $best 1]} {
             set best [list $index $gap]
         }
     }
     set index [lindex $best 0]
-    lassign $tails($index) tail last
-    [$flop findITerm SI] connect [[$last findITerm QN] getNet]
+    set last $lasts($index)
+    set tail [$last findITerm SI]
+    set before [driver_of [$tail getNet]]
+    [$flop findITerm SI] connect [$tail getNet]
     [$flop findITerm SE] connect [[$last findITerm SE] getNet]
-    set net [[$flop findITerm QN] getNet]
     $tail disconnect
-    $tail connect $net
-    set tails($index) [list $tail $flop]
+    $tail connect [[$flop findITerm QN] getNet]
     incr appended($index)
-    puts "degraded eco: [$flop getName] ends chain $index after [$last getName]"
+    puts "degraded eco: [$flop getName] joins chain $index after [$before getName], ahead of [$last getName]"
 }
 foreach index $chains {
     if {$appended($index) % 2} {
@@ -265,9 +265,10 @@ extract_for_timing $rules $build/eco_1_edits.spef
 report_stage eco_1_edits
 
 # REPAIR
-# Repair pads ends that meet hold by less than its margin, on start nets across the die. The edit
-# breaks no hold path, so the margin is just under zero and repair pads nothing.
-repair_eco $::env(ROUTED_REPAIR_ROUNDS) $::env(SETUP_MARGIN) $::env(DEGRADED_HOLD_MARGIN) $rules
+# Repair buffers and pads every end that meets setup or hold by less than its margin, on start nets
+# across the die. The start layout has many ends within the flow's setup margin, which the edit does not
+# touch, so repair works on real misses alone: setup at zero, hold just under it.
+repair_eco $::env(ROUTED_REPAIR_ROUNDS) $::env(DEGRADED_SETUP_MARGIN) $::env(DEGRADED_HOLD_MARGIN) $rules
 detailed_route -check_only -output_drc $build/reports/6_eco_drc.rpt
 if {[check_routed_wiring]} {
     eco_error "the wiring has opens or dead ends"
