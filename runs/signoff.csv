@@ -51,67 +51,67 @@ mac_array,bench_act_words_per_cycle,1
 mac_array,bench_act_words_per_cycle_k1,0.1822
 mac_array,bench_act_words_per_cycle_k4,0.7268
 mac_array,bench_macs_per_cycle,128
-mac_array,cell_area_um2,3678.2
+mac_array,cell_area_um2,3726.81
 mac_array,core_area_um2,89474.8
 mac_array,die_area_um2,90878.4
 mac_array,excepted_endpoints,328
 mac_array,exceptions,7
-mac_array,hold_slack_ns,0.015795
+mac_array,hold_slack_ns,0.015644
 mac_array,max_delays_ns,10.937
 mac_array,period_ns,0.937
-mac_array,power_mw,255.372
-mac_array,setup_slack_ns,0.044976
-mac_array,synth_cells,14808
-mac_array,timed_endpoints,26168
-mac_array,wire_length_um,576026
+mac_array,power_mw,255.486
+mac_array,setup_slack_ns,0.061581
+mac_array,synth_cells,14505
+mac_array,timed_endpoints,26188
+mac_array,wire_length_um,583398
 mac_array_1200,bench_act_words_per_cycle,1
 mac_array_1200,bench_act_words_per_cycle_k1,0.1822
 mac_array_1200,bench_act_words_per_cycle_k4,0.7268
 mac_array_1200,bench_macs_per_cycle,128
-mac_array_1200,cell_area_um2,3713.19
+mac_array_1200,cell_area_um2,3737.8
 mac_array_1200,core_area_um2,89474.8
 mac_array_1200,die_area_um2,90878.4
 mac_array_1200,excepted_endpoints,328
 mac_array_1200,exceptions,7
-mac_array_1200,hold_slack_ns,0.015167
+mac_array_1200,hold_slack_ns,0.015882
 mac_array_1200,max_delays_ns,10.833
 mac_array_1200,period_ns,0.833
-mac_array_1200,power_mw,291.511
-mac_array_1200,setup_slack_ns,0.023433
-mac_array_1200,synth_cells,14458
-mac_array_1200,timed_endpoints,26168
-mac_array_1200,wire_length_um,568696
+mac_array_1200,power_mw,291.646
+mac_array_1200,setup_slack_ns,0.014068
+mac_array_1200,synth_cells,14497
+mac_array_1200,timed_endpoints,26188
+mac_array_1200,wire_length_um,592064
 mac_array_1200_eco,bench_act_words_per_cycle,1
 mac_array_1200_eco,bench_act_words_per_cycle_k1,0.1822
 mac_array_1200_eco,bench_act_words_per_cycle_k4,0.7268
 mac_array_1200_eco,bench_macs_per_cycle,128
-mac_array_1200_eco,cell_area_um2,3726.33
+mac_array_1200_eco,cell_area_um2,3750.62
 mac_array_1200_eco,core_area_um2,89474.8
 mac_array_1200_eco,die_area_um2,90878.4
 mac_array_1200_eco,excepted_endpoints,328
 mac_array_1200_eco,exceptions,7
-mac_array_1200_eco,hold_slack_ns,0.015167
+mac_array_1200_eco,hold_slack_ns,0.015882
 mac_array_1200_eco,max_delays_ns,10.833
 mac_array_1200_eco,period_ns,0.833
-mac_array_1200_eco,power_mw,291.535
-mac_array_1200_eco,setup_slack_ns,0.023421
-mac_array_1200_eco,synth_cells,15000
-mac_array_1200_eco,timed_endpoints,26216
-mac_array_1200_eco,wire_length_um,570087
+mac_array_1200_eco,power_mw,291.669
+mac_array_1200_eco,setup_slack_ns,0.012941
+mac_array_1200_eco,synth_cells,14629
+mac_array_1200_eco,timed_endpoints,26236
+mac_array_1200_eco,wire_length_um,593342
 mac_array_eco,bench_act_words_per_cycle,1
 mac_array_eco,bench_act_words_per_cycle_k1,0.1822
 mac_array_eco,bench_act_words_per_cycle_k4,0.7268
 mac_array_eco,bench_macs_per_cycle,128
-mac_array_eco,cell_area_um2,3689.1
+mac_array_eco,cell_area_um2,3729.86
 mac_array_eco,core_area_um2,89474.8
 mac_array_eco,die_area_um2,90878.4
 mac_array_eco,excepted_endpoints,328
 mac_array_eco,exceptions,7
-mac_array_eco,hold_slack_ns,0.016026
+mac_array_eco,hold_slack_ns,0.015726
 mac_array_eco,max_delays_ns,10.937
 mac_array_eco,period_ns,0.937
-mac_array_eco,power_mw,257.588
-mac_array_eco,setup_slack_ns,0.086834
-mac_array_eco,synth_cells,14808
-mac_array_eco,timed_endpoints,26168
-mac_array_eco,wire_length_um,576225
+mac_array_eco,power_mw,257.696
+mac_array_eco,setup_slack_ns,0.041688
+mac_array_eco,synth_cells,14505
+mac_array_eco,timed_endpoints,26188
+mac_array_eco,wire_length_um,583131
