@@ -1,60 +1,84 @@
 Cuxhaven-MAC release notes
 ==========================
 
-Release 1.3 (open)
-------------------
+Release 1.3
+-----------
 
-Release 1.3 strengthens the top bench against sign-off's mutant draws. At
-release 1.2 only the default draw met both bars for certain, and ten of the
-twelve further seeds missed one at some level. rtl/, every layout input and
-the seven final DEFs of releases 1.0 to 1.2 stay as released. The release is
-not yet made: the draws on the final bench and the release run are still to
-come.
+Release 1.3 mends two faults of the top's RTL in every configuration, corrects
+the interface specification where it did not describe the design, and carries
+a strengthened top bench. The partition's RTL and its three final DEFs are
+release 1.2's. The three tops were built again from the mended RTL, and
+release 1.0's kit ECO and the degraded notice's ECO run on them
+(runs/reset-order-repair.rst).
 
-What is new so far:
+Faults mended:
 
-- Follow-on cases in eight of the twelve bench runs, each from a main reset
-  after the run's released case, with no run added and the workload run
-  unchanged. They exercise every partition at once: lane maps with every lane
-  in every slot and map requests that must be dropped, spare replays and
-  votes in every slot, retirements of each slot with each lane as the spare,
-  re-execution in both lane orders with faults one word apart and with the
-  stream running, event queues filled to loss in every partition, and a
-  replay-time bound on the first vector of each fault round (the interface's
-  section Timing of a replay). The released cases are unchanged, and the
-  degraded notice's patches carry every change.
-- A failing follow-on case names the interface sections that its expected
-  values rest on.
-- The sort of every survivor of the 39 draws on the released bench
-  (runs/bench-survivors.csv) and the arguments for those no port can tell
-  (doc/bench_survivors.rst).
-- A further mutant draw of the top (seed 1) in CI.
-- Release 1.2's final DEF hashed in runs/release-1.2.sha256 and checked by
-  ``make signoff`` beside releases 1.0 and 1.1.
+- A pulse on ``rst_n`` that spans no ``clk`` edge left the synchronized reset
+  low for one cycle, and the top then ran in the edge in which the partitions
+  reset: a result from before the reset could leave the array, the emptied
+  log could gain an old entry, or the stream could stay closed for good. Every
+  top unit but the activation loader now takes a reset that stays low for at
+  least two cycles (``main_reset_sync``). The ready outputs assert and release
+  as before, and the interface's section Resets now promises that a pulse of
+  any width resets its domain as one of the stated width does.
+- ``CTRL``, ``INJECT0`` and ``INJECT1`` changes that waited together went out
+  in that order, whatever the order of the writes, so two injections at their
+  second outvote could retire the wrong lane. They now go out in the order
+  written, a rewritten register in the place of its latest write (the
+  interface's section Phases).
 
-Mutant draws at the three levels (runs/bench-draws.rst): on the released bench
-23 of the 39 draws of the default seed and seeds 1 to 12 met both bars, and
-after the first three bench commits 35 did. Of the held-out seeds 13 to 20,
-drawn once on the final bench, 22 of 24 draws met both bars, and seed 15
-missed the bar of 26 of 30 at both tops.
+What else is new:
 
-The bench's twelve runs took 24.4 s at the top and 29.0 s at the patched top
-with the machine fully loaded (7.6 s before), within sign-off's 40 s.
-Coverage is as at release 1.2. Sign-off's gatesim of the new bench passed on
-all seven configurations.
+- The interface specification: three statements corrected (the third value
+  of a vote with no step since the checkpoint, ``STATUS`` bit 2, when a queue
+  overflows) and twelve gaps at the ports closed (widths at other
+  ``LANE_PAIRS``, read-back of ``CTRL`` and ``INJECTn``, the ring's response
+  bound, the vote of three equal values, and others).
+- Bench cases for both faults, each seen to fail on the RTL of release 1.2,
+  and a case that releases a ring reset inside a frame.
+- The coverage exclusion of the ring node's DATA arm is gone from the four
+  top configurations. Its reason was untrue, and the bench reaches the arm.
+- Flat timing fails on a driver with a load that has no parasitics, and its
+  PASS line counts the unannotated drivers. It failed on a session whose
+  partition SPEF matched no name.
+- The degraded notice's ECO on the mended top: SLVT two-input ORs in front of
+  ``read_data``, the new registers ahead of their chain's last register, and
+  repair margins of zero, so that repair puts no buffer on a start net. The
+  patch adds 107 cells.
+- The follow-on bench cases of the bench work below, in eight of the twelve
+  runs, and the survivor sort of runs/bench-survivors.csv.
+- ``make release_defs`` holds the seven final DEFs to runs/release-1.3.sha256.
 
-What the bench does not yet check:
+Figures are in the README's table. The grade's top lost 9.3 ps of setup
+(+14.1 ps, an input path) in its new layout, and the degraded notice's ECO
+leaves 12.9 ps at sign-off.
 
-- 88 survivors that no port can tell, each argued in doc/bench_survivors.rst.
-- The port-visible survivors still standing (86 after the first three bench
-  commits, fewer after the last three), among them ``lane_partition`` seed
-  12's mutants 10 and 17, which keep that draw at 24 of 30.
-- Three equal values at a vote, the cycle in which the stream reopens after
-  a change, and the lane of deep event-queue entries, which the interface
-  leaves open.
-- ``STATUS`` bit 2 reads idle while a weight load is running, which the
-  register table's "loaders empty" does not clearly allow. No check was
-  written, and the RTL stays as released.
+Bench strength over mutant draws. At release 1.2 only the default draw met
+both bars for certain, and ten of the twelve further seeds missed one at some
+level. On the bench of b6fd371 (before the mends) 35 of the 39 draws of the
+default seed and seeds 1 to 12 met both bars after the first three bench
+commits, against 23 on the released bench, and 22 of the 24 held-out draws
+of seeds 13 to 20 did; seed 15 missed the bar of 26 of 30 at both tops
+(runs/bench-draws.rst). This work is not finished:
+
+- The 39 draws on the final bench were not all run, and on the mended RTL
+  only sign-off's default draw and CI's seed 1 at the top were.
+- 88 survivors that no port can tell are argued in doc/bench_survivors.rst.
+  Port-visible survivors still stand, among them ``lane_partition`` seed 12's
+  mutants 10 and 17, and 95 of the 118 held-out survivors are not sorted.
+- Three equal values at a vote (now stated in the interface), the cycle in
+  which the stream reopens after a change, and the lane of deep event-queue
+  entries have no checked argument.
+
+Known weaknesses of this release:
+
+- ``pulses`` places the pulse at one phase (0.43 of a period), the case
+  ``order`` does not compare pair 1's lane and class in its second-outvote
+  round, and ``frames`` checks only what the interface states for words the
+  node samples before its release.
+- The grade's top after the degraded notice's ECO meets setup by 12.9 ps at
+  ``read_data[3]``, through the read stage, against +14.1 ps on an input path
+  before the ECO.
 
 Release 1.2
 -----------

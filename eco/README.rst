@@ -187,12 +187,13 @@ electrical reports, ``6_eco_banned.rpt``, ``6_eco_drc.rpt``).
 Results
 -------
 
-The figures come from the ECO on the two-pair frozen databases of commit
-bee63a9 (make rebuilds the same databases from every later commit). Timing
-in the first tables is the router's own report, setup at SS and hold at FF in
-the flow's mode, after extraction. Sign-off figures follow below; they are
-those of the release run (runs/release-1.0.rst), which repeats the runs of
-the same layouts recorded in runs/signoff.csv.
+The figures come from the ECO on release 1.0's two-pair frozen databases of
+commit bee63a9. Timing in the first tables is the router's own report, setup
+at SS and hold at FF in the flow's mode, after extraction. Sign-off figures
+follow below; they are those of release 1.0's release run
+(runs/release-1.0.rst). Release 1.3's mended top changed the frozen top's
+database, on which the same script ran unchanged; the partition's ECO is the
+same. Its figures are in runs/reset-order-repair.rst and the README.
 
 Partition
 ~~~~~~~~~
@@ -384,4 +385,5 @@ runs with a setup margin of zero and a hold margin just under zero
 touched (33 setup buffers on the mended grade top, 28 hold buffers on release
 1.1's).
 
-The record of the run is runs/degraded-eco.rst.
+The record of the run on release 1.1's top is runs/degraded-eco.rst, and of
+the run on release 1.3's mended top runs/reset-order-repair.rst.

@@ -339,3 +339,13 @@ table.
      - \-
      - \-
      - 22 of 24 meet both bars; seed 15 low at both tops (22 and 23 of 30); 95 of 118 survivors not yet sorted
+   * - reset-order-repair
+     - all seven configurations
+     - 7eae6ad, 6436f0e
+     - SIGNOFF PASS with ``--record``, own checks
+     - +61.6 / +41.7 / +14.1 / +12.9 (tops)
+     - 0
+     - +15.6 / +15.7 / +15.9 / +15.9
+     - \-
+     - 0
+     - tops 23,458 / 23,495 / 23,110 / 23,217 cells; flat +57.1 / +37.1 / +17.8 / +12.7 ps
