@@ -305,9 +305,10 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
        constraints. What it changes (period, kit files, outline, port-buffer
        repair, scan output budget) comes from its settings, and the shared
        files keep release 1.0's values as defaults. The grade changes no RTL.
-     - ``make release_1_0_defs`` after every rebuild: the four final DEFs
-       match the SHA-256 of the release run (runs/release-1.0.sha256);
-       runs/release-1.1.rst
+     - ``make release_defs`` after every rebuild: the seven final DEFs
+       match runs/release-1.3.sha256. Release 1.3 rebuilt the partitions to
+       release 1.0's and 1.1's DEFs after changing the tops' RTL alone;
+       runs/release-1.1.rst, runs/reset-order-repair.rst
    * - S2
      - With the die area locked at release 1.0's outline, a flow that sizes
        the core at 54% from the grade's larger synthesis grows the die by a
