@@ -1,10 +1,4 @@
-// Main reset synchronizer: reset_sync's capture register and two plain stages, and a third output for
-// the top's units that stays low for at least two cycles. The partitions take the main reset one edge
-// later through a register of their own, so after a pin pulse that spans no clk edge, and leaves the
-// synchronized reset low for a single cycle, the top would run in the edge in which the partitions
-// reset and would take their outputs from before the reset. The held output asserts in the same edge
-// as the synchronized reset and releases with it, except after a single low cycle, when it releases
-// one edge later.
+// Main reset synchronizer, with a second output for the top's units.
 module main_reset_sync (
   input  logic clk,
   input  logic reset_n,        // from the pin
@@ -26,8 +20,9 @@ module main_reset_sync (
     end
   end
 
-  // The held stage takes the same value as the last stage, but stays low in the edge after a single
-  // low cycle of it.
+  // The top's stage follows the last stage but stays low one edge longer after a single low cycle.
+  // The partitions reset one edge after the last stage, and the top must not run in that edge, or it
+  // takes their outputs from before the reset.
   always_ff @(posedge clk) begin
     stages <= {stages[0], capture};
     stage_was_high <= stages[1];
