@@ -49,6 +49,11 @@ What else is new:
   runs, and the survivor sort of runs/bench-survivors.csv.
 - ``make release_defs`` holds the seven final DEFs to runs/release-1.3.sha256.
 
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit 359918e, then ``make handoff`` (runs/release-1.3.rst):
+SIGNOFF PASS in all seven configurations, every own check passing, the seven
+DEFs as in runs/release-1.3.sha256.
+
 Figures are in the README's table. The grade's top lost 9.3 ps of setup
 (+14.1 ps, an input path) in its new layout, and the degraded notice's ECO
 leaves 12.9 ps at sign-off.

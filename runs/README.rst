@@ -349,3 +349,13 @@ table.
      - \-
      - 0
      - tops 23,458 / 23,495 / 23,110 / 23,217 cells; flat +57.1 / +37.1 / +17.8 / +12.7 ps
+   * - release-1.3
+     - all seven configurations
+     - 359918e
+     - ``make signoff SIGNOFF_FLAGS=--release``, clean checkout
+     - as reset-order-repair
+     - 0
+     - as reset-order-repair
+     - \-
+     - 0
+     - SIGNOFF PASS in all seven, every own check, the seven DEFs of runs/release-1.3.sha256
