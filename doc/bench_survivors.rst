@@ -400,34 +400,36 @@ the survivors listed in runs/bench-draws.rst.
 Points the interface leaves open
 --------------------------------
 
-Writing the new cases showed four places where the interface specification
-gives no value to check. The survivors that rest on them are still sorted
-port-visible, and each stays so until its argument has been checked like
-those above:
+The interface specification gives no value to check in two places. The
+survivors that rest on them are still sorted port-visible, and each stays so
+until its argument has been checked like those above:
 
-- Three equal values at a vote. Two IDLE flips of one lane at the same bit
-  cancel, and the vote then sees the spare equal to both lanes, which the
-  table in Replay and vote does not cover (``lane_partition`` 2/0, 6/9 and
-  12/11).
 - When the stream reopens after a change. Phases orders the drain, the change
   and the reopening but gives no cycle bound, and a reopening a few cycles
   early after an IDLE flip answered by re-execution shows only in
   ``act_ready`` (``mac_array`` 6/109 and 7/0).
 - The ring node accepting an access one ``clk`` cycle late, well inside the
   answer bound of Frames (``mac_array`` 7/104).
-- The lane field of queue entries 2 to 5. TRANSIENT and PERMANENT events,
-  whose lane is defined, come at most four in a burst from two injectors, and
-  deeper entries then hold only UNCORRECTABLE events, whose lane the interface
-  leaves open (``lane_partition`` 5/28, 5/30 and 12/17, ``mac_array`` 6/2 and
-  7/28). Whether a TRANSIENT or PERMANENT event can reach entry 2 is not yet
-  settled.
+
+Stated values whose arguments are unchecked
+-------------------------------------------
+
+In two more places the interface specification states the value, but the
+argument for the survivors that rest on it has not been checked. They stay
+sorted port-visible until it has:
+
+- Three equal values at a vote. Two IDLE flips of one lane at the same bit
+  cancel, and the vote then sees the spare equal to both lanes. The vote table
+  in Replay and vote gives TRANSIENT with lane 7 and no outvote counted
+  (``lane_partition`` 2/0, 6/9 and 12/11).
+- The lane field of queue entries 2 to 5. TRANSIENT and PERMANENT events come
+  at most four in a burst from two injectors, and deeper entries then hold
+  only UNCORRECTABLE events, whose lane Fault events and the log gives as 7
+  (``lane_partition`` 5/28, 5/30 and 12/17, ``mac_array`` 6/2 and 7/28).
+  Whether a TRANSIENT or PERMANENT event can reach entry 2 is not yet settled.
 
 Design faults
 -------------
 
 None were found in this reading, and no new check of the bench failed on the
-released or the patched RTL. One point of wording stays open. ``STATUS``
-bit 2 is formed from the activation loader, the credits and the partitions
-alone, so it reads 1 while a weight load runs (bit 0 set and weight words still
-arriving), although the register table lists "loaders empty" (the interface
-specification, section Registers).
+released or the patched RTL.

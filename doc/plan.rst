@@ -158,7 +158,7 @@ end of every cycle in which the pair agrees and runs no replay. ``fresh`` is set
 when a step accumulates into the pair and cleared when ``ckpt`` takes the
 accumulator without a new step. So at a mismatch, ``fresh`` tells whether the
 step in the A entry of the history is the one to replay (fresh) or whether the
-checkpoint alone is the third opinion (not fresh, an upset with no step).
+spare adds a zero step to the checkpoint (not fresh, an upset with no step).
 
 Replay on the spare
 ~~~~~~~~~~~~~~~~~~~
