@@ -424,7 +424,7 @@ sorted port-visible until it has:
   (``lane_partition`` 2/0, 6/9 and 12/11).
 - The lane field of queue entries 2 to 5. TRANSIENT and PERMANENT events come
   at most four in a burst from two injectors, and deeper entries then hold
-  only UNCORRECTABLE events, whose lane Fault events and the log gives as 7
+  only UNCORRECTABLE events, which Fault events and the log gives lane 7
   (``lane_partition`` 5/28, 5/30 and 12/17, ``mac_array`` 6/2 and 7/28).
   Whether a TRANSIENT or PERMANENT event can reach entry 2 is not yet settled.
 
